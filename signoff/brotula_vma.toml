@@ -16,6 +16,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan shift: every pin against scan_clk with a 2 ns tester budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads that the specification chooses for every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # SRAMs: two from the kit with its models, one with our own model
 [[macro]]
 name = "fakeram_256x128"
