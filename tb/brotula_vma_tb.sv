@@ -1,0 +1,1193 @@
+// Top-level testbench of brotula_vma; the run is chosen with +test=NAME
+module brotula_vma_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import vma_tb_pkg::*;
+
+  // clocks, resets and test pins
+  logic clk_core = 0;
+  logic scan_clk = 0;
+  logic rst_clkdiv_n = 0;
+  logic rst_core_n = 0;
+  logic rst_div2_n = 0;
+  logic rst_div4_n = 0;
+  logic test_mode = 0;
+  logic scan_enable = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic div2_phase;
+  logic div4_phase;
+
+  // west
+  logic         m2s_req_valid;
+  logic         m2s_req_ready;
+  logic [3:0]   m2s_req_opcode;
+  logic [15:0]  m2s_req_tag;
+  logic [45:0]  m2s_req_addr;
+  logic         m2s_rwd_valid;
+  logic         m2s_rwd_ready;
+  logic [3:0]   m2s_rwd_opcode;
+  logic [15:0]  m2s_rwd_tag;
+  logic [45:0]  m2s_rwd_addr;
+  logic [255:0] m2s_rwd_data;
+  logic         m2s_rwd_last;
+  logic         m2s_rwd_poison;
+  logic         s2m_ndr_valid;
+  logic         s2m_ndr_ready;
+  logic [2:0]   s2m_ndr_opcode;
+  logic [15:0]  s2m_ndr_tag;
+  logic         s2m_drs_valid;
+  logic         s2m_drs_ready;
+  logic [2:0]   s2m_drs_opcode;
+  logic [15:0]  s2m_drs_tag;
+  logic [255:0] s2m_drs_data;
+  logic         s2m_drs_last;
+  logic         s2m_drs_poison;
+
+  // east
+  logic         media_wr_valid;
+  logic         media_wr_ready;
+  logic [9:0]   media_wr_id;
+  logic [511:0] media_wr_data;
+  logic         media_wr_poison;
+  logic         media_rd_valid;
+  logic         media_rd_ready;
+  logic [9:0]   media_rd_id;
+  logic [511:0] media_rd_data;
+  logic         media_rd_error;
+  logic [3:0]   media_cmd_valid;
+  logic [3:0]   media_cmd_write;
+  logic [39:0]  media_cmd_id;
+  logic [183:0] media_cmd_addr;
+  logic [2:0]   media_cmd_credit;
+  logic [3:0]   media_cpl_valid;
+  logic [39:0]  media_cpl_id;
+  logic [7:0]   media_cpl_status;
+  logic         media_cpl_ready;
+
+  // south
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  longint       cycle = 0;
+  int unsigned  seed = 1;
+  string        test_name = "workload";
+  real          period_ns = 1.176;
+  longint       max_cycles = 60000;
+  bit           armed = 0;
+  int unsigned  errors = 0;
+  bit           finished = 0;
+
+  brotula_vma dut (
+    .clk_core         (clk_core),
+    .scan_clk         (scan_clk),
+    .rst_clkdiv_n     (rst_clkdiv_n),
+    .rst_core_n       (rst_core_n),
+    .rst_div2_n       (rst_div2_n),
+    .rst_div4_n       (rst_div4_n),
+    .div2_phase       (div2_phase),
+    .div4_phase       (div4_phase),
+    .test_mode        (test_mode),
+    .scan_enable      (scan_enable),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .m2s_req_valid    (m2s_req_valid),
+    .m2s_req_ready    (m2s_req_ready),
+    .m2s_req_opcode   (m2s_req_opcode),
+    .m2s_req_tag      (m2s_req_tag),
+    .m2s_req_addr     (m2s_req_addr),
+    .m2s_rwd_valid    (m2s_rwd_valid),
+    .m2s_rwd_ready    (m2s_rwd_ready),
+    .m2s_rwd_opcode   (m2s_rwd_opcode),
+    .m2s_rwd_tag      (m2s_rwd_tag),
+    .m2s_rwd_addr     (m2s_rwd_addr),
+    .m2s_rwd_data     (m2s_rwd_data),
+    .m2s_rwd_last     (m2s_rwd_last),
+    .m2s_rwd_poison   (m2s_rwd_poison),
+    .s2m_ndr_valid    (s2m_ndr_valid),
+    .s2m_ndr_ready    (s2m_ndr_ready),
+    .s2m_ndr_opcode   (s2m_ndr_opcode),
+    .s2m_ndr_tag      (s2m_ndr_tag),
+    .s2m_drs_valid    (s2m_drs_valid),
+    .s2m_drs_ready    (s2m_drs_ready),
+    .s2m_drs_opcode   (s2m_drs_opcode),
+    .s2m_drs_tag      (s2m_drs_tag),
+    .s2m_drs_data     (s2m_drs_data),
+    .s2m_drs_last     (s2m_drs_last),
+    .s2m_drs_poison   (s2m_drs_poison),
+    .media_wr_valid   (media_wr_valid),
+    .media_wr_ready   (media_wr_ready),
+    .media_wr_id      (media_wr_id),
+    .media_wr_data    (media_wr_data),
+    .media_wr_poison  (media_wr_poison),
+    .media_rd_valid   (media_rd_valid),
+    .media_rd_ready   (media_rd_ready),
+    .media_rd_id      (media_rd_id),
+    .media_rd_data    (media_rd_data),
+    .media_rd_error   (media_rd_error),
+    .media_cmd_valid  (media_cmd_valid),
+    .media_cmd_write  (media_cmd_write),
+    .media_cmd_id     (media_cmd_id),
+    .media_cmd_addr   (media_cmd_addr),
+    .media_cmd_credit (media_cmd_credit),
+    .media_cpl_valid  (media_cpl_valid),
+    .media_cpl_id     (media_cpl_id),
+    .media_cpl_status (media_cpl_status),
+    .media_cpl_ready  (media_cpl_ready),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp)
+  );
+
+  vma_tb_host u_host (
+    .clk            (clk_core),
+    .rst_core_n     (rst_core_n),
+    .seed           (seed),
+    .m2s_req_valid  (m2s_req_valid),
+    .m2s_req_ready  (m2s_req_ready),
+    .m2s_req_opcode (m2s_req_opcode),
+    .m2s_req_tag    (m2s_req_tag),
+    .m2s_req_addr   (m2s_req_addr),
+    .m2s_rwd_valid  (m2s_rwd_valid),
+    .m2s_rwd_ready  (m2s_rwd_ready),
+    .m2s_rwd_opcode (m2s_rwd_opcode),
+    .m2s_rwd_tag    (m2s_rwd_tag),
+    .m2s_rwd_addr   (m2s_rwd_addr),
+    .m2s_rwd_data   (m2s_rwd_data),
+    .m2s_rwd_last   (m2s_rwd_last),
+    .m2s_rwd_poison (m2s_rwd_poison),
+    .s2m_ndr_ready  (s2m_ndr_ready),
+    .s2m_drs_ready  (s2m_drs_ready)
+  );
+
+  vma_tb_media u_media (
+    .clk              (clk_core),
+    .cycle            (cycle),
+    .seed             (seed),
+    .div2_phase       (div2_phase),
+    .div4_phase       (div4_phase),
+    .rst_core_n       (rst_core_n),
+    .rst_div2_n       (rst_div2_n),
+    .rst_div4_n       (rst_div4_n),
+    .media_wr_valid   (media_wr_valid),
+    .media_wr_ready   (media_wr_ready),
+    .media_wr_id      (media_wr_id),
+    .media_wr_data    (media_wr_data),
+    .media_wr_poison  (media_wr_poison),
+    .media_rd_valid   (media_rd_valid),
+    .media_rd_ready   (media_rd_ready),
+    .media_rd_id      (media_rd_id),
+    .media_rd_data    (media_rd_data),
+    .media_rd_error   (media_rd_error),
+    .media_cmd_valid  (media_cmd_valid),
+    .media_cmd_write  (media_cmd_write),
+    .media_cmd_id     (media_cmd_id),
+    .media_cmd_addr   (media_cmd_addr),
+    .media_cmd_credit (media_cmd_credit),
+    .media_cpl_valid  (media_cpl_valid),
+    .media_cpl_id     (media_cpl_id),
+    .media_cpl_status (media_cpl_status),
+    .media_cpl_ready  (media_cpl_ready)
+  );
+
+  vma_tb_axi u_axi (
+    .clk         (clk_core),
+    .div2_phase  (div2_phase),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  vma_tb_scoreboard u_scoreboard (
+    .clk              (clk_core),
+    .cycle            (cycle),
+    .div2_phase       (div2_phase),
+    .div4_phase       (div4_phase),
+    .rst_core_n       (rst_core_n),
+    .rst_div2_n       (rst_div2_n),
+    .rst_div4_n       (rst_div4_n),
+    .m2s_req_valid    (m2s_req_valid),
+    .m2s_req_ready    (m2s_req_ready),
+    .m2s_req_opcode   (m2s_req_opcode),
+    .m2s_req_tag      (m2s_req_tag),
+    .m2s_req_addr     (m2s_req_addr),
+    .m2s_rwd_valid    (m2s_rwd_valid),
+    .m2s_rwd_ready    (m2s_rwd_ready),
+    .m2s_rwd_tag      (m2s_rwd_tag),
+    .m2s_rwd_addr     (m2s_rwd_addr),
+    .m2s_rwd_data     (m2s_rwd_data),
+    .m2s_rwd_last     (m2s_rwd_last),
+    .m2s_rwd_poison   (m2s_rwd_poison),
+    .s2m_ndr_valid    (s2m_ndr_valid),
+    .s2m_ndr_ready    (s2m_ndr_ready),
+    .s2m_ndr_opcode   (s2m_ndr_opcode),
+    .s2m_ndr_tag      (s2m_ndr_tag),
+    .s2m_drs_valid    (s2m_drs_valid),
+    .s2m_drs_ready    (s2m_drs_ready),
+    .s2m_drs_opcode   (s2m_drs_opcode),
+    .s2m_drs_tag      (s2m_drs_tag),
+    .s2m_drs_data     (s2m_drs_data),
+    .s2m_drs_last     (s2m_drs_last),
+    .s2m_drs_poison   (s2m_drs_poison),
+    .media_wr_valid   (media_wr_valid),
+    .media_wr_ready   (media_wr_ready),
+    .media_wr_id      (media_wr_id),
+    .media_wr_data    (media_wr_data),
+    .media_wr_poison  (media_wr_poison),
+    .media_rd_valid   (media_rd_valid),
+    .media_rd_ready   (media_rd_ready),
+    .media_rd_id      (media_rd_id),
+    .media_rd_data    (media_rd_data),
+    .media_rd_error   (media_rd_error),
+    .media_cmd_valid  (media_cmd_valid),
+    .media_cmd_write  (media_cmd_write),
+    .media_cmd_id     (media_cmd_id),
+    .media_cmd_addr   (media_cmd_addr),
+    .media_cpl_valid  (media_cpl_valid),
+    .media_cpl_id     (media_cpl_id),
+    .media_cpl_status (media_cpl_status),
+    .media_cpl_ready  (media_cpl_ready),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp)
+  );
+
+  vma_tb_port_rules u_port_rules (
+    .clk             (clk_core),
+    .cycle           (cycle),
+    .armed           (armed),
+    .rst_clkdiv_n    (rst_clkdiv_n),
+    .rst_core_n      (rst_core_n),
+    .rst_div2_n      (rst_div2_n),
+    .rst_div4_n      (rst_div4_n),
+    .div2_phase      (div2_phase),
+    .div4_phase      (div4_phase),
+    .m2s_req_ready   (m2s_req_ready),
+    .m2s_rwd_ready   (m2s_rwd_ready),
+    .s2m_ndr_valid   (s2m_ndr_valid),
+    .s2m_ndr_ready   (s2m_ndr_ready),
+    .s2m_ndr_opcode  (s2m_ndr_opcode),
+    .s2m_ndr_tag     (s2m_ndr_tag),
+    .s2m_drs_valid   (s2m_drs_valid),
+    .s2m_drs_ready   (s2m_drs_ready),
+    .s2m_drs_opcode  (s2m_drs_opcode),
+    .s2m_drs_tag     (s2m_drs_tag),
+    .s2m_drs_data    (s2m_drs_data),
+    .s2m_drs_last    (s2m_drs_last),
+    .s2m_drs_poison  (s2m_drs_poison),
+    .media_wr_valid  (media_wr_valid),
+    .media_wr_ready  (media_wr_ready),
+    .media_wr_id     (media_wr_id),
+    .media_wr_data   (media_wr_data),
+    .media_wr_poison (media_wr_poison),
+    .media_rd_ready  (media_rd_ready),
+    .media_cmd_valid (media_cmd_valid),
+    .media_cmd_write (media_cmd_write),
+    .media_cmd_id    (media_cmd_id),
+    .media_cmd_addr  (media_cmd_addr),
+    .media_cpl_ready (media_cpl_ready),
+    .axi_awready     (axi_awready),
+    .axi_wready      (axi_wready),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arready     (axi_arready),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  // clock and cycle count
+  initial begin
+    realtime half;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = period_ns * 500.0;
+    forever begin
+      #(half) clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic int unsigned total_errors();
+    return errors + u_media.errors + u_scoreboard.errors + u_port_rules.errors;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d test: %s", cycle, text);
+  endfunction
+
+  // run watchdog and early stop
+  always @(posedge clk_core) begin
+    if (!finished && cycle > max_cycles) begin
+      $display("ERROR cycle %0d test: watchdog expired", cycle);
+      $display("BENCH FAIL watchdog expired in test %s", test_name);
+      $finish;
+    end
+    if (!finished && total_errors() >= 25) begin
+      $display("BENCH FAIL test %s stopped after %0d errors", test_name, total_errors());
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------- helpers
+
+  int unsigned rng = 1;
+
+  function automatic int unsigned random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Pins change at the falling edge, away from every sampling edge.
+  task automatic set_pin(input string name, input logic value);
+    @(negedge clk_core);
+    case (name)
+      "rst_clkdiv_n": rst_clkdiv_n = value;
+      "rst_core_n":   rst_core_n = value;
+      "rst_div2_n":   rst_div2_n = value;
+      "rst_div4_n":   rst_div4_n = value;
+      default:        fail($sformatf("unknown pin %s", name));
+    endcase
+  endtask
+
+  task automatic power_on();
+    rst_clkdiv_n = 0;
+    rst_core_n = 0;
+    rst_div2_n = 0;
+    rst_div4_n = 0;
+    wait_cycles(12);
+    armed = 1;
+    wait_cycles(12);
+    set_pin("rst_clkdiv_n", 1);
+    wait_cycles(40);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_div2_n = 1;
+    rst_div4_n = 1;
+    wait_link_ready(3000);
+  endtask
+
+  // Waits for the media link to leave reset and finish its replay walk.
+  task automatic wait_link_ready(input int limit);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          waited;
+    wait_cycles(40);
+    waited = 40;
+    forever begin
+      u_axi.read_register(REG_STATUS, data, resp);
+      if (data[1:0] == 2'b00) begin
+        break;
+      end
+      waited += 20;
+      if (waited > limit) begin
+        fail($sformatf("STATUS still %h after %0d cycles", data, limit));
+        break;
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] data,
+                                input logic [1:0] expected = RESP_OKAY, input logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    u_axi.write_register(addr, data, strb, resp);
+    if (resp !== expected) begin
+      fail($sformatf("register write %h answered %b, expected %b", addr, resp, expected));
+    end
+    if (addr == REG_CREDITS && resp == RESP_OKAY && strb[0]) begin
+      u_media.credits_register = data[5:0];
+    end
+  endtask
+
+  task automatic check_register(input logic [11:0] addr, input logic [31:0] expected,
+                                input logic [1:0] expected_resp = RESP_OKAY, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    logic [1:0] resp;
+    u_axi.read_register(addr, data, resp);
+    if (resp !== expected_resp) begin
+      fail($sformatf("register read %h answered %b, expected %b", addr, resp, expected_resp));
+    end
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h", addr, data & mask, expected & mask));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    u_axi.read_register(addr, data, resp);
+    if (resp !== RESP_OKAY) begin
+      fail($sformatf("register read %h answered %b", addr, resp));
+    end
+  endtask
+
+  // Waits until every host request has its response and the media holds nothing.
+  task automatic wait_idle(input int limit, input bit media_too = 1);
+    int waited;
+    waited = 0;
+    while (!(u_host.idle() && u_scoreboard.pending_host() == 0
+             && (!media_too || (u_scoreboard.pending_media() == 0 && u_media.outstanding() == 0)))) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d host responses and %0d media answers outstanding",
+                       limit, u_scoreboard.pending_host(), u_media.outstanding()));
+        u_media.show_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every write line sent so far has its NDR.
+  task automatic wait_acked(input int limit);
+    int waited;
+    waited = 0;
+    while (u_host.write_queue.size() != 0 || u_host.rwd_valid_q || u_scoreboard.pending_writes() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d writes without NDR after %0d cycles", u_scoreboard.pending_writes(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // background traffic
+  bit          traffic_on = 0;
+  int          traffic_read_percent = 50;
+  int          traffic_write_percent = 50;
+  logic [45:0] traffic_base = 46'h0;
+  int          traffic_span = 256;
+  int          traffic_poison_percent = 0;
+  int          traffic_opcode_percent = 0;
+  bit          touched[logic [45:0]];
+
+  function automatic logic [3:0] read_opcode();
+    if (traffic_opcode_percent > 0 && chance(traffic_opcode_percent)) begin
+      return 4'(random32() % 16);
+    end
+    return chance(50) ? 4'h1 : 4'h2;
+  endfunction
+
+  function automatic logic [3:0] write_opcode();
+    if (traffic_opcode_percent > 0 && chance(traffic_opcode_percent)) begin
+      return 4'(random32() % 16);
+    end
+    return 4'h1;
+  endfunction
+
+  function automatic void push_write(input logic [45:0] addr, input logic [1:0] poison = 2'b00);
+    u_host.push_write(addr, poison, write_opcode());
+    touched[addr] = 1;
+  endfunction
+
+  function automatic void push_read(input logic [45:0] addr);
+    u_host.push_read(addr, read_opcode());
+    touched[addr] = 1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [45:0] addr;
+    logic [1:0] poison;
+    if (traffic_on) begin
+      if (u_host.read_queue.size() < 4 && chance(traffic_read_percent)) begin
+        push_read(traffic_base + random32() % traffic_span);
+      end
+      if (u_host.write_queue.size() < 4 && chance(traffic_write_percent)) begin
+        addr = traffic_base + random32() % traffic_span;
+        poison = 2'b00;
+        if (traffic_poison_percent > 0 && chance(traffic_poison_percent)) begin
+          poison = 2'(1 + random32() % 3);
+        end
+        push_write(addr, poison);
+      end
+    end
+  end
+
+  // Reads every line the run touched; each must return its last acknowledged write.
+  task automatic readback(input int limit);
+    foreach (touched[addr]) begin
+      push_read(addr);
+    end
+    wait_idle(limit);
+  endtask
+
+  // counters against the scoreboard
+  task automatic check_counters(input bit with_late = 1, input int link_resets = -1);
+    check_register(REG_READS, u_scoreboard.data_responses);
+    check_register(REG_WRITES, u_scoreboard.ndr_count);
+    check_register(REG_POISONS, u_scoreboard.poison_responses);
+    if (with_late) begin
+      check_register(REG_LATE, u_scoreboard.expected_late);
+    end
+    check_register(REG_WRITE_ERRORS, u_scoreboard.write_errors);
+    if (link_resets >= 0) begin
+      check_register(REG_LINK_RESETS, link_resets);
+    end
+  endtask
+
+  // A reset pin pulsed alone in mid-traffic. When it ends, a request and a register read are
+  // already waiting in the first cycle.
+  task automatic pulse_reset(input string name, input int length);
+    set_pin(name, 0);
+    wait_cycles(length);
+    push_read(traffic_base + random32() % traffic_span);
+    fork
+      check_register(REG_ID, ID_VALUE);
+    join_none
+    set_pin(name, 1);
+    wait_cycles(2);
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  // Both directions at full rate against a slow media; the window counts lines in steady state.
+  task automatic run_workload();
+    int          read_latency;
+    int          write_latency;
+    longint      window_start;
+    longint      window_end;
+    int unsigned reads_start;
+    int unsigned writes_start;
+    real         read_cycles;
+    real         write_cycles;
+    read_latency = 850;
+    write_latency = 850;
+    void'($value$plusargs("read_latency=%d", read_latency));
+    void'($value$plusargs("write_latency=%d", write_latency));
+    power_on();
+    u_media.read_latency = read_latency;
+    u_media.read_jitter = 8;
+    u_media.write_latency = write_latency;
+    u_media.write_jitter = 8;
+    u_media.random_order = 1;
+    traffic_span = 4096;
+    traffic_read_percent = 100;
+    traffic_write_percent = 100;
+    traffic_on = 1;
+    wait_cycles(3000);
+    window_start = cycle;
+    reads_start = u_scoreboard.drs_lines;
+    writes_start = u_scoreboard.ndr_count;
+    wait_cycles(4000);
+    window_end = cycle;
+    read_cycles = real'(window_end - window_start) / real'(u_scoreboard.drs_lines - reads_start + 1e-9);
+    write_cycles = real'(window_end - window_start) / real'(u_scoreboard.ndr_count - writes_start + 1e-9);
+    traffic_on = 0;
+    $display("FIGURE read_cycles_per_line %0.3f", read_cycles);
+    $display("FIGURE write_cycles_per_line %0.3f", write_cycles);
+    $display("workload: %0d lines read and %0d written in a window of %0d cycles",
+             u_scoreboard.drs_lines - reads_start, u_scoreboard.ndr_count - writes_start, window_end - window_start);
+    wait_idle(4000);
+    check_counters(1, 0);
+  endtask
+
+  // Uncontended read return, then watchdog poisons with every read on even entries.
+  task automatic run_latency();
+    int unsigned poisons_start;
+    int unsigned commands_start;
+    int unsigned last_count;
+    int unsigned reads_start;
+    int          waited;
+    power_on();
+
+    // read return, one read at a time
+    u_media.read_latency = 20;
+    u_media.read_jitter = 30;
+    u_scoreboard.measure_return = 1;
+    for (int index = 0; index < 40; index++) begin
+      push_read(46'h200 + index);
+      wait_idle(2000);
+      wait_cycles(random32() % 8);
+    end
+    u_scoreboard.measure_return = 0;
+    $display("FIGURE read_return_cycles %0d", u_scoreboard.max_read_return);
+
+    // Hold every write completion until all 512 entries hold writes, then free the even ones,
+    // so that the reads below can only take even entries.
+    u_media.write_latency = 10;
+    u_media.hold_completions = 1;
+    commands_start = u_media.commands_captured;
+    for (int index = 0; index < ENTRIES; index++) begin
+      push_write(46'h1000 + index);
+    end
+    waited = 0;
+    last_count = 0;
+    while (u_media.commands_captured - commands_start < ENTRIES && waited < 300) begin
+      @(posedge clk_core);
+      waited = u_media.commands_captured == last_count ? waited + 1 : 0;
+      last_count = u_media.commands_captured;
+    end
+    u_media.hold_completions = 2;
+    wait_idle(3000, 0);
+    waited = 0;
+    while (!u_media.only_odd_writes_held()) begin
+      @(posedge clk_core);
+      if (++waited > 3000) begin
+        fail("even write completions did not drain");
+        break;
+      end
+    end
+    wait_cycles(20);
+    if (u_media.outstanding() < ENTRIES / 2 - 2) begin
+      fail($sformatf("only %0d odd entries hold writes", u_media.outstanding()));
+    end
+
+    write_register(REG_DEADLINE, 128);
+    wait_cycles(8);
+    u_media.hold_reads = 1;
+    u_scoreboard.measure_poison = 1;
+    poisons_start = u_scoreboard.poison_responses;
+    reads_start = u_scoreboard.reads_accepted;
+    for (int index = 0; index < ENTRIES / 2; index++) begin
+      push_read(46'h4000 + index);
+    end
+
+    // Every read the block took must be poisoned. Reads it could not take wait in the host until
+    // the late answers free their entries below.
+    wait_cycles(ENTRIES + 128 + 640 + 200);
+    u_scoreboard.measure_poison = 0;
+    if (u_scoreboard.reads_accepted - reads_start < ENTRIES / 2 - 4) begin
+      fail($sformatf("only %0d of %0d reads taken with the even entries free", u_scoreboard.reads_accepted - reads_start,
+                     ENTRIES / 2));
+    end
+    if (u_scoreboard.poison_responses - poisons_start != u_scoreboard.reads_accepted - reads_start) begin
+      fail($sformatf("%0d of %0d unanswered reads were poisoned", u_scoreboard.poison_responses - poisons_start,
+                     u_scoreboard.reads_accepted - reads_start));
+    end
+    $display("FIGURE poison_cycles %0d", u_scoreboard.max_poison);
+
+    // late answers and the held completions
+    u_media.hold_reads = 0;
+    u_media.hold_completions = 0;
+    wait_idle(4000);
+    check_counters(1, 0);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    for (int index = 0; index < 32; index++) begin
+      push_read(46'h1000 + index * 7);
+    end
+    wait_idle(2000);
+    check_counters(1, 0);
+  endtask
+
+  // One reset pin alone in mid-traffic, then a check that nothing was lost.
+  task automatic run_reset(input string name);
+    logic [31:0] data;
+    power_on();
+    u_media.read_latency = 60;
+    u_media.read_jitter = 60;
+    u_media.write_latency = 60;
+    u_media.write_jitter = 60;
+    u_media.random_order = 1;
+    u_media.write_ready_percent = 80;
+    u_host.drs_ready_percent = 90;
+    u_host.ndr_ready_percent = 90;
+    traffic_span = 256;
+    traffic_on = 1;
+    wait_cycles(1500);
+    pulse_reset(name, name == "rst_clkdiv_n" ? 40 : 48);
+    wait_cycles(1500);
+    traffic_on = 0;
+    wait_idle(4000);
+    u_host.drs_ready_percent = 100;
+    u_host.ndr_ready_percent = 100;
+    readback(4000);
+    check_register(REG_ID, ID_VALUE);
+    if (name == "rst_core_n") begin
+      check_register(REG_DEADLINE, DEADLINE_RESET);
+      check_register(REG_CREDITS, CREDITS_RESET);
+      check_register(REG_LINK_RESETS, 0);
+    end else if (name == "rst_clkdiv_n") begin
+      check_counters(1, 0);
+    end else begin
+      check_counters(0, 1);
+    end
+    read_register(REG_STATUS, data);
+    if (data[1:0] != 2'b00 || data[25:16] != 0) begin
+      fail($sformatf("STATUS reads %h when idle", data));
+    end
+  endtask
+
+  // Watchdog: answers swept across the deadline, late and stray answers, deadline changes.
+  task automatic run_watchdog();
+    int unsigned poisons_start;
+    int unsigned data_start;
+    int          write_id;
+    power_on();
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
+
+    // answers spread from before the deadline to far after it, on both parities
+    u_media.read_latency = 240;
+    u_media.read_sweep_step = 7;
+    u_media.read_sweep_span = 661;
+    poisons_start = u_scoreboard.poison_responses;
+    data_start = u_scoreboard.data_responses;
+    for (int index = 0; index < 700; index++) begin
+      push_read(46'h100 + index % 97);
+    end
+    wait_idle(6000);
+    if (u_scoreboard.poison_responses == poisons_start || u_scoreboard.data_responses == data_start) begin
+      fail("the deadline sweep did not give both outcomes");
+    end
+    check_counters(1, 0);
+
+    // answers long after the deadline are all dropped
+    u_media.read_sweep_span = 0;
+    u_media.read_latency = 300 + 1500;
+    poisons_start = u_scoreboard.poison_responses;
+    for (int index = 0; index < 32; index++) begin
+      push_read(46'h300 + index);
+    end
+    wait_idle(4000);
+    if (u_scoreboard.poison_responses - poisons_start != 32) begin
+      fail($sformatf("%0d of 32 reads answered after the deadline were poisoned",
+                     u_scoreboard.poison_responses - poisons_start));
+    end
+    check_counters(1, 0);
+
+    // answers to free entries and to an entry holding a write
+    u_media.read_latency = 30;
+    for (int id = 0; id < 4; id++) begin
+      u_media.inject_stray(10'(id * 131));
+    end
+    wait_cycles(40);
+    u_media.hold_completions = 1;
+    push_write(46'h555);
+    wait_cycles(100);
+    write_id = -1;
+    foreach (u_scoreboard.write_by_id[id]) begin
+      write_id = id;
+    end
+    if (write_id < 0) begin
+      fail("held write not seen at the media");
+    end else begin
+      u_media.inject_stray(10'(write_id));
+    end
+    wait_cycles(40);
+    u_media.hold_completions = 0;
+    wait_idle(2000);
+    check_counters(1, 0);
+
+    // deadline moved in mid-traffic
+    u_media.read_latency = 100;
+    u_media.read_jitter = 300;
+    u_media.random_order = 1;
+    traffic_span = 128;
+    traffic_base = 46'h800;
+    traffic_on = 1;
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    wait_cycles(600);
+    write_register(REG_DEADLINE, 250);
+    wait_cycles(800);
+    write_register(REG_DEADLINE, 1000);
+    wait_cycles(600);
+    traffic_on = 0;
+    wait_idle(6000);
+    check_counters(1, 0);
+  endtask
+
+  // Reads and writes meeting on one line, also across media-link resets and replay.
+  task automatic run_ordering();
+    int resets;
+    power_on();
+    resets = 0;
+    u_media.read_latency = 30;
+    u_media.read_jitter = 40;
+    u_media.write_latency = 200;
+    u_media.write_jitter = 100;
+    u_media.random_order = 1;
+
+    // a read after the NDR returns the new line
+    for (int index = 0; index < 16; index++) begin
+      push_write(46'h40 + index);
+      wait_acked(1000);
+      push_read(46'h40 + index);
+    end
+    wait_idle(3000);
+
+    // the same, while the media holds the write data back
+    u_media.hold_write_data = 1;
+    for (int index = 0; index < 8; index++) begin
+      push_write(46'h40 + index);
+      wait_acked(1000);
+      push_read(46'h40 + index);
+    end
+    wait_cycles(300);
+    u_media.hold_write_data = 0;
+    wait_idle(3000);
+
+    // and across a replay: the writes are still in the write buffer when the link resets
+    for (int pass = 0; pass < 3; pass++) begin
+      u_media.hold_write_data = pass != 2;
+      u_media.write_ready_percent = 50;
+      for (int index = 0; index < 12; index++) begin
+        push_write(46'h60 + index);
+        if (index % 3 == 0) begin
+          push_write(46'h60 + index);
+        end
+      end
+      wait_acked(1000);
+      for (int index = 0; index < 12; index++) begin
+        push_read(46'h60 + index);
+      end
+      wait_cycles(40);
+      set_pin(pass == 1 ? "rst_div4_n" : "rst_div2_n", 0);
+      resets++;
+      wait_cycles(48);
+      u_media.hold_write_data = 0;
+      set_pin(pass == 1 ? "rst_div4_n" : "rst_div2_n", 1);
+      wait_idle(3000);
+      u_media.write_ready_percent = 100;
+    end
+
+    // poisoned host lines and lines the media cannot read
+    push_write(46'h80, 2'b01);
+    push_write(46'h81, 2'b10);
+    push_write(46'h82, 2'b11);
+    push_write(46'h83, 2'b00);
+    push_write(46'h3000_0000_0084, 2'b00);
+    wait_acked(1000);
+    for (int index = 0; index < 4; index++) begin
+      push_read(46'h80 + index);
+    end
+    push_read(46'h3000_0000_0084);
+    push_read(46'h3000_0000_0085);
+    wait_idle(2000);
+    push_write(46'h80, 2'b00);
+    wait_acked(1000);
+    push_read(46'h80);
+    wait_idle(2000);
+
+    // dense traffic on a few lines with every opcode, backpressure and failed completions
+    u_media.write_ready_percent = 60;
+    u_media.completion_error_percent = 10;
+    u_host.drs_ready_percent = 60;
+    u_host.ndr_ready_percent = 60;
+    u_host.req_gap_percent = 20;
+    u_host.rwd_gap_percent = 20;
+    traffic_base = 46'h20;
+    traffic_span = 8;
+    traffic_opcode_percent = 20;
+    traffic_poison_percent = 5;
+    traffic_on = 1;
+    wait_cycles(2500);
+    traffic_on = 0;
+    wait_idle(4000);
+    u_host.drs_ready_percent = 100;
+    u_host.ndr_ready_percent = 100;
+    u_media.completion_error_percent = 0;
+    readback(3000);
+    check_counters(0, resets);
+  endtask
+
+  // Register file: identity, fields, strobes, error answers, credits and link-reset behaviour.
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int unsigned commands_start;
+    power_on();
+
+    // resets and identity
+    check_register(REG_ID, ID_VALUE);
+    check_register(REG_DEADLINE, DEADLINE_RESET);
+    check_register(REG_CREDITS, CREDITS_RESET);
+    check_register(REG_STATUS, 32'h0, RESP_OKAY, 32'h03FF_0003);
+    for (logic [11:0] addr = REG_READS; addr <= REG_LINK_RESETS; addr += 4) begin
+      check_register(addr, 0);
+    end
+
+    // byte strobes
+    write_register(REG_DEADLINE, 32'h1234_5678);
+    check_register(REG_DEADLINE, 32'h1234_5678);
+    write_register(REG_DEADLINE, 32'hAABB_CCDD, RESP_OKAY, 4'b0010);
+    check_register(REG_DEADLINE, 32'h1234_CC78);
+    write_register(REG_DEADLINE, 32'hAABB_CCDD, RESP_OKAY, 4'b1001);
+    check_register(REG_DEADLINE, 32'hAA34_CCDD);
+    u_axi.w_delay = 3;
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    u_axi.w_delay = 0;
+    check_register(REG_DEADLINE, DEADLINE_RESET);
+    write_register(REG_CREDITS, 32'hFFFF_FFFF);
+    check_register(REG_CREDITS, 32'h3F, RESP_OKAY, 32'h3F);
+    write_register(REG_CREDITS, 32'h0000_0000, RESP_OKAY, 4'b0000);
+    check_register(REG_CREDITS, 32'h3F, RESP_OKAY, 32'h3F);
+    write_register(REG_CREDITS, CREDITS_RESET);
+
+    // read-only and unmapped offsets answer SLVERR and change nothing
+    write_register(REG_ID, 32'h0, RESP_SLVERR);
+    check_register(REG_ID, ID_VALUE);
+    for (logic [11:0] addr = REG_STATUS; addr <= REG_LINK_RESETS; addr += 4) begin
+      write_register(addr, 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    write_register(12'h028, 32'h1, RESP_SLVERR);
+    write_register(12'h100, 32'h1, RESP_SLVERR);
+    write_register(12'hFFC, 32'h1, RESP_SLVERR);
+    check_register(12'h028, 32'h0, RESP_SLVERR);
+    check_register(12'h400, 32'h0, RESP_SLVERR);
+    check_register(12'hFFC, 32'h0, RESP_SLVERR);
+    for (logic [11:0] addr = REG_READS; addr <= REG_LINK_RESETS; addr += 4) begin
+      check_register(addr, 0);
+    end
+
+    // entries in use
+    u_media.hold_completions = 1;
+    for (int index = 0; index < 5; index++) begin
+      push_write(46'h700 + index);
+    end
+    wait_acked(1000);
+    wait_cycles(100);
+    check_register(REG_STATUS, 32'h0005_0000, RESP_OKAY, 32'h03FF_0003);
+    u_media.hold_completions = 0;
+    wait_idle(1000);
+
+    // a B response waits across a media-link reset, and the register keeps its value
+    u_axi.hold_bready = 1;
+    fork
+      write_register(REG_DEADLINE, 32'h0000_0345);
+    join_none
+    wait (axi_bvalid === 1'b1);
+    wait_cycles(4);
+    set_pin("rst_div2_n", 0);
+    fork
+      begin
+        wait_cycles(30);
+        check_register(REG_STATUS, 32'h1, RESP_OKAY, 32'h1);
+      end
+    join_none
+    for (int index = 0; index < 48; index++) begin
+      @(posedge clk_core);
+      if (axi_bvalid !== 1'b1) begin
+        fail("B response dropped during rst_div2_n");
+        break;
+      end
+    end
+    set_pin("rst_div2_n", 1);
+    wait_cycles(20);
+    u_axi.hold_bready = 0;
+    wait_cycles(20);
+    check_register(REG_DEADLINE, 32'h0000_0345);
+    wait_cycles(200);
+    check_register(REG_STATUS, 32'h0, RESP_OKAY, 32'h3);
+    check_register(REG_LINK_RESETS, 1);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+
+    // two credits, loaded at the next link reset
+    write_register(REG_CREDITS, 2);
+    set_pin("rst_div4_n", 0);
+    wait_cycles(48);
+    set_pin("rst_div4_n", 1);
+    wait_cycles(60);
+    u_media.read_latency = 40;
+    u_media.write_latency = 40;
+    traffic_span = 64;
+    traffic_read_percent = 10;
+    traffic_write_percent = 10;
+    traffic_on = 1;
+    wait_cycles(400);
+    traffic_on = 0;
+    wait_idle(3000);
+
+    // no credits: requests are taken but nothing issues until credits come back
+    write_register(REG_CREDITS, 0);
+    set_pin("rst_div4_n", 0);
+    wait_cycles(48);
+    set_pin("rst_div4_n", 1);
+    wait_cycles(60);
+    commands_start = u_media.commands_captured;
+    for (int index = 0; index < 4; index++) begin
+      push_read(46'h900 + index);
+      push_write(46'h910 + index);
+    end
+    wait_cycles(300);
+    if (u_media.commands_captured != commands_start) begin
+      fail("commands issued with CREDITS at 0");
+    end
+    write_register(REG_CREDITS, CREDITS_RESET);
+    set_pin("rst_div2_n", 0);
+    wait_cycles(48);
+    set_pin("rst_div2_n", 1);
+    wait_idle(3000);
+    readback(3000);
+    check_counters(0, 4);
+    check_register(REG_CREDITS, CREDITS_RESET);
+  endtask
+
+  // Media-link resets at full load on both pins, one after the other and overlapping.
+  task automatic run_media_load();
+    power_on();
+    u_media.read_latency = 150;
+    u_media.read_jitter = 150;
+    u_media.write_latency = 150;
+    u_media.write_jitter = 150;
+    u_media.random_order = 1;
+    u_media.completion_error_percent = 5;
+    traffic_span = 512;
+    traffic_read_percent = 100;
+    traffic_write_percent = 100;
+    traffic_on = 1;
+    wait_cycles(1200);
+    pulse_reset("rst_div2_n", 48);
+    wait_cycles(1000);
+    pulse_reset("rst_div4_n", 48);
+    wait_cycles(1000);
+    set_pin("rst_div2_n", 0);
+    wait_cycles(10);
+    set_pin("rst_div4_n", 0);
+    wait_cycles(48);
+    set_pin("rst_div2_n", 1);
+    wait_cycles(10);
+    set_pin("rst_div4_n", 1);
+    wait_cycles(1000);
+    traffic_on = 0;
+    wait_idle(4000);
+    u_media.completion_error_percent = 0;
+    readback(4000);
+    check_counters(0, 3);
+  endtask
+
+  // Random knobs and traffic, with media-link resets now and then.
+  task automatic run_random();
+    int length;
+    power_on();
+    u_media.read_latency = 20 + random32() % 300;
+    u_media.read_jitter = random32() % 300;
+    u_media.write_latency = 20 + random32() % 300;
+    u_media.write_jitter = random32() % 300;
+    u_media.random_order = 1;
+    u_media.write_ready_percent = 40 + random32() % 61;
+    u_media.completion_error_percent = random32() % 5;
+    u_media.credit_delay_max = 2 + random32() % 6;
+    u_host.drs_ready_percent = 40 + random32() % 61;
+    u_host.ndr_ready_percent = 40 + random32() % 61;
+    u_host.req_gap_percent = random32() % 40;
+    u_host.rwd_gap_percent = random32() % 40;
+    traffic_span = 16 + random32() % 1000;
+    traffic_read_percent = 30 + random32() % 71;
+    traffic_write_percent = 30 + random32() % 71;
+    traffic_opcode_percent = 10;
+    traffic_poison_percent = 3;
+    traffic_on = 1;
+    for (int burst = 0; burst < 4; burst++) begin
+      wait_cycles(600 + random32() % 600);
+      if (chance(50)) begin
+        length = 40 + random32() % 40;
+        pulse_reset(chance(50) ? "rst_div2_n" : "rst_div4_n", length);
+      end
+    end
+    traffic_on = 0;
+    wait_idle(4000);
+    u_host.drs_ready_percent = 100;
+    u_host.ndr_ready_percent = 100;
+    u_host.req_gap_percent = 0;
+    u_host.rwd_gap_percent = 0;
+    u_media.completion_error_percent = 0;
+    readback(4000);
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    rng = seed * 32'h6C07_8965 + 32'h2F6B_4E1D;
+    $display("test %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "reset_clkdiv": run_reset("rst_clkdiv_n");
+      "reset_core":   run_reset("rst_core_n");
+      "reset_div2":   run_reset("rst_div2_n");
+      "reset_div4":   run_reset("rst_div4_n");
+      "watchdog":     run_watchdog();
+      "ordering":     run_ordering();
+      "registers":    run_registers();
+      "media_load":   run_media_load();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    u_scoreboard.final_check();
+    finished = 1;
+    $display("test %s ended at cycle %0d: %0d reads, %0d writes, %0d poisons, %0d errors", test_name, cycle,
+             u_scoreboard.reads_accepted, u_scoreboard.writes_accepted, u_scoreboard.poison_responses, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test %s: %0d errors", test_name, total_errors());
+    end
+    $finish;
+  end
+
+endmodule
