@@ -1,0 +1,38 @@
+# Detailed placement with design and timing repair
+source $::env(FLOW_DIR)/setup.tcl
+read_constraints
+routing_layers
+estimate_parasitics -placement
+
+# Port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalisation
+# One site of padding either side leaves room for the repair buffers below.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair
+# Setup is repaired against SS and hold against FF, both corners loaded. The
+# hold margin covers the fakeram pins, which need about 50 ps at every corner.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set report $::env(REPORT_DIR)/timing.rpt
+report_worst_slack -max -corner ss > $report
+report_tns -max -corner ss >> $report
+report_worst_slack -min -corner ff >> $report
+report_tns -min -corner ff >> $report
+report_checks -path_delay max -corner ss -group_path_count 5 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 >> $report
+report_design_area > $::env(REPORT_DIR)/area.rpt
+report_cell_usage >> $::env(REPORT_DIR)/area.rpt
+
+save_stage

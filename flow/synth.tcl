@@ -1,0 +1,81 @@
+# Synthesis of brotula_vma, flat, mapped to ASAP7 at the SS corner
+yosys -import
+
+set top brotula_vma
+set out $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# Cell libraries
+# The first threshold voltage named gives the flops, tie cells and clock buffers.
+set vt_list $::env(VT_LIST)
+set primary [string map {VT ""} [lindex $vt_list 0]]
+set libs {}
+foreach vt $vt_list {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+  }
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs {}
+foreach macro $::env(MACROS) {
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+set dont_use_args {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use_args -dont_use $pattern
+}
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+
+# Sources
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}$macro_libs
+set files [split [string trim [exec python3 -c {
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["files"]))
+} $::env(DESIGN_JSON)]] "\n"]
+set blackboxes {}
+foreach macro $::env(MACROS) {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$blackboxes {*}$files
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis
+synth -flatten -top $top -noabc -run :fine
+synth -top $top -noabc -run fine:
+chformal -remove
+delete t:\$print
+
+# Register names
+# Each flop is named after the register that it drives, so that equivalence and
+# scan reports can name it.
+yosys rename -wire
+opt -purge
+
+# Flops and logic
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_list 0]_SS_nldm_220123.lib {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
+puts $handle "set_load 3.898"
+close $handle
+abc -script $::env(FLOW_DIR)/abc.script {*}$lib_args {*}$dont_use_args \
+  -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+
+# Reports and netlist
+tee -o $out/check.rpt check
+tee -o $out/cells.rpt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
