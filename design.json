@@ -14,6 +14,7 @@
     "rtl/vma_regs.sv",
     "rtl/vma_fifo.sv",
     "rtl/vma_fifo2.sv",
+    "rtl/vma_index_decoder.sv",
     "rtl/vma_entry_finder.sv",
     "rtl/vma_entry_state.sv",
     "rtl/vma_completion.sv",
