@@ -20,6 +20,9 @@ DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x32
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
+# Checks that CI runs through the sign-off command
+CI_CHECKS ?= lock,design,bench
+
 # Macro groups, by instance name
 WRITE_BUFFER_MACROS ?= *u_write_buffer.*
 READ_BUFFER_MACROS ?= *u_read_buffer.*
@@ -85,9 +88,47 @@ $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha
 	  echo "$* $$((SECONDS - start)) s" > $(@D)/runtime.txt
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place_detail/$(TOP).odb
+CHECK_STAGE ?= place_detail
+check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	CHECK_DB=$< CHECK_CHAINS=$(BUILD)/scan_stitch/scan_chains.rpt CHECK_SETTINGS=$(FLOW_DIR)/setup.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Constraints, macros and supplies on the placed design
+# A warning from reading the SDC (a name that matches nothing) fails the gate too.
+check-placed: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	@STAGE_INPUT=$< openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(BUILD)/check_placed.log $(FLOW_DIR)/check_placed.tcl > /dev/null \
+	  || { grep MISS $(BUILD)/check_placed.log | head -n 20; exit 1; }
+	@if grep -E '^\[(WARNING|ERROR) (STA|ORD)-' $(BUILD)/check_placed.log | grep -vE 'STA-(1212|1140|1111)'; then \
+	  echo "check-placed: warnings while reading the design or its constraints"; exit 1; fi
+	@grep -E 'CHECK PASSED' $(BUILD)/check_placed.log
+
+# Sign-off's early run: constraints and taps before routing
+early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
+
+# Protocol models (outside CI)
+.PHONY: model model-check-broken test test-function test-reference test-flow check-placed early
+model:
+	$(MAKE) -C model
+model-check-broken:
+	$(MAKE) -C model check-broken
+
+# Continuous integration: function, reference model, flow through placement
+test: test-function test-reference test-flow
+
+test-function:
+	signoff lock
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff/function -j $(THREADS)
+
+test-reference:
+	/usr/bin/python3 -m pytest -q tests
+
+test-flow:
+	$(MAKE) scan_stitch
+	$(MAKE) check-placed CHECK_STAGE=scan_stitch
+	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
+	$(MAKE) early CHECK_STAGE=scan_stitch
 
 clean:
 	rm -rf $(BUILD)

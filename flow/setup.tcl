@@ -55,6 +55,13 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
+# Every stage ends with the supplies tied, since swaps and repairs add cells
 proc save_stage {} {
+  set block [ord::get_db_block]
+  if {[$block findNet VDD] ne "NULL"} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+  }
   write_db $::env(STAGE_OUTPUT)
 }
