@@ -21,7 +21,10 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+if {[catch {check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement.rpt} result]} {
+  write_db $::env(REPORT_DIR)/unchecked.odb
+  error "check_placement failed, see check_placement.rpt: $result"
+}
 
 # Reports
 estimate_parasitics -placement

@@ -1,0 +1,55 @@
+# Brotula-VMA
+
+Brotula-VMA is the CXL.mem variable-latency media adapter of a persistent-memory expander. It
+takes fixed-timing CXL.mem requests from the CXL controller on its west edge, tracks each one in
+a 512-entry tracker, issues it to the persistent-media controller on its east edge as a split
+transaction, and matches the media's answer back to the host tag. Writes are posted (NDR as soon
+as the line is buffered), and a watchdog returns a poisoned DRS for any read that the media has
+not answered by a programmed deadline. The block is one flat level, `brotula_vma`, implemented
+from SystemVerilog to GDS in ASAP7 at 850 MHz with twelve SRAM macros and three synchronous
+clocks (clk_core, clk_div2, clk_div4) plus scan_clk.
+
+![Placed layout](runs/layout_placed.png)
+
+## Targets and measured results
+
+Not signed off. Each figure names the commit and run that produced it; runs are recorded in
+[runs/](runs/).
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Read throughput, cycles per line (workload) | 2.0 | see runs/ | | open |
+| Write throughput, cycles per line (workload) | 2.0 | see runs/ | | open |
+| Read return, core cycles | 8 | | | |
+| Watchdog poison, core cycles after the deadline | 640 | | | |
+| Setup and hold, func and shift, SS and FF | met | not routed yet | | open |
+| Insertion delay clk_core / divided clocks | 350 / 420 ps | no clock tree yet | | open |
+| Skew in each domain and at crossings | 80 ps | no clock tree yet | | open |
+| SLVT share of cells | 32% | | | |
+| Static IR drop per rail | 3% | not run | | open |
+| Placed cells | about 50,000 planned | | | open |
+
+## Using the repository
+
+The project needs these tools on the path: Yosys (with read_slang), OpenROAD, Verilator, Icarus
+Verilog, KLayout, Debian's rumur for the protocol models, and `signoff`, the sign-off command of
+this machine, which judges everything the project builds. Only its `SIGNOFF PASS` counts as
+signed off.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test command: lock, design and bench checks of `signoff`, the reference model's tests, and the flow through scan stitching with the placed-design checks and the early sign-off run |
+| `make` | the flow to detailed placement, one database per stage under build/flow |
+| `make model` | both Murphi models of the entry protocol (outside CI, a few minutes) |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+
+`build/` is a link to a folder outside the checkout (for example `/var/cache/brotula/build`). A
+stage is redone when the content of its inputs changes.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the block's specification, with its floorplan and clocking
+- [doc/interface.rst](doc/interface.rst): ports, registers, resets and ordering, enough to verify from
+- [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for the chip top
+- [model/protocol/README.rst](model/protocol/README.rst): the protocol models and what they found
