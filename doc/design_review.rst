@@ -2,11 +2,14 @@
 Brotula-VMA design review
 ==========================
 
-The architecture was reviewed before any design work by engineers who had no part in it, working
-concrete cases through it by reading and arithmetic. Cases 1 to 10 come from that review. The
-micro-architecture that followed changed the architecture in places and was reviewed the same
-way, which gave cases R2-1 to R2-6. Every fix is in the specification. The last column names
-the testbench run (``+test=NAME``) or flow run that covers each case.
+The architecture was reviewed before any design work by readers who had no part in it. They
+worked concrete cases through it by reading and arithmetic, with nothing run, and cases 1 to 10
+come from that review. Cases R2-1 to R2-6 came from a second reading of the plan after the
+micro-architecture had changed it in places, again with nothing run. Case W-1 was found while
+deriving the workload run, and the first RTL showed it on the testbench. Cases M-1 to M-8 were
+found by the two protocol models (``model/protocol/README.rst``). Every fix is in the
+specification. The last column names the testbench run (``+test=NAME``) or flow run that
+covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -22,23 +25,22 @@ the testbench run (``+test=NAME``) or flow run that covers each case.
        an 850-cycle media read latency, reads ran at 8.2 GB/s instead of 27.2 GB/s, and the
        depth no longer mattered.
      - serious
-     - The line is taken from a free list when the media returns the data, and media_rd_ready
-       falls only when lines run short. The id is the entry index alone.
-     - +test=workload, reads only, media read latency 850 cycles
+     - The line is taken when the media returns the data, and media_rd_ready falls only when
+       lines run short.
+     - +test=workload
    * - 2
      - A write-buffer line held until the media completion filled all 128 lines after 256
        cycles at a 1 us completion latency, then ran at 8.2 GB/s.
      - serious
-     - The line is freed when the media accepts its data. The tracker entry stays until the
-       completion.
-     - +test=workload, writes only, completion latency 850 cycles
+     - The line is freed when the media accepts its data.
+     - +test=workload
    * - 3
      - The sweep figure assumed reads spread over both TS macros. With every read on even
        entries at line rate, TS0 scans one slot in two (512 cycles), and poison tag reads
        competed with allocation for TRK0.
      - minor
-     - A scan pointer per TS macro, reads alternating between parities, poison tag reads
-       above allocation. The bound is 512 cycles plus the pipeline, inside 640.
+     - A scan pointer per TS macro and reads alternating between parities. The bound is 512
+       cycles plus the pipeline, inside 640.
      - +test=latency, every read on one TS macro, bench_max_poison_cycles
    * - 4
      - No divided-clock edge was given at the boundary. A neighbour dividing clk_core itself
@@ -62,15 +64,15 @@ the testbench run (``+test=NAME``) or flow run that covers each case.
      - After rst_div2_n at full load the media dropped its queue, but the credit count still
        showed every credit in use. The replay had no credit and Req and RwD stalled for good.
      - serious
-     - On a media-link reset the credit count is reloaded, writes whose data the media
-       accepted are complete, expired reads are freed and the rest is replayed in order.
-     - +test=media_reset_load, message model
+     - On a media-link reset the credit count is reloaded, the pending write ids are cleared,
+       expired reads are freed and the rest is replayed in order.
+     - +test=media_load, +test=reset_div2, +test=reset_div4, message model
    * - 7
      - The register file shared the media data reset. With a B response pending, rst_div2_n
        cleared bvalid, so the AXI master waited for ever and DEADLINE returned to its default.
      - serious
      - The register file is reset by rst_core_n alone.
-     - +test=reset_div2 with a B response pending, +test=registers
+     - +test=registers (B response pending across rst_div2_n), +test=reset_div2
    * - 8
      - Pair channels of 10 um gave 442 usable vertical tracks for about 530 nets out of the
        1,042 pins of a macro pair.
@@ -97,16 +99,15 @@ the testbench run (``+test=NAME``) or flow run that covers each case.
      - serious
      - media_wr_poison added. The media stores the mark with the line and returns it as
        media_rd_error.
-     - +test=ordering, a poisoned write followed by a read of the line
+     - +test=ordering (poisoned host writes read back), message model
    * - R2-2
-     - Nothing stopped the media from completing a write on its command alone. The entry was
-       freed and reused while the line still waited in the write buffer, and the old data went
-       out under the new owner's id.
+     - The plan let the media echo an id on either answer port. A read error reported on
+       media_cpl left the read waiting for the watchdog, and a write completed on its command
+       alone let its entry be reused while the line still waited in the write buffer.
      - serious
-     - The media answers a write only after accepting its data. The entry moves from WR_HELD
-       to WR_SENT on acceptance and is freed on the completion.
-     - The testbench's media model checks the rule in every run, +test=media_reset_load,
-       message model
+     - A read is answered on media_rd only and a write on media_cpl only, each exactly once,
+       and a write only after its data has been accepted.
+     - The testbench's media model keeps the rule in every run, message model
    * - R2-3
      - Write data on clk_div2 could reach the media before its command on clk_div4. A link
        reset between them left the media with data and no command, which it dropped, while
@@ -114,34 +115,107 @@ the testbench run (``+test=NAME``) or flow run that covers each case.
      - serious
      - Write data is offered only after the clk_div4 edge that captured its command, in
        command order. The media keeps accepted data with its command through a reset.
-     - Bench check of the media_wr order in every run, +test=media_reset_load, message model
+     - Media model check of the media_wr order in every run, +test=ordering, +test=media_load,
+       message model
    * - R2-4
-     - media_rd_ready fell only when no read-buffer line was free. Ready is a clk_div2 flop
-       fed from a core register, and a line is counted only at E2, so up to two answers
-       already transferred found no line and their reads got no DRS.
+     - The plan replayed every unanswered command "in its original order", but the tracker
+       keeps no issue order. Walking the entries by index sent two writes to one line in
+       either order, so the media could keep the older line after the host had the newer NDR.
      - serious
-     - media_rd_ready is 0 while fewer than 4 lines are free.
-     - +test=workload with s2m_drs_ready throttled until the read buffer fills
+     - Writes replay first, from the write-buffer ring, which is NDR order. Reads follow in
+       entry-index order.
+     - +test=ordering (two writes to one line still buffered at a link reset), message model
    * - R2-5
      - rst_div2_n alone left the clk_div4 queue running with a staged command and captured
        completions. The media then answered the stale command as well as its replay, and the
        second answer could reach an entry already reused by a new read.
      - serious
-     - Either media reset resets both media units and their crossing stages in the core.
-     - +test=reset_div2, +test=reset_div4, +test=media_reset_load
+     - Either media reset resets both media units and their clk_core crossing stages.
+     - +test=reset_div2, +test=reset_div4, +test=media_load
    * - R2-6
      - The replay freed expired reads and reissued only those inside their deadline. A read
        past its deadline that the sweep had not yet reached was neither, so the host never got
        a DRS for it.
      - serious
-     - Every read still waiting is reissued whatever its deadline and keeps its arrival time.
-       A read waiting for its poison tag read is freed after the poison is queued.
-     - +test=media_reset_load with a read held past its deadline across the reset, message
-       model
+     - The replay decides by entry state alone. Expired reads are freed, and every other read
+       is reissued, even past its deadline, keeping its arrival time.
+     - Message model. No bench run yet holds a read past its deadline across a link reset.
+   * - W-1
+     - Both directions at line rate with 850-cycle read and write-completion latencies need
+       about 430 outstanding reads plus 430 outstanding writes, above any allowed depth (384
+       to 768). With entries shared, the first RTL ran the workload at 4.7 cycles per read
+       line and 2.8 per write line.
+     - serious
+     - Write completions use their own ids. Bit 9 of the media id marks a write, whose bits
+       8:0 come from a table of 512 write ids. The entry is freed when the media accepts the
+       data and the write id by the completion.
+     - +test=workload
+   * - M-1
+     - Found by the message model. An answer after an expiry but before the poison tag read
+       freed the entry, so the queued tag read found a reused entry and the poison went to
+       the wrong host tag.
+     - serious
+     - The entry moves to RD_LATE, and the tag read frees it.
+     - +test=watchdog (answers swept across the deadline on both parities), message model
+       (``make -C model check-broken``)
+   * - M-2
+     - Found by the update model. With a read return taking priority over the tag-read mark
+       on one entry in one cycle, the entry stayed RD_LATE for ever and the next replay never
+       ended.
+     - serious
+     - Both apply, and the entry is freed.
+     - +test=watchdog
+   * - M-3
+     - Found by the update model. A pre-registered free index loaded from the previous state
+       handed out an entry allocated in the current cycle a second time.
+     - serious
+     - Free entries are marked RESERVED as they enter a per-parity queue of indices, so each
+       is handed out once.
+     - +test=workload, +test=random (seeds 1 and 2)
+   * - M-4
+     - Found by the update model. A read and a write needing the same parity's index in one
+       cycle took one entry twice.
+     - serious
+     - Writes take their spare entries only in cycles without a read allocation and keep back
+       the index that an admitted read may need.
+     - +test=latency (reads with one parity full), update model
+       (``make -C model check-broken``)
+   * - M-5
+     - Found by the update model. The two TS macros can each give an expiry in one cycle, and
+       an update that took one lost the other until the next sweep, past the 640-cycle bound.
+     - serious
+     - The update takes one expiry per macro. A result that finds the tag-read queue full is
+       dropped and found again.
+     - +test=watchdog (32 reads answered long after the deadline)
+   * - M-6
+     - Found by the update model. Freeing the accepted writes by a walk that overlapped the
+       reissue freed a replayed write whose data had just been accepted again, and its
+       completion reached a free or reused entry.
+     - serious
+     - All of them are cleared in one cycle before any write is reissued. With write ids this
+       is the clearing of every pending id.
+     - +test=media_load, +test=ordering
+   * - M-7
+     - Found by the message model. A data-accepted mark in flight when a link reset started
+       was lost, and the replay sent that write a second time. The data stayed right.
+     - minor
+     - The mark is still taken.
+     - +test=ordering, +test=media_load
+   * - M-8
+     - Found by the update model. An entry freed and allocated again while its TS read was in
+       flight expired the new read from the old timestamp.
+     - serious
+     - A scan result is discarded when its entry was allocated or answered while it was in
+       flight.
+     - +test=watchdog, +test=random (seeds 1 and 2)
 
-These cases were also worked through and found sound: fill and drain of a buffer pair at full
-rate in both directions, the read return within 8 core cycles, command and completion slots at
-full rate, the switch between shift and func, a completion and an expiry on one entry in one
-cycle, late answers after expiry, timestamp wrap, DEADLINE writes in mid-traffic, die size and
-pin counts per edge, port budgets with 3% uncertainty, and the divided clocks' insertion
-budget with LVT tree cells.
+The model counterexamples are not yet reproduced cycle for cycle on the bench. No run stalls
+the DRS channel during a late answer (M-1, M-2), uses DEADLINE 0 with an entry reused within two
+cycles (M-8), or asserts a link reset in the clk_div2 cycle after a media_wr transfer (M-7).
+
+These cases were also worked through in the first review and found sound: fill and drain of a
+buffer pair at full rate in both directions, the read return within 8 core cycles, command and
+completion slots at full rate, the switch between shift and func, a completion and an expiry
+on one entry in one cycle, late answers after expiry, timestamp wrap, DEADLINE writes in
+mid-traffic, die size and pin counts per edge, port budgets with 3% uncertainty, and the
+divided clocks' insertion budget with LVT tree cells.

@@ -11,7 +11,8 @@ Clocks and phase outputs
 ========================
 
 The top supplies clk_core at 850 MHz and scan_clk at 200 MHz, both on the south edge.
-scan_clk is used only in shift, with test_mode and scan_enable at 1. In func both are 0.
+scan_clk is used only in shift, with test_mode and scan_enable at 1. In func both are 0, and the
+top ties scan_clk low outside scan test. The func constraints hold it at 0.
 
 clk_div2 and clk_div4 are made inside the block and are not brought out. The media controller
 and the AXI master run on the top's clk_core and take their divided edges from div2_phase and
@@ -38,8 +39,9 @@ asserted.
 
 rst_clkdiv_n is not asserted again after power-on. rst_core_n resets the whole block, and the
 media controller must be reset with it. rst_div2_n and rst_div4_n each reset the media link,
-and the media controller's port must be reset with either of them. The register file keeps
-its contents through a media-link reset.
+and the media controller's port must be reset with either of them. A media-link reset pulse
+must last at least 8 clk_core cycles. The register file keeps its contents through a
+media-link reset.
 
 Port budgets
 ============
@@ -87,6 +89,13 @@ Port budgets
 
 The top owns the budget columns, counted from the clock's edge at the boundary. Minimum delays
 are 0. The block keeps the rest of the period less the setup uncertainty (3% of the period).
+
+In shift every register runs on scan_clk, and the tester drives every input and strobes every
+output within 2 ns of its scan_clk edge. This budget holds on every pin, functional pins
+included, and leaves the block 3 ns of the 5 ns period.
+
+In both modes every input, clocks included, is assumed to be driven by a BUFx4_ASAP7_75t_R, and
+every output to see a load of 10 fF. The top must stay within these.
 
 Pins
 ====
@@ -136,12 +145,13 @@ being that 3%.
 Media controller
 ================
 
-The media controller must follow the obligations in the interface specification (section
-"Media controller obligations"). In short, it clocks the media links from the phase outputs,
-captures every command slot and returns credits as it dequeues commands, executes one line's
-commands in queue order, answers every read once on media_rd and every write once on
-media_cpl after taking its data, stores the write poison mark with the line, and keeps
-accepted writes through a link reset while dropping every other command.
+The media controller must follow the obligations in the interface specification (section "Media
+controller obligations"). In short, it clocks the media links from the phase outputs, captures
+every command slot and returns credits as it dequeues commands, echoes the 10-bit media id of
+each command (bit 9 set for a write), executes one line's commands in queue order, answers
+every read once on media_rd and every write once on media_cpl after taking its data, stores the
+write poison mark with the line, and keeps accepted writes through a link reset while dropping
+every other command.
 
 Hand-off views
 ==============

@@ -251,8 +251,23 @@ S2M DRS
 Media links
 ===========
 
-The media transaction id is the tracker entry index, 0 to TRACKER_DEPTH - 1. A line crosses
-the media data links as one 512-bit beat, byte 0 in bits 7:0.
+A media id is 10 bits and names a read or a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bit 9
+     - Bits 8:0
+   * - 0
+     - A read: its tracker entry, 0 to TRACKER_DEPTH - 1.
+   * - 1
+     - A write: its write id, 0 to 511. The id is taken when the write's command enters the
+       issue queue (at its NDR, or when the replay reissues it) and is pending until its
+       completion on media_cpl.
+
+The block never has two pending commands with one id. A line crosses the media data links as
+one 512-bit beat, byte 0 in bits 7:0.
 
 Media data
 ----------
@@ -280,7 +295,7 @@ Media data
      - out
      - 10
      - undefined
-     - Entry index of the write.
+     - Media id of the write (bit 9 is 1).
    * - media_wr_data
      - out
      - 512
@@ -305,7 +320,7 @@ Media data
      - in
      - 10
      -
-     - Entry index of the read being answered.
+     - Media id of the read being answered (bit 9 is 0).
    * - media_rd_data
      - in
      - 512
@@ -346,7 +361,7 @@ The queues carry four slots in each clk_div4 cycle. Slot k of a field of width W
      - out
      - 40
      - undefined
-     - 4 x 10, entry index.
+     - 4 x 10, media id.
    * - media_cmd_addr
      - out
      - 184
@@ -366,7 +381,7 @@ The queues carry four slots in each clk_div4 cycle. Slot k of a field of width W
      - in
      - 40
      -
-     - 4 x 10, entry index of the write.
+     - 4 x 10, media id of the write.
    * - media_cpl_status
      - in
      - 8
@@ -383,7 +398,8 @@ Registers port
 ==============
 
 AXI4-Lite with a 12-bit byte address and 32-bit data. The block takes one write and one read
-at a time.
+at a time. A ready is 1 for a single clk_div2 cycle, one cycle after the block has captured
+its valid, and W is taken only after AW.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +434,7 @@ at a time.
      - out
      - 1
      - 0
-     - Raised only after AW has been taken.
+     -
    * - axi_wdata
      - in
      - 32
@@ -501,7 +517,7 @@ Clocks, resets, phase and test
      - in
      - 1
      -
-     - 200 MHz (5.0 ns), asynchronous, used in shift only.
+     - 200 MHz (5.0 ns), asynchronous, used in shift only and held low otherwise.
    * - rst_clkdiv_n
      - in
      - 1
@@ -688,8 +704,8 @@ budget, which is the time the neighbour has before its capturing edge.
 Registers
 =========
 
-The registers are 32 bits wide at word offsets. An offset that is not in the table, including
-any address with bits 1:0 not zero, is unmapped.
+The registers are 32 bits wide at word offsets. An offset that is not in the table is
+unmapped, and so is any address with bits 1:0 not zero.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +736,8 @@ any address with bits 1:0 not zero, is unmapped.
      - STATUS
      - RO
      - live
-     - Bit 0 media link in reset, bit 1 replay running, bits 25:16 entries in use.
+     - Bit 0 media link in reset, bit 1 replay running, bits 25:16 tracker entries in use.
+       The count leaves out the two spare write entries and lags by up to 64 core cycles.
    * - 0x010
      - READS
      - RO
@@ -740,7 +757,7 @@ any address with bits 1:0 not zero, is unmapped.
      - LATE
      - RO
      - 0
-     - Media read answers dropped because their entry was not waiting for one.
+     - Media read answers dropped because their id was not a waiting read.
    * - 0x020
      - WRITE_ERRORS
      - RO
@@ -772,6 +789,8 @@ Power-on
 
 Every reset is asserted together. rst_clkdiv_n is released at least 16 clk_core cycles
 before the other three, which may then be released in any order. clk_core runs throughout.
+The media link leaves reset with the core and the replay walks the empty tracker, so
+m2s_req_ready and m2s_rwd_ready rise about 81 clk_core cycles after rst_core_n is released.
 
 rst_clkdiv_n alone
 ------------------
@@ -795,19 +814,21 @@ The divider and the phase outputs keep running.
 rst_div2_n or rst_div4_n alone
 ------------------------------
 
-Either pin is a media-link reset, and either one resets both media links. While it is in
-effect media_wr_valid, media_rd_ready, media_cmd_valid and media_cpl_ready are 0, and
-STATUS bit 0 is 1. m2s_req_ready and m2s_rwd_ready are 0 from the start of the link reset to
-the end of the replay (STATUS bit 1). A write whose first beat was taken before the link reset
-finishes normally afterwards. DRS lines, NDRs and poisons keep flowing throughout. The
-register file is not reset, so no register changes and no AXI response is dropped.
+Either pin is a media-link reset, and either one resets both media links. A pulse must last at
+least 8 clk_core cycles, so that both divided domains see it. While it is in effect
+media_wr_valid, media_rd_ready, media_cmd_valid and media_cpl_ready are 0, and STATUS bit 0 is
+1. m2s_req_ready and m2s_rwd_ready are 0 from the start of the link reset to the end of the
+replay (STATUS bit 1). A write whose first beat was taken before the link reset finishes
+normally afterwards. DRS lines and poisons keep flowing throughout, and so do NDRs already
+queued. The register file is not reset, so no register changes and no AXI response is dropped.
 
 When both media links are out of reset, the block replays what the media did not keep.
 
 1. The credit count is loaded from CREDITS.
-2. Writes whose data the media accepted on media_wr before the reset are complete. Their
-   completions will not come and are not needed.
-3. Every other write is sent again, command and data, in NDR order.
+2. Every pending write id is cleared. Writes whose data the media accepted on media_wr before
+   the reset are complete, and their completions will not come.
+3. Every other write whose NDR was sent is sent again, command and data, in NDR order. Each
+   takes a write id again as its command enters the issue queue.
 4. Every read that is still waiting for its media answer is sent again in entry-index order,
    even if its deadline has passed, and keeps its arrival time for the watchdog. A read that
    the watchdog has poisoned is not sent again.
@@ -828,7 +849,7 @@ The block relies on the media controller for these rules.
 3. It executes commands to one line in command-queue order.
 4. It answers each read exactly once on media_rd, errors included, and each write exactly once
    on media_cpl, only after the write's data has been accepted on media_wr.
-5. It answers in any order, but only ids of reads issued since the last media-link reset.
+5. It answers in any order, but only commands issued since the last media-link reset.
 6. It stores media_wr_poison with the line and returns it as media_rd_error on every later
    read of that line.
 7. Its port is reset with rst_core_n and with each media-link reset. Through a link reset it
@@ -861,8 +882,10 @@ Where requests meet
    * - Media answer after the read expired
      - Dropped before it takes a read-buffer line, counted in LATE. The host gets the poison
        and nothing more.
-   * - Media answer for an entry that is not waiting for one (free, or a write)
+   * - Media read answer whose id is not a waiting read (a free entry, or bit 9 set)
      - Dropped and counted in LATE.
+   * - Write completion for a write id that is not pending
+     - Dropped and not counted.
    * - Read data and a poison ready for DRS together
      - They alternate, line by line.
    * - Two outstanding requests with one host tag
@@ -873,6 +896,9 @@ Where requests meet
      - media_rd_ready is 0 until lines are freed by DRS. It is 0 only then or in reset.
    * - No free tracker entry, no free write-buffer line or a full issue queue
      - m2s_req_ready or m2s_rwd_ready is 0 until one frees.
+   * - The write id for the next NDR still pending (511 later writes issued before its
+       completion)
+     - The NDR waits until that completion arrives.
    * - No credit held
      - No command is sent. Reads wait and may be poisoned by the watchdog.
    * - DEADLINE written while reads wait
@@ -915,8 +941,8 @@ A read that has no answer by DEADLINE + 640 cycles after its Req transfer has it
 then. In between either outcome is correct, but there is exactly one DRS line. No poison comes
 before DEADLINE cycles have passed.
 
-Line rate in both directions needs TRACKER_DEPTH entries to cover the time that entries are
-held, about half a line per cycle each way. At depth 512 the media read latency and the write
-completion latency together must stay below about 1,000 core cycles, and either one alone
-below about 1,000 when only that direction is loaded. With the reset value of CREDITS the
-media controller must return a credit within about 20 core cycles of capturing its command.
+Line rate needs tracker entries for the reads in flight, about half the media read latency
+in core cycles, and write ids for the writes, about half the write completion latency. At
+depth 512 both directions reach line rate with a media read latency up to about 980 core cycles
+and a write completion latency up to about 1,000. With the reset value of CREDITS the media
+controller must return a credit within about 20 core cycles of capturing its command.

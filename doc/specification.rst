@@ -34,8 +34,8 @@ The block is organised as a set of units, all in one level.
        registers and the DRS arbiter.
    * - tracker
      - clk_core
-     - Entry and buffer allocation, entry state, the issue queue, completion matching and
-       replay after a media-link reset.
+     - Entry and buffer allocation, entry state, write ids and completions, the issue queue
+       and replay after a media-link reset.
    * - watchdog
      - clk_core
      - Timestamp scan against DEADLINE, expiry events into the entry-state update, poison
@@ -69,10 +69,10 @@ which is the load enable of that channel's output register.
 Tracker entries
 ---------------
 
-The tracker holds ``TRACKER_DEPTH`` entries, 512 in the planned build. The fields of an
-entry (line address, opcode, host tag and, for a write, its write-buffer line) live in the
-two TRK macros. Entry e lives in row e>>1 of macro TRK(e&1), so even and odd entries sit in
-different macros. The arrival timestamp of a read lives in the same row of TS(e&1).
+The tracker holds ``TRACKER_DEPTH`` entries, 512 in the planned build. A TRK row holds the
+line address and host tag of its entry, nothing more. Entry e lives in row e>>1 of macro
+TRK(e&1), so even and odd entries sit in different macros. The arrival timestamp of a read
+lives in the same row of TS(e&1).
 
 The entry state lives in flops, three bits an entry, because a media answer and a watchdog
 expiry on one entry must both be settled in a single core cycle.
@@ -85,45 +85,70 @@ expiry on one entry must both be settled in a single core cycle.
      - Meaning
    * - FREE
      - Not in use.
+   * - RESERVED
+     - Free, and waiting in its parity's queue of free indices.
    * - RD_WAIT
      - Read issued, waiting for the media's answer.
    * - RD_TAGREAD
      - Read expired, its host tag not yet read for the poison.
+   * - RD_LATE
+     - The media answered after the expiry but before the tag read. The answer was dropped,
+       and the tag read frees the entry.
    * - RD_EXPIRED
      - Poison queued or sent, waiting for the late media answer.
    * - WR_HELD
-     - Write allocated, its line in the write buffer.
-   * - WR_SENT
-     - The media accepted the write's data, waiting for its completion.
+     - Held by a write, from before its first beat until the media accepts its data.
 
-One entry-state update per cycle handles, each on its own entry index, a read allocation, a
-write allocation, a read-return check, a write completion, a data-accepted mark, a watchdog
-expiry, a tag-read mark and replay frees. When a read return and an expiry hit one entry in
-the same cycle, the return wins.
+One entry-state update per cycle handles, each on its own entry index, two reservations (one
+per parity), a read allocation, a write allocation, a read-return check, two watchdog
+expiries (one per TS macro) and one mark. The mark port is shared, in this priority, by the
+data-accepted mark of a write, the tag-read mark and the replay walk. When a read return and an
+expiry hit one entry in the same cycle, the return wins. A read return and the tag-read mark on
+one entry in the same cycle both apply, and the entry is freed.
 
-Reads alternate between even and odd entries and writes take the other parity. If the wanted
-parity has no free entry, the other one is used. Each parity has a pre-registered free index,
-so allocation costs no search in the cycle that needs it. The media transaction id is the
-entry index (10 bits), which the media echoes on its answers.
+Each parity has a finder that picks free entries a group of sixteen rows at a time, marks them
+RESERVED and pushes their indices into a small queue. An index is therefore handed out once,
+even when the state maps lag the allocations by a cycle or two. Reads take an index at
+acceptance and alternate between even and odd entries, using the other parity when the wanted
+one has no index ready. The write buffer keeps two spare entries in WR_HELD. It takes them from
+the parity that the next read will not use, only in cycles without a read allocation, and keeps
+back the index that a read already admitted may still need.
+
+Media ids
+---------
+
+A media id is 10 bits. A read's id has bit 9 at 0 and its tracker entry in bits 8:0. A write's
+id has bit 9 at 1 and its write id in bits 8:0. Reads are answered on media_rd and writes on
+media_cpl, so the two kinds never meet on one link.
+
+Write ids come from a table of 512 pending bits. They are handed out in NDR order, so the write
+id of a line is the number of writes before it, modulo 512. An id becomes pending when the
+write's command enters the issue queue and is freed by its completion on media_cpl. An NDR
+waits while the id it would take is still pending. A completion for an id that is not pending
+is dropped. A completion with a nonzero status is counted in WRITE_ERRORS.
+
+A write therefore holds its tracker entry and its write-buffer line only until the media
+accepts its data, and its write id until the completion. Reads alone hold entries for the media
+latency (see throughput).
 
 Request flow and issue order
 ----------------------------
 
-A read is allocated an entry when it is accepted. In the same pass its fields are queued for
-a TRK write, its timestamp (a free-running 32-bit count of core cycles) is written to TS, and
-its command enters the issue queue.
+A read is allocated an entry when it is accepted. In the same pass its address and tag are
+queued for a TRK write, its timestamp (a free-running 32-bit count of core cycles) is written to
+TS, and its command enters the issue queue.
 
-A write is allocated an entry and a write-buffer line on its first beat. The two beats are
-written into the line, and once both are in, the NDR is queued and the write's command
-enters the issue queue in the same cycle.
+A write takes a spare entry and the tail line of the write-buffer ring on its first beat, and
+queues its TRK write. The two beats are written into the line, and once both are in, the NDR is
+queued with the next write id. The command enters the issue queue when the NDR transfers.
 
 Commands therefore leave in the order in which their requests became visible to the host, a
-read at acceptance and a write at its NDR. The issue queue is one in-order FIFO of 16
-commands (entry index, write flag, address). When a read is accepted in the same cycle as a
-write's NDR, the write enters first. The queue drains one command per core cycle into the
-four command slots of the next clk_div4 beat, slot 0 first, as long as a credit is held. The
-media controller executes commands to one line in queue order, so a read returns the data of
-every write whose NDR came before it, and the write buffer is never searched by address.
+read at acceptance and a write at its NDR. The issue queue is one in-order FIFO of 16 commands
+(media id, write flag, address). When a read is accepted in the same cycle as a write's NDR,
+the write enters first. The queue drains one command per core cycle into the four command slots
+of the next clk_div4 beat, slot 0 first, as long as a credit is held. The media controller
+executes commands to one line in queue order, so a read returns the data of every write whose
+NDR came before it, and the write buffer is never searched by address.
 
 Pipeline
 ========
@@ -145,9 +170,9 @@ clk_core edge) at which media_rd transfers and the media data unit captures it.
    * - E1
      - Crossing flop in clk_core.
    * - E2
-     - Entry-state check (an answer for an entry that is not RD_WAIT is dropped here and
-       counted as late). A line is taken from the pre-registered free-list head. The TRK read
-       for the host tag is issued in this stage on TRK(e&1).
+     - Entry-state check (an answer whose id is not a RD_WAIT entry is dropped here and
+       counted as late). The next line of the read-buffer ring is taken. The TRK read for the
+       host tag is issued in this stage on TRK(e&1).
    * - E3
      - First half of the line written to the even macro of its read-buffer pair.
    * - E4
@@ -162,40 +187,49 @@ clk_core edge) at which media_rd transfers and the media data unit captures it.
 With s2m_drs_ready high and no other DRS traffic, the first DRS beat transfers at E8, which
 is exactly the 8-cycle bound. The pipeline has no cycle to spare, so a stage added during
 timing closure breaks the bound. The second beat follows at E9 from the odd macro, read at
-E5. The line is freed after its second beat leaves. A line that meets a busy DRS channel
-waits in the read buffer.
+E5. The read buffer is a ring of 128 lines, filled and drained in arrival order, and a line is
+freed after its second beat leaves. A line that meets a busy DRS channel waits in the read
+buffer, and the lines behind it wait too.
 
 Write path
 ----------
 
 The write path runs from RwD to the media in these steps.
 
-1. The first beat takes an entry (WR_HELD) and the tail line of the write-buffer ring. The
-   TRK write of its fields is queued.
+1. The first beat takes one of the two spare WR_HELD entries and the tail line of the
+   write-buffer ring. The TRK write of its address and tag is queued.
 2. Each beat is written into its half of the line (first beat to the even macro of the pair,
    second to the odd one) in the fill phase described under the port schedule.
-3. Once both halves are in, the NDR is queued and the command enters the issue queue.
-4. The command goes out in a clk_div4 slot. The line may be drained from the second
-   clk_div4 edge after its command was staged, when the media is known to have captured the
-   command.
-5. Lines are drained in ring order into the two-entry write FIFO of the media data unit,
+3. Once both halves are in, the NDR is queued with the next write id.
+4. When the NDR transfers, the command enters the issue queue and the write id becomes
+   pending.
+5. The command goes out in a clk_div4 slot. The line may be drained from the second clk_div4
+   edge after its command was staged, when the media is known to have captured the command.
+6. Lines are drained in ring order into the two-entry write FIFO of the media data unit,
    which offers them on media_wr.
-6. When media_wr transfers, the line is freed and the entry moves to WR_SENT.
-7. The completion frees the entry. A nonzero status is counted in WRITE_ERRORS.
+7. When media_wr transfers, the line is freed, and the data-accepted mark crosses to the core
+   and frees the entry.
+8. The completion on media_cpl frees the write id.
 
-A write-buffer line is therefore held for the short time between fill and media acceptance,
-and a tracker entry holds the write until its completion.
+The mark reaches the entry state at least a cycle before the completion can, because the
+completion needs a later clk_div4 edge.
 
 Poison path
 -----------
 
 Each TS macro has its own scan pointer. A scanned row whose entry is RD_WAIT and whose
 ``now - ts`` (32-bit modular) has reached DEADLINE becomes an expiry, and the entry moves to
-RD_TAGREAD. A scan result is discarded when its entry was allocated while the read was in
-flight, so a new read never sees the previous owner's timestamp. The expiry enters the
-tag-read queue, the TRK read fetches the host tag, the entry moves to RD_EXPIRED and the
-poison goes to the poison DRS queue. The DRS arbiter alternates between read data and
-poisons when both are waiting. The entry is freed when the late answer arrives.
+RD_TAGREAD. A scan result is discarded when its entry was allocated or answered while the read
+was in flight, so a new read never sees the previous owner's timestamp. The two macros can each
+give an expiry in the same cycle. An expiry enters the tag-read queue, the TRK read fetches the
+host tag, the entry moves to RD_EXPIRED and the poison goes to the poison DRS queue. When the
+tag-read queue has no room the result is dropped, and the entry is found again on the next
+sweep. The DRS arbiter alternates between read data and poisons when both are waiting.
+
+An RD_EXPIRED entry is freed when its late answer arrives. An answer that comes after the
+expiry but before the tag read is dropped and moves the entry to RD_LATE. The entry must stay
+allocated until the tag read, because a queued tag read of a reused entry would send the poison
+to the wrong host tag. The tag read then frees it.
 
 Memories
 ========
@@ -210,7 +244,7 @@ Memories
      - Accesses per two core cycles at line rate
    * - TRK0, TRK1
      - fakeram_256x128
-     - Entry fields, entry e in row e>>1 of TRK(e&1)
+     - Line address and host tag, entry e in row e>>1 of TRK(e&1)
      - 2 allocation writes and 1 DRS tag read, of 4 slots
    * - TS0, TS1
      - fakeram7_256x32
@@ -222,7 +256,7 @@ Memories
      - 2 fill writes and 2 drain reads, of 8 slots
    * - RB0 to RB3
      - fakeram7_64x256
-     - 128 read lines from a free list, same organisation
+     - 128 read lines as a ring in arrival order, same organisation
      - 2 fill writes and 2 drain reads, of 8 slots
 
 Every macro is clocked by clk_core and takes one access per cycle. Read data appears after the
@@ -268,14 +302,19 @@ stay aligned. Fill and drain of different pairs never collide.
 The TRK macros give one access per macro per cycle in this priority order:
 
 1. DRS tag read, in its fixed slot at E2 of the read-return pipeline.
-2. Poison tag read from the tag-read queue.
-3. Replay read after a media-link reset.
-4. Allocation write, queued. Allocation stalls when the queue is full.
+2. Allocation write, from a queue of four per macro. Req and the first beat of a write wait
+   while the queue of their macro has no room.
+3. Poison tag read from the tag-read queue.
+4. Replay read after a media-link reset.
+
+Poison and replay reads use a macro only while its allocation queue is empty. The DRS tag read
+takes at most every second cycle, so a queued write reaches its macro within eight cycles,
+while an answer cannot reach its DRS tag read sooner than twelve cycles after the read's
+allocation. No tag read therefore finds a row whose write is still queued.
 
 At line rate in both directions the two allocation writes and one DRS tag read take three of
 the four slots in two cycles. Because reads and writes take opposite parities, the two
-allocation writes land on different macros. The fourth slot carries poison and replay reads,
-which also win over allocation.
+allocation writes land on different macros. The fourth slot carries poison and replay reads.
 
 A TS macro is written at read allocation and scans one row in every cycle in which it is not
 written. The scan pointer of each macro sweeps the rows in use (TRACKER_DEPTH/2).
@@ -291,11 +330,11 @@ The worst case puts every read on one macro, which happens when the other parity
 entry. That macro is written every second cycle and scans one slot in two, so a sweep of its
 256 rows takes 512 cycles. A read that reaches its deadline just after its row was scanned is
 seen at most 512 cycles later. The scan read, the compare, the entry-state update, the
-tag-read queue, the TRK read (above allocation in priority), the poison queue, the DRS
-arbiter and the output register add about ten cycles. Waiting behind one data line at the
-arbiter adds two. The poison's first beat therefore leaves within about 525 cycles of the
-deadline, inside the 640 allowed. At TRACKER_DEPTH 384 a macro has 192 rows and the bound
-falls to 384 cycles plus the pipeline.
+tag-read queue, the TRK read, the poison queue, the DRS arbiter and the output register add
+about ten cycles. Waiting for the allocation queue of the macro adds up to eight, and waiting
+behind one data line at the arbiter two more. The poison's first beat therefore leaves within
+about 535 cycles of the deadline, inside the 640 allowed. At TRACKER_DEPTH 384 a macro has 192
+rows and the bound falls to 384 cycles plus the pipeline.
 
 Throughput and latency
 ======================
@@ -308,29 +347,53 @@ and two writes.
 
 Buffers hold lines only briefly. A read-buffer line is taken when the media returns the data
 and freed after its second DRS beat. A write-buffer line is freed when the media accepts its
-data. Outstanding work is therefore bounded by tracker entries alone.
+data. Outstanding work is therefore bounded by tracker entries for reads and by write ids for
+writes.
 
-Sustained reads are depth x 64 B over the media read latency, capped by the line rate. At
-depth 512 and 1 us, 512 x 64 B / 1 us = 32.8 GB/s, so the line rate of 27.2 GB/s is the
-limit. Line rate needs ``TRACKER_DEPTH >= 0.5 x L`` entries, where L is the time in core
-cycles that an entry is held. Depth 512 reaches line rate up to about 1,000 cycles (1.2 us)
-of media read latency, depth 384 up to about 750 cycles (0.9 us). The block's own share of L
-(issue, slots, crossings and E0 to E2) is a few tens of cycles, so these limits are
-approximate.
+At line rate a read is accepted every two cycles, so ``TRACKER_DEPTH >= 0.5 x L`` entries are
+needed, where L is the time in core cycles that an entry is held. For a read, L is the media
+read latency plus the block's own share (issue, slots, crossings and E0 to E2), which we take
+as ten cycles. A write holds its entry only from before its first beat until the media accepts
+its data, about 30 cycles, so writes at line rate hold about 15 entries plus the two spares.
+The media's write completion latency costs write ids instead of entries, and the 512 write ids
+need ``0.5 x (L_write + 10) <= 512``.
 
-With both directions at line rate the entries are shared. A write holds its entry until its
-completion, so ``0.5 x (L_read + L_write) <= TRACKER_DEPTH`` must hold. At depth 512 the sum
-of the media read latency and the write completion latency must stay below about 1,000 core
-cycles. The workload run is set up inside this limit.
+For the workload run, with 850 cycles (1 us) of media read latency and of write completion
+latency and both directions at line rate, the reads hold 0.5 x 860 = 430 entries and the
+writes about 17, which is about 447 of 512. The write ids in use are 0.5 x 860 = 430 of 512.
+The limits that follow are approximate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Line rate holds while
+     - TRACKER_DEPTH 512
+     - TRACKER_DEPTH 384
+   * - media read latency, both directions loaded
+     - about 980 cycles (1.15 us)
+     - about 720 cycles (0.85 us)
+   * - media read latency, reads only
+     - about 1,000 cycles (1.2 us)
+     - about 750 cycles (0.9 us)
+   * - write completion latency
+     - about 1,000 cycles (1.2 us)
+     - about 1,000 cycles (1.2 us)
+
+Write ids are handed out in NDR order, so a single completion that stays out while 511 later
+writes are issued stops the NDRs until it arrives. With shared entries, as first built, a write
+held its entry until its completion, and the workload needed about 430 read entries plus about
+430 write entries, more than the largest depth allowed (768).
 
 Commands are sent against credits. At line rate one command leaves per core cycle, so CREDITS
-must cover the time from a command's slot to its credit's return. The block's own part of
-that loop is about ten core cycles (next clk_div4 edge, credit input flop, core update). With
-the reset value of 32 credits, the media controller must return a credit within about 20 core
-cycles of capturing the command. This figure is an estimate.
+must cover the time from a command's slot to its credit's return. The block's own part of that
+loop is about ten core cycles (next clk_div4 edge, credit input flop, core update). The media
+controller returns a credit when the command leaves its queue, and with the reset value of 32
+credits it must do so within about 20 core cycles of capturing the command. This figure is an
+estimate.
 
 The read-return latency from E0 to the first DRS beat is 8 cycles (see the pipeline). The
-poison latency is bounded by the sweep at about 525 cycles (see above).
+poison latency is bounded by the sweep at about 535 cycles (see above).
 
 Clocking
 ========
@@ -472,10 +535,13 @@ before the others. The divided domains take a synchronous reset only while their
 The first clk_div4 edge comes four or five core cycles after rst_clkdiv_n rises, so its
 synchronizers see the other resets asserted at three edges within the 16 cycles. The
 synchronizer and reset flop then hold the clk_div4 domain in reset through its fourth to
-sixth edges, whenever the others are released. The expander asserts rst_clkdiv_n at no
-other time. Asserted alone, it stops both divided clocks low and the divided domains hold
-their state. The core follows the divider's phase, so it
-sends nothing to them and takes nothing from them until the clocks run again.
+sixth edges, whenever the others are released. The media link leaves reset together with the
+core, so the replay below runs over the empty tracker and the host readies come up only when
+its walk ends.
+
+The expander asserts rst_clkdiv_n at no other time. Asserted alone, it stops both divided
+clocks low and the divided domains hold their state. The core follows the divider's phase, so
+it sends nothing to them and takes nothing from them until the clocks run again.
 
 The register file is reset by rst_core_n alone, so a media-link reset changes no register and
 drops no AXI response. The core sees the media link in reset through link_rst, a core flop set
@@ -490,23 +556,31 @@ together with its command, and drops every other command. It answers nothing fro
 reset.
 
 On entry the tracker stops issuing, empties the issue queue and the crossing stages and
-ignores anything still in them. Req and RwD readies go low. When both media domains are out of
-reset and the tag-read queue is empty, the tracker replays in these steps.
+ignores anything still in them. Req and RwD readies go low. A data-accepted mark already on its
+way to the core is still taken, because losing it would send that write twice. When both media
+domains are out of reset and the tag-read queue, the read-return pipeline and the completion
+slots are empty, the tracker replays in these steps.
 
 1. The credit count is reloaded from CREDITS.
-2. Every WR_SENT entry is freed, because its data is with the media.
-3. Every write still in the write buffer is replayed in ring order, which is NDR order. The
-   command goes first and the data follows once the command is captured, as in normal
-   operation. The TRK replay read supplies each command's address.
-4. The entries are walked by index. A RD_EXPIRED entry is freed, since its late answer will
-   not come. A RD_TAGREAD entry is waited for until its poison is queued and is then freed.
-   Every RD_WAIT entry is reissued even if its deadline has passed, and it keeps its arrival
-   time, so the watchdog may still poison it.
+2. Every pending write id is cleared, in one cycle and before any write is reissued. A write
+   whose data the media accepted has already freed its entry and line, and its completion will
+   not come.
+3. Every write still in the write buffer whose NDR went out is reissued in ring order, which is
+   NDR order, one every two cycles. Its command takes its write id again (the same value, given
+   by its place in NDR order) as it enters the issue queue, and the TRK replay read supplies the
+   address. The data follows once the command is captured, as in normal operation.
+4. The entries are walked by index, sixteen at a time, and each read is settled by its entry
+   state alone. Every RD_WAIT entry is reissued even if its deadline has passed, and it keeps
+   its arrival time, so the watchdog may still poison it.
+   A RD_EXPIRED entry is freed, since its late answer will not come. A RD_TAGREAD entry moves
+   to RD_LATE, so that its tag read sends the poison and frees it. The watchdog holds back
+   expiries in the group being walked.
 5. Req and RwD are accepted again.
 
 Because writes replay before reads, a replayed read can return the data of a write whose NDR
-came after the read was accepted. DRS responses, NDRs and poisons keep flowing during a link
-reset. The outcome seen at the ports is specified in the interface specification.
+came after the read was accepted. DRS responses and poisons keep flowing during a link reset,
+and so do NDRs already queued. The outcome seen at the ports is specified in the interface
+specification.
 
 Floorplan
 =========
@@ -734,27 +808,26 @@ in mind.
 
 TRACKER_DEPTH is a multiple of 128. The supported values are 384 and 512, with two TRK and two
 TS macros. The planned value is 512. Entry state and allocation scale with the depth. Note
-that depth 384 reaches line rate only with media read latencies below about 750 core cycles
-(see throughput). The specification's ceiling is 100,000 cells.
+that depth 384 reaches line rate in both directions only with media read latencies below
+about 720 core cycles (see throughput). The specification's ceiling is 100,000 cells.
 
 Protocol models
 ===============
 
-The entry protocol is the block's main job, so it is model-checked in Murphi
-(``model/protocol/``) before the tracker's RTL is written. ``make model`` runs both models
-with rumur, outside CI. Each model is run at the smallest size at which requests collide.
+The entry protocol is the block's main job, so it was model-checked in Murphi before the
+tracker's RTL was written. ``make model`` runs both models with rumur, outside CI, each at the
+smallest size at which requests collide. The message model follows every message of one line
+address, and a message that a state does not expect is an error. The entry-update model steps
+the entry-state update cycle by cycle with its tables, queues and stale marks. Their sizes,
+checks and recorded results are in ``model/protocol/README.rst``.
 
-The message model has the host, the tracker, the issue queue and the media controller
-exchanging messages, and a message that a state does not expect is an error. It covers
-allocation, issue, media answers, write data and completions, expiry, late answers, media-link
-reset and replay, and same-line reads and writes. It checks that an entry id is never reused
-while the media may still answer it, that each read returns data allowed by the ordering rule
-(including the replay exception), that one line's commands execute in queue order, and that
-every accepted request gets exactly one answer with no deadlock.
+What the models found is part of this specification: the RD_LATE state, a read return and the
+tag-read mark in one cycle both applying, free indices handed out once, one expiry per TS macro
+in a cycle with a drop when the tag-read queue is full, the scan's stale mark, clearing the
+accepted writes in one step before any write is reissued, and taking a data-accepted mark that
+is in flight at a link reset. Each counterexample is a testbench case (see the design review).
 
-The pipeline model steps the entry-state update cycle by cycle with the entry-state table, the
-TRK and TS slots, the tag-read queue and the issue queue. It has only the stalls and bypasses
-stated here (the answer winning over an expiry, the discarded scan result, the allocation stall
-behind a full TRK write queue). It checks the same properties at that level.
-
-No model results are recorded in this version. Each counterexample becomes a testbench case.
+The models were written before writes got ids of their own. In them a write's completion
+frees its tracker entry, and they have not been run again with the write-id table. They also
+leave out the read-buffer ring, the TRK port arbitration, timestamp arithmetic and the
+640-cycle bound, clock ratios, and resets of the core or the divider.
