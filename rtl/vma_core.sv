@@ -107,12 +107,12 @@ module vma_core #(
   // host output
   logic                     ndr_push;
   logic [15:0]              ndr_push_tag;
-  logic [9:0]               ndr_push_id;
   logic [45:0]              ndr_push_addr;
   logic                     ndr_room;
+  logic                     ndr_take;
   logic                     ndr_fire;
-  logic [9:0]               ndr_fire_id;
   logic [45:0]              ndr_fire_addr;
+  logic [8:0]               ndr_line;
   logic                     drs_beat_valid;
   logic [255:0]             drs_beat_data;
   logic [15:0]              drs_beat_tag;
@@ -141,14 +141,15 @@ module vma_core #(
   // events
   logic                     return_valid;
   logic [EW-1:0]            return_idx;
-  logic                     done_valid;
-  logic [EW-1:0]            done_idx;
   logic                     accepted_valid;
   logic [EW-1:0]            accepted_idx;
   logic [1:0]               expire_valid;
   logic [EW-2:0]            expire_row [2];
   logic                     walk_valid;
   logic [EW-1:0]            walk_idx;
+  logic                     walk_block;
+  logic                     walk_hold;
+  logic [EW-5:0]            walk_group;
   logic                     tag_queue_valid;
   logic [EW-1:0]            tag_queue_idx;
   logic                     tag_queue_pop;
@@ -159,6 +160,7 @@ module vma_core #(
   logic                     write_error;
   logic                     read_busy;
   logic                     completion_busy;
+  logic                     write_id_ok;
 
   // issue queue
   logic                     push_a_valid;
@@ -180,9 +182,12 @@ module vma_core #(
   logic                     host_open;
   logic                     ndr_push_open;
   logic                     quiet;
-  logic [7:0]               wb_free_ptr;
+  logic [8:0]               wb_free_ptr;
   logic [1:0]               spare_entries;
   logic [9:0]               entries_held;
+  logic [9:0]               entries_free_held;
+  logic [10:0]              entries_total;
+  logic [9:0]               writes_held;
   logic [6:0]               probe_line;
   logic [EW-1:0]            probe_entry;
   logic                     walk_read_valid;
@@ -256,12 +261,11 @@ module vma_core #(
     .s2m_drs_poison  (s2m_drs_poison),
     .ndr_push        (ndr_push),
     .ndr_push_tag    (ndr_push_tag),
-    .ndr_push_id     (ndr_push_id),
     .ndr_push_addr   (ndr_push_addr),
     .ndr_room        (ndr_room),
-    .ndr_load_ok     (room_ndr),
+    .ndr_load_ok     (room_ndr & write_id_ok),
+    .ndr_take        (ndr_take),
     .ndr_fire        (ndr_fire),
-    .ndr_fire_id     (ndr_fire_id),
     .ndr_fire_addr   (ndr_fire_addr),
     .drs_beat_valid  (drs_beat_valid),
     .drs_beat_data   (drs_beat_data),
@@ -295,15 +299,13 @@ module vma_core #(
     .write_fill_room   (write_fill_room),
     .return_valid      (return_valid),
     .return_idx        (return_idx),
-    .done_valid        (done_valid),
-    .done_idx          (done_idx),
     .accepted_valid    (accepted_valid),
     .accepted_idx      (accepted_idx),
     .expire_valid      (expire_valid),
     .expire_row        (expire_row),
     .walk_valid        (walk_valid),
     .walk_idx          (walk_idx),
-    .replay_begin      (replay_begin),
+    .walk_block        (walk_block),
     .rd_wait_map       (rd_wait_map),
     .rd_stale_map      (rd_stale_map),
     .entries_used      (entries_used),
@@ -333,6 +335,8 @@ module vma_core #(
     .rd_wait_map      (rd_wait_map),
     .return_valid     (return_valid),
     .return_idx       (return_idx),
+    .hold_valid       (walk_hold),
+    .hold_group       (walk_group),
     .expire_valid     (expire_valid),
     .expire_row       (expire_row),
     .tag_queue_valid  (tag_queue_valid),
@@ -342,10 +346,11 @@ module vma_core #(
   );
 
   // Issue order: the write whose NDR transferred in this cycle's edge goes ahead of a
-  // read that transferred at the same edge. Replay pushes use the same ports.
+  // read that transferred at the same edge. Replay pushes use the same ports. NDRs go out
+  // in ring order, so the count of NDR transfers names the line and its write id.
   assign push_a_valid = (walk_push_valid & walk_push_write) | (ndr_fire & ndr_push_open);
   assign push_a_write = 1'b1;
-  assign push_a_id = (walk_push_valid & walk_push_write) ? walk_push_id : ndr_fire_id;
+  assign push_a_id = (walk_push_valid & walk_push_write) ? walk_push_id : {1'b1, ndr_line};
   assign push_a_addr = (walk_push_valid & walk_push_write) ? walk_push_addr : ndr_fire_addr;
   assign push_b_valid = (walk_push_valid & ~walk_push_write) | (read_seen & host_open);
   assign push_b_id = (walk_push_valid & ~walk_push_write) ? walk_push_id : 10'(read_alloc_idx);
@@ -377,20 +382,23 @@ module vma_core #(
     .captured_writes (captured_writes)
   );
 
-  // write completions
-  vma_completion #(
-    .TRACKER_DEPTH (TRACKER_DEPTH)
-  ) u_completion (
+  // write ids and completions
+  vma_completion u_completion (
     .clk            (clk),
     .rst            (rst),
     .halt           (halt),
+    .replay_begin   (replay_begin),
     .div4_edge_prev (div4_edge_prev),
     .cpl_in_valid   (cpl_in_valid),
     .cpl_in_id      (cpl_in_id),
     .cpl_in_status  (cpl_in_status),
     .cpl_ready_req  (cpl_ready_req),
-    .done_valid     (done_valid),
-    .done_idx       (done_idx),
+    .issue_valid    (push_a_valid),
+    .issue_id       (push_a_id[8:0]),
+    .take           (ndr_take),
+    .take_ok        (write_id_ok),
+    .accepted       (accepted_valid),
+    .writes_held    (writes_held),
     .write_error    (write_error),
     .busy           (completion_busy)
   );
@@ -420,7 +428,6 @@ module vma_core #(
     .ndr_room        (ndr_room),
     .ndr_push        (ndr_push),
     .ndr_tag         (ndr_push_tag),
-    .ndr_id          (ndr_push_id),
     .ndr_addr        (ndr_push_addr),
     .captured_writes (captured_writes),
     .wr_space        (wr_space),
@@ -484,14 +491,17 @@ module vma_core #(
     .host_open      (host_open),
     .ndr_push_open  (ndr_push_open),
     .ndr_fire       (ndr_fire),
+    .ndr_line       (ndr_line),
     .wb_free_ptr    (wb_free_ptr),
     .probe_line     (probe_line),
     .probe_entry    (probe_entry),
     .rd_wait_map    (rd_wait_map),
     .rd_stale_map   (rd_stale_map),
-    .walk_block     (done_valid),
+    .walk_block     (walk_block),
     .walk_valid     (walk_valid),
     .walk_idx       (walk_idx),
+    .walk_hold      (walk_hold),
+    .walk_group     (walk_group),
     .queue_room     (room_walk),
     .trk_read_valid (walk_read_valid),
     .trk_read_idx   (walk_read_idx),
@@ -504,8 +514,14 @@ module vma_core #(
   );
 
   // Entries taken ahead by the write buffer hold no request yet, so the status leaves them
-  // out. The sweep lags, so the difference is clamped at zero.
-  assign entries_held = (entries_used > 10'(spare_entries)) ? entries_used - 10'(spare_entries) : 10'd0;
+  // out. The sweep lags, so the difference is clamped at zero. A write whose data the
+  // media took still counts until its completion, as it did while it held its entry.
+  assign entries_free_held = (entries_used > 10'(spare_entries)) ? entries_used - 10'(spare_entries) : 10'd0;
+  assign entries_total = 11'(entries_free_held) + 11'(writes_held);
+
+  always_ff @(posedge clk) begin
+    entries_held <= entries_total[10] ? 10'h3FF : entries_total[9:0];
+  end
 
   // counters
   vma_counters u_counters (

@@ -1,7 +1,9 @@
 // Free-entry finder for the entries of one parity. A registered any-free bit per group of
 // sixteen rows picks a group, its free bits are registered, and the first of them not
 // reserved in the last two cycles is reserved and pushed into a FIFO of ready indices. The
-// state maps lag the reservations by those two cycles, which is what the mask covers.
+// state maps lag the reservations by those two cycles, which is what the mask covers. The
+// group pick rotates past the last group used, so a group with one free row does not hold
+// the finder for the two cycles of lag.
 module vma_entry_finder #(
   parameter int ROWS = 256,
   localparam int RW = $clog2(ROWS),
@@ -27,6 +29,7 @@ module vma_entry_finder #(
 
   logic [GROUPS-1:0] group_any;
   logic [GW-1:0]     group_pick;
+  logic [GW-1:0]     group_last;
   logic              group_found;
   logic [15:0]       cand_bits;
   logic [GW-1:0]     cand_group;
@@ -46,15 +49,23 @@ module vma_entry_finder #(
     end
   end
 
-  // group pick
+  // group pick, first after the last one used
   always_comb begin
     group_pick = '0;
     group_found = 1'b0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_pick = GW'(g);
+    for (int k = GROUPS; k >= 1; k--) begin
+      if (group_any[GW'(group_last + GW'(k))]) begin
+        group_pick = GW'(group_last + GW'(k));
         group_found = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_last <= '0;
+    end else begin
+      group_last <= group_pick;
     end
   end
 

@@ -1,7 +1,8 @@
 // Tracker entry states in flops, three bits an entry. Each event arrives with its own entry
 // index and is decoded to a one-hot, and every entry picks its next state from its own state
-// and the events that hit it, so an answer and an expiry on one entry in one cycle settle
-// here (the answer wins). Events that never need the same cycle share a decoder.
+// and the events that hit it. An answer and an expiry on one entry in one cycle settle here
+// (the answer wins), as do an answer and the poison tag-read mark (both apply). The mark port
+// is shared by the data-accepted mark of a write, the tag-read mark and the replay walk.
 module vma_entry_state
   import vma_pkg::*;
 #(
@@ -20,15 +21,11 @@ module vma_entry_state
   input  logic                     alloc_write,
   input  logic                     return_valid,
   input  logic [EW-1:0]            return_idx,
-  input  logic                     release_valid,
-  input  logic [EW-1:0]            release_idx,
-  input  logic                     release_walk,
   input  logic                     mark_valid,
   input  logic [EW-1:0]            mark_idx,
-  input  logic                     mark_tagread,
+  input  logic                     mark_walk,
   input  logic [1:0]               expire_valid,
   input  logic [EW-2:0]            expire_row [2],
-  input  logic                     replay_begin,
 
   // state maps
   output logic [TRACKER_DEPTH-1:0] free_map,
@@ -43,7 +40,6 @@ module vma_entry_state
   logic [2:0]               state [TRACKER_DEPTH];
   logic [TRACKER_DEPTH-1:0] alloc_hit;
   logic [TRACKER_DEPTH-1:0] return_hit;
-  logic [TRACKER_DEPTH-1:0] release_hit;
   logic [TRACKER_DEPTH-1:0] mark_hit;
   logic [ROWS-1:0]          reserve_row_hit [2];
   logic [ROWS-1:0]          expire_row_hit [2];
@@ -66,12 +62,6 @@ module vma_entry_state
     .valid (return_valid),
     .index (return_idx),
     .hit   (return_hit)
-  );
-
-  vma_index_decoder #(.COUNT (TRACKER_DEPTH)) u_release_hit (
-    .valid (release_valid),
-    .index (release_idx),
-    .hit   (release_hit)
   );
 
   vma_index_decoder #(.COUNT (TRACKER_DEPTH)) u_mark_hit (
@@ -98,18 +88,10 @@ module vma_entry_state
   for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
     logic       reserve_hit;
     logic       expire_hit;
-    logic       done_hit;
-    logic       walk_hit;
-    logic       accepted_hit;
-    logic       tagread_hit;
     logic [2:0] next;
 
     assign reserve_hit = reserve_row_hit[e % 2][e / 2];
     assign expire_hit = expire_row_hit[e % 2][e / 2];
-    assign done_hit = release_hit[e] & ~release_walk;
-    assign walk_hit = release_hit[e] & release_walk;
-    assign accepted_hit = mark_hit[e] & ~mark_tagread;
-    assign tagread_hit = mark_hit[e] & mark_tagread;
 
     always_comb begin
       next = state[e];
@@ -124,6 +106,11 @@ module vma_entry_state
             next = alloc_write ? ENTRY_WR_HELD : ENTRY_RD_WAIT;
           end
         end
+        ENTRY_WR_HELD: begin
+          if (mark_hit[e]) begin
+            next = ENTRY_FREE;
+          end
+        end
         ENTRY_RD_WAIT: begin
           if (return_hit[e]) begin
             next = ENTRY_FREE;
@@ -132,34 +119,24 @@ module vma_entry_state
           end
         end
         ENTRY_RD_TAGREAD: begin
-          if (tagread_hit) begin
+          if (mark_hit[e] && !mark_walk) begin
             next = return_hit[e] ? ENTRY_FREE : ENTRY_RD_EXPIRED;
-          end else if (return_hit[e] || walk_hit) begin
-            next = ENTRY_RD_TAGREAD_DONE;
+          end else if (return_hit[e] || mark_hit[e]) begin
+            next = ENTRY_RD_LATE;
           end
         end
         ENTRY_RD_EXPIRED: begin
-          if (return_hit[e] || walk_hit) begin
+          if (return_hit[e] || mark_hit[e]) begin
             next = ENTRY_FREE;
           end
         end
-        ENTRY_RD_TAGREAD_DONE: begin
-          if (tagread_hit) begin
-            next = ENTRY_FREE;
-          end
-        end
-        ENTRY_WR_HELD: begin
-          if (accepted_hit) begin
-            next = ENTRY_WR_SENT;
-          end
-        end
-        ENTRY_WR_SENT: begin
-          if (done_hit || replay_begin) begin
+        ENTRY_RD_LATE: begin
+          if (mark_hit[e]) begin
             next = ENTRY_FREE;
           end
         end
         default: begin
-          next = state[e];
+          next = ENTRY_FREE;
         end
       endcase
     end
@@ -174,8 +151,8 @@ module vma_entry_state
 
     assign free_map[e] = state[e] == ENTRY_FREE;
     assign rd_wait_map[e] = state[e] == ENTRY_RD_WAIT;
-    assign rd_stale_map[e] = (state[e] == ENTRY_RD_EXPIRED) | (state[e] == ENTRY_RD_TAGREAD);
-    assign used_map[e] = (state[e] != ENTRY_FREE) & (state[e] != ENTRY_RESERVED);
+    assign rd_stale_map[e] = state[e][2] & state[e][1];
+    assign used_map[e] = state[e][2] | state[e][1];
 
     // event legality
     always_ff @(posedge clk) begin
@@ -183,8 +160,9 @@ module vma_entry_state
         assert (!reserve_hit || state[e] == ENTRY_FREE);
         assert (!alloc_hit[e] || state[e] == ENTRY_RESERVED);
         assert (!expire_hit || (state[e] == ENTRY_RD_WAIT && !return_hit[e]));
-        assert (!tagread_hit || state[e] == ENTRY_RD_TAGREAD || state[e] == ENTRY_RD_TAGREAD_DONE);
-        assert (!accepted_hit || state[e] == ENTRY_WR_HELD);
+        assert (!mark_hit[e] || state[e] != ENTRY_FREE);
+        assert (!mark_hit[e] || mark_walk || state[e] != ENTRY_RD_EXPIRED);
+        assert (!mark_hit[e] || !mark_walk || state[e] == ENTRY_RD_TAGREAD || state[e] == ENTRY_RD_EXPIRED);
       end
     end
   end

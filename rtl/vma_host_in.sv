@@ -1,7 +1,7 @@
 // Host request channels. Req and RwD land in input flops with no logic in front, and we see
 // a transfer one cycle later as the captured valid ANDed with the ready that was on the pin.
 // Reads go straight to allocation, whose ready already leaves room for the reads in flight.
-// Write beats enter a four-beat skid FIFO whose ready counts the beats that may still come.
+// Write beats enter a three-beat skid FIFO whose ready counts the beats that may still come.
 module vma_host_in (
   input  logic         clk,
   input  logic         rst,
@@ -44,7 +44,7 @@ module vma_host_in (
   input  logic         beat_pop
 );
 
-  localparam int BEAT_DEPTH = 4;
+  localparam int BEAT_DEPTH = 3;
   localparam int BEAT_WIDTH = 256 + 1 + 1 + 16 + 46;
 
   logic                  req_valid_q;
@@ -58,7 +58,7 @@ module vma_host_in (
   logic                  rwd_poison_q;
   logic                  rwd_seen;
   logic [BEAT_WIDTH-1:0] beat_head;
-  logic [2:0]            beat_count;
+  logic [1:0]            beat_count;
   logic [2:0]            beat_count_next;
   logic                  beat_pop_now;
 
@@ -108,12 +108,12 @@ module vma_host_in (
     .count     (beat_count)
   );
 
-  assign beat_valid = beat_count != 3'd0;
+  assign beat_valid = beat_count != 2'd0;
   assign beat_pop_now = beat_pop & beat_valid;
   assign {beat_addr, beat_tag, beat_poison, beat_last, beat_data} = beat_head;
 
   // RwD ready leaves room for the beat that may transfer while this decision is in flight
-  assign beat_count_next = beat_count + 3'(rwd_seen) - 3'(beat_pop_now);
+  assign beat_count_next = 3'(beat_count) + 3'(rwd_seen) - 3'(beat_pop_now);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,6 +1,6 @@
 // Host response channels. Each output register loads when it is empty or its ready is high.
 // NDRs wait in a small FIFO and are held back while the issue queue could not take the
-// write command that their transfer releases. DRS beats pass straight into the output
+// write command that their transfer releases, or while the next write id is still pending. DRS beats pass straight into the output
 // register when it is free; the FIFO only catches beats already in flight when ready fell.
 module vma_host_out (
   input  logic         clk,
@@ -24,14 +24,13 @@ module vma_host_out (
   // NDR from the write buffer
   input  logic         ndr_push,
   input  logic [15:0]  ndr_push_tag,
-  input  logic [9:0]   ndr_push_id,
   input  logic [45:0]  ndr_push_addr,
   output logic         ndr_room,
   input  logic         ndr_load_ok,
+  output logic         ndr_take,
 
   // NDR transfers seen one cycle later
   output logic         ndr_fire,
-  output logic [9:0]   ndr_fire_id,
   output logic [45:0]  ndr_fire_addr,
 
   // DRS beats from the read buffer
@@ -44,15 +43,13 @@ module vma_host_out (
 );
 
   localparam int NDR_DEPTH = 4;
-  localparam int NDR_WIDTH = 16 + 10 + 46;
+  localparam int NDR_WIDTH = 16 + 46;
   localparam int DRS_DEPTH = 5;
   localparam int DRS_WIDTH = 256 + 16 + 1 + 1;
 
   logic [NDR_WIDTH-1:0] ndr_head;
   logic [2:0]           ndr_count;
   logic                 ndr_load;
-  logic                 ndr_take;
-  logic [9:0]           ndr_out_id;
   logic [45:0]          ndr_out_addr;
   logic [DRS_WIDTH-1:0] drs_head;
   logic [2:0]           drs_count;
@@ -73,7 +70,7 @@ module vma_host_out (
     .rst       (rst),
     .flush     (1'b0),
     .push      (ndr_push),
-    .push_data ({ndr_push_tag, ndr_push_id, ndr_push_addr}),
+    .push_data ({ndr_push_tag, ndr_push_addr}),
     .pop       (ndr_take),
     .head      (ndr_head),
     .count     (ndr_count)
@@ -95,7 +92,7 @@ module vma_host_out (
 
   always_ff @(posedge clk) begin
     if (ndr_take) begin
-      {s2m_ndr_tag, ndr_out_id, ndr_out_addr} <= ndr_head;
+      {s2m_ndr_tag, ndr_out_addr} <= ndr_head;
     end
   end
 
@@ -109,10 +106,7 @@ module vma_host_out (
   end
 
   always_ff @(posedge clk) begin
-    if (s2m_ndr_valid && s2m_ndr_ready) begin
-      ndr_fire_id <= ndr_out_id;
-      ndr_fire_addr <= ndr_out_addr;
-    end
+    ndr_fire_addr <= ndr_out_addr;
   end
 
   // DRS skid FIFO

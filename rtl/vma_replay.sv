@@ -1,7 +1,8 @@
 // Media-link reset control and replay. Issue stops until both media domains are out of reset
-// and the core's pipelines hold nothing from before. We then reload the credits, free the
-// writes the media accepted, re-send the commands of buffered writes whose NDR went out (ring
-// order) and walk the entries by index, issuing waiting reads again and freeing expired ones.
+// and the core's pipelines hold nothing from before. We then reload the credits and clear the
+// write ids, re-send the commands of buffered writes whose NDR went out (ring order, each with
+// the write id of its line) and walk the entries by index, issuing waiting reads again and
+// freeing expired ones.
 module vma_replay
   import vma_pkg::*;
 #(
@@ -22,7 +23,8 @@ module vma_replay
 
   // NDR transfers and buffered lines
   input  logic                     ndr_fire,
-  input  logic [7:0]               wb_free_ptr,
+  output logic [8:0]               ndr_line,
+  input  logic [8:0]               wb_free_ptr,
   output logic [6:0]               probe_line,
   input  logic [EW-1:0]            probe_entry,
 
@@ -32,6 +34,8 @@ module vma_replay
   input  logic                     walk_block,
   output logic                     walk_valid,
   output logic [EW-1:0]            walk_idx,
+  output logic                     walk_hold,
+  output logic [EW-5:0]            walk_group,
 
   // TRK reads and issue queue pushes
   input  logic                     queue_room,
@@ -49,8 +53,8 @@ module vma_replay
   localparam int GW = $clog2(GROUPS);
 
   logic [2:0]    state;
-  logic [7:0]    ndr_ptr;
-  logic [7:0]    line_ptr;
+  logic [8:0]    ndr_ptr;
+  logic [8:0]    line_ptr;
   logic          line_loaded;
   logic [EW-1:0] line_entry;
   logic [GW-1:0] group_ptr;
@@ -65,6 +69,7 @@ module vma_replay
   logic          push_pending;
   logic          push_pending_write;
   logic [EW-1:0] push_pending_id;
+  logic [8:0]    push_pending_line;
   logic          write_step;
   logic          read_issue;
   logic          group_done;
@@ -152,16 +157,15 @@ module vma_replay
     if (state == LINK_REPLAY_BEGIN) begin
       line_ptr <= wb_free_ptr;
     end else if (write_step) begin
-      line_ptr <= line_ptr + 8'd1;
+      line_ptr <= line_ptr + 9'd1;
     end
     if (!line_loaded) begin
       line_entry <= probe_entry;
     end
   end
 
-  // Read walk. The group's bits may go stale while it is worked on, but only a waiting
-  // read can change (by expiring), and issuing it again is still right: its answer then
-  // frees the expired entry.
+  // Read walk. The watchdog holds back expiries in the loaded group, and nothing else can
+  // change its entries while the host is shut out, so the copy stays true.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_loaded <= 1'b0;
@@ -196,11 +200,12 @@ module vma_replay
     end
     push_pending_write <= state == LINK_REPLAY_WRITES;
     push_pending_id <= trk_read_idx;
+    push_pending_line <= line_ptr;
   end
 
   assign push_valid = push_pending & ~link_rst;
   assign push_write = push_pending_write;
-  assign push_id = 10'(push_pending_id);
+  assign push_id = push_pending_write ? {1'b1, push_pending_line} : 10'(push_pending_id);
   assign push_addr = trk_addr;
 
   // NDR transfers in ring order
@@ -208,9 +213,13 @@ module vma_replay
     if (rst) begin
       ndr_ptr <= '0;
     end else if (ndr_fire) begin
-      ndr_ptr <= ndr_ptr + 8'd1;
+      ndr_ptr <= ndr_ptr + 9'd1;
     end
   end
+
+  assign ndr_line = ndr_ptr;
+  assign walk_hold = state == LINK_REPLAY_READS;
+  assign walk_group = group_ptr;
 
   // link state outputs
   assign halt = (state == LINK_RESET) | link_rst;

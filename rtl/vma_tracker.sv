@@ -2,7 +2,7 @@
 // entry). A read takes an entry in the cycle its transfer is seen, alternating parity; the
 // write buffer takes entries ahead of time in cycles without a read and writes their TRK
 // fields at the first beat. Each TRK macro serves one access a cycle: DRS tag read (fixed
-// slot), then poison tag read, replay read and queued allocation write.
+// slot), then the queued allocation write, then poison tag read and replay read.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -36,15 +36,13 @@ module vma_tracker
   // state events from other units
   input  logic                     return_valid,
   input  logic [EW-1:0]            return_idx,
-  input  logic                     done_valid,
-  input  logic [EW-1:0]            done_idx,
   input  logic                     accepted_valid,
   input  logic [EW-1:0]            accepted_idx,
   input  logic [1:0]               expire_valid,
   input  logic [EW-2:0]            expire_row [2],
   input  logic                     walk_valid,
   input  logic [EW-1:0]            walk_idx,
-  input  logic                     replay_begin,
+  output logic                     walk_block,
 
   // state maps
   output logic [TRACKER_DEPTH-1:0] rd_wait_map,
@@ -69,7 +67,7 @@ module vma_tracker
   output logic [45:0]              replay_addr
 );
 
-  localparam int TRK_QUEUE_DEPTH = 8;
+  localparam int TRK_QUEUE_DEPTH = 4;
   localparam int TRK_QUEUE_WIDTH = 8 + TRK_FIELDS;
 
   logic [TRACKER_DEPTH-1:0] free_map;
@@ -88,11 +86,14 @@ module vma_tracker
   logic [1:0]               trk_read_push;
   logic [1:0]               trk_fill_push;
   logic [TRK_QUEUE_WIDTH-1:0] trk_head [2];
-  logic [3:0]               trk_count [2];
+  logic [2:0]               trk_count [2];
   logic                     trk_room;
   logic                     req_open_now;
+  logic                     read_tick;
+  logic [2:0]               read_tokens;
   logic [3:0]               avail_after;
   logic                     tagread_valid;
+  logic [EW-1:0]            mark_idx;
   logic [1:0]               drs_read;
   logic [1:0]               poison_read;
   logic [1:0]               replay_read;
@@ -105,6 +106,10 @@ module vma_tracker
   logic                     drs_macro_q;
   logic                     poison_macro_q;
   logic                     replay_macro_q;
+
+  // Mark port: data accepted, then tag read, then the replay walk, which waits.
+  assign mark_idx = accepted_valid ? accepted_idx : (tagread_valid ? tag_queue_idx : walk_idx);
+  assign walk_block = accepted_valid | tagread_valid;
 
   // entry states
   vma_entry_state #(
@@ -119,15 +124,11 @@ module vma_tracker
     .alloc_write       (~read_seen),
     .return_valid      (return_valid),
     .return_idx        (return_idx),
-    .release_valid     (done_valid | walk_valid),
-    .release_idx       (done_valid ? done_idx : walk_idx),
-    .release_walk      (~done_valid),
-    .mark_valid        (accepted_valid | tagread_valid),
-    .mark_idx          (accepted_valid ? accepted_idx : tag_queue_idx),
-    .mark_tagread      (~accepted_valid),
+    .mark_valid        (accepted_valid | tagread_valid | walk_valid),
+    .mark_idx          (mark_idx),
+    .mark_walk         (~accepted_valid & ~tagread_valid),
     .expire_valid      (expire_valid),
     .expire_row        (expire_row),
-    .replay_begin      (replay_begin),
     .free_map          (free_map),
     .rd_wait_map       (rd_wait_map),
     .rd_stale_map      (rd_stale_map),
@@ -179,26 +180,39 @@ module vma_tracker
   assign take[0] = (read_seen & ~read_parity) | (write_grant & ~write_parity);
   assign take[1] = (read_seen & read_parity) | (write_grant & write_parity);
 
-  // host Req ready for the next cycle
+  // Host Req ready for the next cycle. A ready set now lets one more read land two cycles
+  // later, with one already on its way, and a first beat checks its own room, so no TRK
+  // queue ever holds more than four writes.
   assign avail_after = avail_total - 4'(read_seen) - 4'(write_grant);
-  assign trk_room = (trk_count[0] + 4'(trk_read_push[0]) + 4'(trk_fill_push[0]) <= 4'd3)
-                  & (trk_count[1] + 4'(trk_read_push[1]) + 4'(trk_fill_push[1]) <= 4'd3);
-  assign req_open = host_open & read_queue_ok & trk_room & (avail_after >= 4'(req_open_now) + 4'd1);
+  assign trk_room = (3'(trk_count[0]) + 3'(trk_read_push[0]) + 3'(trk_fill_push[0]) <= 3'd2)
+                  & (3'(trk_count[1]) + 3'(trk_read_push[1]) + 3'(trk_fill_push[1]) <= 3'd2);
+  // Reads are taken at one every second cycle on average, the rate the DRS channel can
+  // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
+  // let reads catch up after a stall.
+  assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
+                  & (avail_after >= 4'(req_open_now) + 4'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_open_now <= 1'b0;
+      read_tick <= 1'b0;
+      read_tokens <= '0;
     end else begin
       req_open_now <= req_open;
+      read_tick <= ~read_tick;
+      read_tokens <= read_tokens + 3'(read_tick & (read_tokens != 3'd4)) - 3'(req_open);
     end
   end
 
-  // Allocation writes into the TRK queues. Host ready needs five free slots because up to
-  // two more reads and a first beat can land before it falls; a first beat needs four.
+  // Allocation writes into the TRK queues. The write goes ahead of every read but the DRS
+  // tag read, which takes at most every second cycle, so a queued write reaches its macro
+  // within eight cycles. A read answer cannot reach its DRS tag read sooner than twelve
+  // cycles after its allocation, and poison and replay reads only use a macro whose queue
+  // is empty, so no tag read ever finds a row whose write is still queued.
   for (genvar m = 0; m < 2; m++) begin : g_trk
     assign trk_read_push[m] = read_seen & (read_parity == 1'(m));
     assign trk_fill_push[m] = write_fill & (write_fill_idx[0] == 1'(m));
-    assign write_fill_room[m] = trk_count[m] <= 4'd4;
+    assign write_fill_room[m] = 3'(trk_count[m]) + 3'(trk_read_push[m]) <= 3'd2;
 
     vma_fifo2 #(
       .WIDTH (TRK_QUEUE_WIDTH),
@@ -217,9 +231,11 @@ module vma_tracker
 
     // port arbitration
     assign drs_read[m] = return_valid & (return_idx[0] == 1'(m));
-    assign poison_read[m] = tag_queue_valid & poison_room & ~accepted_valid & (tag_queue_idx[0] == 1'(m)) & ~drs_read[m];
-    assign replay_read[m] = replay_read_valid & (replay_read_idx[0] == 1'(m)) & ~drs_read[m] & ~poison_read[m];
-    assign alloc_write[m] = (trk_count[m] != 4'd0) & ~drs_read[m] & ~poison_read[m] & ~replay_read[m];
+    assign alloc_write[m] = (trk_count[m] != 3'd0) & ~drs_read[m];
+    assign poison_read[m] = tag_queue_valid & poison_room & ~accepted_valid & (tag_queue_idx[0] == 1'(m))
+                          & ~drs_read[m] & (trk_count[m] == 3'd0);
+    assign replay_read[m] = replay_read_valid & (replay_read_idx[0] == 1'(m)) & ~drs_read[m] & ~poison_read[m]
+                          & (trk_count[m] == 3'd0);
     assign trk_ce[m] = drs_read[m] | poison_read[m] | replay_read[m] | alloc_write[m];
 
     always_comb begin

@@ -2,6 +2,7 @@
 // split over the two macros of a pair. The fill writes even macros in cycles without a div2
 // edge and odd ones after it, and the drain the other way round, so both run at full rate.
 // A line is offered only after the media captured its command, and is freed on acceptance.
+// Ring positions count to 512, and the low nine bits of a line's position are its write id.
 module vma_write_buffer #(
   parameter int TRACKER_DEPTH = 512,
   localparam int EW = $clog2(TRACKER_DEPTH)
@@ -33,7 +34,6 @@ module vma_write_buffer #(
   input  logic          ndr_room,
   output logic          ndr_push,
   output logic [15:0]   ndr_tag,
-  output logic [9:0]    ndr_id,
   output logic [45:0]   ndr_addr,
 
   // command capture
@@ -54,16 +54,16 @@ module vma_write_buffer #(
   // replay
   input  logic [6:0]    probe_line,
   output logic [EW-1:0] probe_entry,
-  output logic [7:0]    free_ptr,
+  output logic [8:0]    free_ptr,
   output logic [1:0]    spare_entries
 );
 
   logic [EW-1:0]  line_entry [128];
   logic           line_poison [128];
-  logic [7:0]     fill_ptr;
-  logic [7:0]     captured_ptr;
-  logic [7:0]     issue_ptr;
-  logic [7:0]     drain_ptr;
+  logic [8:0]     fill_ptr;
+  logic [8:0]     captured_ptr;
+  logic [8:0]     issue_ptr;
+  logic [8:0]     drain_ptr;
   logic           ring_room;
   logic           have_first;
   logic           fill_first;
@@ -72,12 +72,11 @@ module vma_write_buffer #(
   logic [1:0]     spare_count;
   logic [15:0]    head_tag;
   logic [45:0]    head_addr;
-  logic [EW-1:0]  head_id;
   logic           drain_go;
   logic           r1_valid;
-  logic [7:0]     r1_line;
+  logic [8:0]     r1_line;
   logic           r2_valid;
-  logic [7:0]     r2_line;
+  logic [8:0]     r2_line;
   logic [255:0]   first_half;
   logic           offer;
   logic           offer_missed;
@@ -105,7 +104,7 @@ module vma_write_buffer #(
   assign spare_entries = spare_count;
 
   // fill
-  assign ring_room = ~((fill_ptr[7] != free_ptr[7]) & (fill_ptr[6:0] == free_ptr[6:0]));
+  assign ring_room = (fill_ptr - free_ptr) != 9'd128;
   assign fill_first = beat_valid & ~beat_last & ~have_first & ~div2_edge_prev & ring_room
                     & (spare_count != 2'd0) & write_fill_room[spare_entry[0]];
   assign write_fill = fill_first;
@@ -123,7 +122,7 @@ module vma_write_buffer #(
       end
       if (fill_second) begin
         have_first <= 1'b0;
-        fill_ptr <= fill_ptr + 8'd1;
+        fill_ptr <= fill_ptr + 9'd1;
       end
     end
   end
@@ -132,7 +131,6 @@ module vma_write_buffer #(
     if (fill_first) begin
       head_tag <= beat_tag;
       head_addr <= beat_addr;
-      head_id <= spare_entry;
       line_entry[fill_ptr[6:0]] <= spare_entry;
       line_poison[fill_ptr[6:0]] <= beat_poison;
     end else if (fill_second && beat_poison) begin
@@ -142,7 +140,6 @@ module vma_write_buffer #(
 
   assign ndr_push = fill_second;
   assign ndr_tag = head_tag;
-  assign ndr_id = 10'(head_id);
   assign ndr_addr = head_addr;
 
   // drain: first half, second half, offer
@@ -179,12 +176,12 @@ module vma_write_buffer #(
       if (offer_missed) begin
         issue_ptr <= drain_ptr;
       end else if (drain_go) begin
-        issue_ptr <= issue_ptr + 8'd1;
+        issue_ptr <= issue_ptr + 9'd1;
       end
       if (offer) begin
-        drain_ptr <= drain_ptr + 8'd1;
+        drain_ptr <= drain_ptr + 9'd1;
       end
-      captured_ptr <= captured_ptr + 8'(captured_writes);
+      captured_ptr <= captured_ptr + 9'(captured_writes);
     end
   end
 
@@ -196,9 +193,10 @@ module vma_write_buffer #(
     end
   end
 
+  // These must hold over the div2 edge that the media unit samples them at.
   always_ff @(posedge clk) begin
     if (offer) begin
-      wr_offer_id <= 10'(line_entry[r2_line[6:0]]);
+      wr_offer_id <= {1'b1, r2_line};
       wr_offer_poison <= line_poison[r2_line[6:0]];
       wr_offer_data <= {macro_rdata[{r2_line[6], 1'b1}], first_half};
     end
@@ -238,7 +236,7 @@ module vma_write_buffer #(
     if (rst) begin
       free_ptr <= '0;
     end else if (div2_edge_prev && wr_accepted) begin
-      free_ptr <= free_ptr + 8'd1;
+      free_ptr <= free_ptr + 9'd1;
     end
   end
 
