@@ -29,13 +29,13 @@ if {[catch {check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_
 # Reports
 estimate_parasitics -placement
 set report $::env(REPORT_DIR)/timing.rpt
-report_worst_slack -max -corner ss > $report
-report_tns -max -corner ss >> $report
-report_worst_slack -min -corner ff >> $report
-report_tns -min -corner ff >> $report
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
 report_checks -path_delay max -corner ss -group_path_count 5 >> $report
 report_checks -path_delay min -corner ff -group_path_count 3 >> $report
 report_design_area > $::env(REPORT_DIR)/area.rpt
-report_cell_usage >> $::env(REPORT_DIR)/area.rpt
+report_cell_usage -verbose
 
 save_stage
