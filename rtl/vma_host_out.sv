@@ -148,6 +148,10 @@ module vma_host_out (
       s2m_drs_poison <= drs_beat_poison;
       s2m_drs_data <= drs_beat_data;
     end
+    if (rst) begin
+      s2m_drs_last <= 1'b0;
+      s2m_drs_poison <= 1'b0;
+    end
   end
 
 endmodule

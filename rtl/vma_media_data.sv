@@ -68,12 +68,15 @@ module vma_media_data (
     if (head_load) begin
       media_wr_id <= spare_valid ? spare_id : wr_offer_id;
       media_wr_data <= spare_valid ? spare_data : wr_offer_data;
-      media_wr_poison <= spare_valid ? spare_poison : wr_offer_poison;
+      media_wr_poison <= spare_valid ? spare_poison : (wr_offer_valid & wr_offer_poison);
     end
     if (spare_load) begin
       spare_id <= wr_offer_id;
       spare_data <= wr_offer_data;
       spare_poison <= wr_offer_poison;
+    end
+    if (rst) begin
+      media_wr_poison <= 1'b0;
     end
   end
 

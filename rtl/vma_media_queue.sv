@@ -37,9 +37,12 @@ module vma_media_queue (
     end else begin
       media_cmd_valid <= cmd_stage_valid;
     end
-    media_cmd_write <= cmd_stage_write;
+    media_cmd_write <= cmd_stage_write & cmd_stage_valid;
     media_cmd_id <= cmd_stage_id;
     media_cmd_addr <= cmd_stage_addr;
+    if (rst) begin
+      media_cmd_write <= '0;
+    end
   end
 
   // The credit pins land in a flop with no logic in front, so the reset clears the

@@ -147,6 +147,9 @@ module vma_regs (
     if (w_taken) begin
       axi_bresp <= (write_deadline | write_credits) ? OKAY : SLVERR;
     end
+    if (rst) begin
+      axi_bresp <= OKAY;
+    end
   end
 
   // read decode
@@ -178,6 +181,9 @@ module vma_regs (
     if (ar_taken) begin
       axi_rdata <= read_data;
       axi_rresp <= read_error ? SLVERR : OKAY;
+    end
+    if (rst) begin
+      axi_rresp <= OKAY;
     end
   end
 
