@@ -1,0 +1,44 @@
+==========
+Flow runs
+==========
+
+Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
+(SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
+leave out the twelve macros. A record of each run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Record
+   * - s1
+     - eb5fddf (working tree)
+     - detailed placement, stopped by a report command
+     - 97,545 (synthesis)
+     - 27,884 (synthesis, with macros)
+     - +21.5 (after repair)
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - `s1_first_placement.rst <s1_first_placement.rst>`_
+   * - s2
+     - 687c83d
+     - detailed placement
+     - 102,249 placed (94,016 synthesis)
+     - 29,979 (with macros)
+     - +4.1
+     - 0
+     - +9.9
+     - not routed
+     - not routed
+     - `s2_placement.rst <s2_placement.rst>`_
