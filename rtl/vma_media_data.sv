@@ -52,15 +52,20 @@ module vma_media_data (
       media_wr_valid <= 1'b0;
       spare_valid <= 1'b0;
       wr_space <= 1'b0;
-      wr_accepted <= 1'b0;
     end else begin
       if (head_load) begin
         media_wr_valid <= spare_valid | wr_offer_valid;
       end
       spare_valid <= spare_valid_next;
       wr_space <= ~spare_valid_next;
-      wr_accepted <= media_wr_valid & media_wr_ready;
     end
+  end
+
+  // The output valid is still high at the first edge that samples the reset, so a
+  // transfer there is recorded too: the media keeps that line, and the core must
+  // not replay it.
+  always_ff @(posedge clk) begin
+    wr_accepted <= media_wr_valid & media_wr_ready;
   end
 
   // write FIFO data

@@ -170,6 +170,23 @@ module brotula_vma_tb;
     .axi_rresp        (axi_rresp)
   );
 
+  // The media controller may take a link reset some cycles after the pin falls, through its
+  // own synchronizer, and keeps working until then. The media model and the scoreboard see
+  // the pins through this lag. Both leave reset with the pins.
+  int   media_reset_lag = 0;
+  int   div2_low = 0;
+  int   div4_low = 0;
+  logic media_rst_div2_n;
+  logic media_rst_div4_n;
+
+  always @(negedge clk_core) begin
+    div2_low = rst_div2_n ? 0 : div2_low + 1;
+    div4_low = rst_div4_n ? 0 : div4_low + 1;
+  end
+
+  assign media_rst_div2_n = rst_div2_n | (media_reset_lag > 0 && div2_low <= media_reset_lag);
+  assign media_rst_div4_n = rst_div4_n | (media_reset_lag > 0 && div4_low <= media_reset_lag);
+
   vma_tb_host u_host (
     .clk            (clk_core),
     .rst_core_n     (rst_core_n),
@@ -198,8 +215,8 @@ module brotula_vma_tb;
     .div2_phase       (div2_phase),
     .div4_phase       (div4_phase),
     .rst_core_n       (rst_core_n),
-    .rst_div2_n       (rst_div2_n),
-    .rst_div4_n       (rst_div4_n),
+    .rst_div2_n       (media_rst_div2_n),
+    .rst_div4_n       (media_rst_div4_n),
     .media_wr_valid   (media_wr_valid),
     .media_wr_ready   (media_wr_ready),
     .media_wr_id      (media_wr_id),
@@ -249,8 +266,8 @@ module brotula_vma_tb;
     .div2_phase       (div2_phase),
     .div4_phase       (div4_phase),
     .rst_core_n       (rst_core_n),
-    .rst_div2_n       (rst_div2_n),
-    .rst_div4_n       (rst_div4_n),
+    .rst_div2_n       (media_rst_div2_n),
+    .rst_div4_n       (media_rst_div4_n),
     .m2s_req_valid    (m2s_req_valid),
     .m2s_req_ready    (m2s_req_ready),
     .m2s_req_opcode   (m2s_req_opcode),
@@ -606,6 +623,37 @@ module brotula_vma_tb;
     wait_cycles(2);
   endtask
 
+  // read commands at the media, by entry parity, while a run watches them
+  bit          watch_commands = 0;
+  int unsigned watched_even = 0;
+  int unsigned watched_odd = 0;
+
+  always @(posedge clk_core) begin
+    if (watch_commands && div4_phase) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (media_cmd_valid[slot] && !media_cmd_write[slot]) begin
+          if (media_cmd_id[slot * 10]) begin
+            watched_odd++;
+          end else begin
+            watched_even++;
+          end
+        end
+      end
+    end
+  end
+
+  // Waits for a media_wr transfer and then the given number of clk_div2 edges.
+  task automatic wait_write_data(input int edges);
+    do begin
+      @(posedge clk_core);
+    end while (!(div2_phase && media_wr_valid && media_wr_ready));
+    repeat (edges) begin
+      do begin
+        @(posedge clk_core);
+      end while (!div2_phase);
+    end
+  endtask
+
   // ---------------------------------------------------------------- runs
 
   // Both directions at full rate against a slow media; the window counts lines in steady state.
@@ -652,9 +700,10 @@ module brotula_vma_tb;
   // Uncontended read return, then watchdog poisons with every read on even entries.
   task automatic run_latency();
     int unsigned poisons_start;
-    int unsigned commands_start;
-    int unsigned last_count;
     int unsigned reads_start;
+    int          odd_held;
+    int          even_free;
+    int          deadline;
     int          waited;
     power_on();
 
@@ -670,64 +719,109 @@ module brotula_vma_tb;
     u_scoreboard.measure_return = 0;
     $display("FIGURE read_return_cycles %0d", u_scoreboard.max_read_return);
 
-    // Hold every write completion until all 512 entries hold writes, then free the even ones,
-    // so that the reads below can only take even entries.
-    u_media.write_latency = 10;
-    u_media.hold_completions = 1;
-    commands_start = u_media.commands_captured;
-    for (int index = 0; index < ENTRIES; index++) begin
-      push_write(46'h1000 + index);
+    // Fill the tracker with reads and answer only those on even entries, so that every odd
+    // entry but the write spares ends up holding a read.
+    u_media.read_jitter = 0;
+    u_media.answer_parity = 0;
+    for (int index = 0; index < ENTRIES + 16; index++) begin
+      push_read(46'h1000 + index);
     end
     waited = 0;
-    last_count = 0;
-    while (u_media.commands_captured - commands_start < ENTRIES && waited < 300) begin
-      @(posedge clk_core);
-      waited = u_media.commands_captured == last_count ? waited + 1 : 0;
-      last_count = u_media.commands_captured;
-    end
-    u_media.hold_completions = 2;
-    wait_idle(3000, 0);
-    waited = 0;
-    while (!u_media.only_odd_writes_held()) begin
+    while (!(u_host.idle() && u_scoreboard.pending_host() == u_media.outstanding()
+             && u_media.reads_held(0) == 0)) begin
       @(posedge clk_core);
       if (++waited > 3000) begin
-        fail("even write completions did not drain");
+        fail("the even reads of the fill were not answered");
         break;
       end
     end
-    wait_cycles(20);
-    if (u_media.outstanding() < ENTRIES / 2 - 2) begin
-      fail($sformatf("only %0d odd entries hold writes", u_media.outstanding()));
+    odd_held = u_media.reads_held(1);
+    if (odd_held < ENTRIES / 2 - 2) begin
+      fail($sformatf("only %0d odd entries hold reads", odd_held));
     end
 
+    // A short deadline expires the odd reads at once. Their poisons must drain before the
+    // measurement, and the entries then wait for answers that the media keeps back.
+    // Reads answered during that burst share DRS with the poisons line by line
+    poisons_start = u_scoreboard.poison_responses;
     write_register(REG_DEADLINE, 128);
+    for (int index = 0; index < 32; index++) begin
+      push_read(46'h2000 + index);
+    end
+    waited = 0;
+    while (u_scoreboard.poison_responses - poisons_start < odd_held) begin
+      @(posedge clk_core);
+      if (++waited > 2000) begin
+        fail($sformatf("%0d of %0d odd reads poisoned", u_scoreboard.poison_responses - poisons_start, odd_held));
+        break;
+      end
+    end
+    wait_idle(2000, 0);
+    wait_cycles(40);
+
+    // Reads at line rate now find only even entries, and the media never answers them.
+    deadline = 16;
+    void'($value$plusargs("poison_deadline=%d", deadline));
+    write_register(REG_DEADLINE, deadline);
     wait_cycles(8);
     u_media.hold_reads = 1;
     u_scoreboard.measure_poison = 1;
+    watched_even = 0;
+    watched_odd = 0;
+    watch_commands = 1;
     poisons_start = u_scoreboard.poison_responses;
     reads_start = u_scoreboard.reads_accepted;
-    for (int index = 0; index < ENTRIES / 2; index++) begin
+    even_free = ENTRIES - 2 - odd_held;
+    for (int index = 0; index < even_free; index++) begin
       push_read(46'h4000 + index);
     end
-
-    // Every read the block took must be poisoned. Reads it could not take wait in the host until
-    // the late answers free their entries below.
-    wait_cycles(ENTRIES + 128 + 640 + 200);
+    waited = 0;
+    while (!(u_host.idle() && u_scoreboard.poison_responses - poisons_start >= even_free)) begin
+      @(posedge clk_core);
+      if (++waited > 2 * ENTRIES + deadline + 640 + 200) begin
+        fail($sformatf("%0d of %0d unanswered reads accepted and %0d poisoned",
+                       u_scoreboard.reads_accepted - reads_start, even_free,
+                       u_scoreboard.poison_responses - poisons_start));
+        break;
+      end
+    end
     u_scoreboard.measure_poison = 0;
-    if (u_scoreboard.reads_accepted - reads_start < ENTRIES / 2 - 4) begin
-      fail($sformatf("only %0d of %0d reads taken with the even entries free", u_scoreboard.reads_accepted - reads_start,
-                     ENTRIES / 2));
+    watch_commands = 0;
+    if (watched_odd != 0 || watched_even != u_scoreboard.reads_accepted - reads_start) begin
+      fail($sformatf("the measured reads were issued on %0d even and %0d odd entries, %0d accepted",
+                     watched_even, watched_odd, u_scoreboard.reads_accepted - reads_start));
     end
-    if (u_scoreboard.poison_responses - poisons_start != u_scoreboard.reads_accepted - reads_start) begin
-      fail($sformatf("%0d of %0d unanswered reads were poisoned", u_scoreboard.poison_responses - poisons_start,
-                     u_scoreboard.reads_accepted - reads_start));
-    end
+    $display("latency: %0d poisons measured with every read on even entries, deadline %0d",
+             u_scoreboard.poison_responses - poisons_start, deadline);
     $display("FIGURE poison_cycles %0d", u_scoreboard.max_poison);
 
-    // late answers and the held completions
+    // Late answers now free the entries at line rate and new reads take them at once, first
+    // with DEADLINE 0, so that the scan races the reuse.
+    write_register(REG_DEADLINE, 0);
+    wait_cycles(8);
     u_media.hold_reads = 0;
-    u_media.hold_completions = 0;
-    wait_idle(4000);
+    u_media.answer_parity = -1;
+    for (int index = 0; index < 256; index++) begin
+      push_read(46'h5000 + index);
+    end
+    wait_idle(6000);
+    check_counters(1, 0);
+
+    // Again with a deadline that the new reads must reach before their poison, although the
+    // entry's previous read had long passed it.
+    u_media.hold_reads = 1;
+    write_register(REG_DEADLINE, 16);
+    for (int index = 0; index < ENTRIES - 2; index++) begin
+      push_read(46'h6000 + index);
+    end
+    wait_cycles(4 * ENTRIES);
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
+    u_media.hold_reads = 0;
+    for (int index = 0; index < 256; index++) begin
+      push_read(46'h7000 + index);
+    end
+    wait_idle(6000);
     check_counters(1, 0);
     write_register(REG_DEADLINE, DEADLINE_RESET);
     for (int index = 0; index < 32; index++) begin
@@ -779,6 +873,7 @@ module brotula_vma_tb;
   task automatic run_watchdog();
     int unsigned poisons_start;
     int unsigned data_start;
+    int unsigned reads_start;
     int          write_id;
     power_on();
     write_register(REG_DEADLINE, 300);
@@ -798,6 +893,42 @@ module brotula_vma_tb;
       fail("the deadline sweep did not give both outcomes");
     end
     check_counters(1, 0);
+
+    // The same sweep with DRS mostly stalled. Expired reads then wait for their tag reads,
+    // so late answers meet them before the tag read and in the same cycle.
+    u_host.drs_ready_percent = 25;
+    u_media.read_latency = 270;
+    u_media.read_sweep_step = 3;
+    u_media.read_sweep_span = 120;
+    for (int index = 0; index < 400; index++) begin
+      push_read(46'h100 + index % 97);
+    end
+    wait_idle(8000);
+    u_host.drs_ready_percent = 100;
+    check_counters(1, 0);
+
+    // Late answers paced against the tag reads. A few reads expire while DRS stalls, so some
+    // wait for their tag read. The media then answers them at line rate and DRS resumes a
+    // varying number of cycles later, so that answers land just before and after the tag reads.
+    write_register(REG_DEADLINE, 16);
+    wait_cycles(8);
+    u_media.read_sweep_span = 0;
+    u_media.read_latency = 30;
+    for (int offset = 0; offset < 12; offset++) begin
+      u_media.hold_reads = 1;
+      u_host.drs_ready_percent = 0;
+      for (int index = 0; index < 16; index++) begin
+        push_read(46'h3E0 + index);
+      end
+      wait_cycles(400);
+      u_media.hold_reads = 0;
+      wait_cycles(offset);
+      u_host.drs_ready_percent = 100;
+      wait_idle(2000);
+    end
+    check_counters(1, 0);
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
 
     // answers long after the deadline are all dropped
     u_media.read_sweep_span = 0;
@@ -836,6 +967,49 @@ module brotula_vma_tb;
     wait_idle(2000);
     check_counters(1, 0);
 
+    // Reads taken while a link reset begins pass their deadline in the reset, so they are
+    // poisoned before the replay walk reaches them and never issued. The reads after them
+    // must still find their commands.
+    write_register(REG_DEADLINE, 40);
+    wait_cycles(8);
+    reads_start = u_scoreboard.reads_accepted;
+    for (int index = 0; index < 8; index++) begin
+      push_read(46'h380 + index);
+    end
+    wait (u_scoreboard.reads_accepted != reads_start);
+    set_pin("rst_div2_n", 0);
+    wait_cycles(400);
+    set_pin("rst_div2_n", 1);
+    for (int index = 0; index < 8; index++) begin
+      push_read(46'h390 + index);
+    end
+    wait_idle(3000);
+    check_counters(1, 1);
+
+    // Reads held past their deadline across a link reset. At the reset some have their
+    // poison, some wait behind a stalled DRS for their tag read and some are not scanned yet.
+    // The replay waits for the tag reads and then reissues only the reads still waiting.
+    write_register(REG_DEADLINE, 100);
+    wait_cycles(8);
+    u_media.read_latency = 3000;
+    for (int index = 0; index < 48; index++) begin
+      push_read(46'h3A0 + index);
+    end
+    wait_cycles(240);
+    u_host.drs_ready_percent = 0;
+    wait_cycles(100);
+    set_pin("rst_div4_n", 0);
+    wait_cycles(48);
+    u_media.read_latency = 30;
+    u_host.drs_ready_percent = 5;
+    set_pin("rst_div4_n", 1);
+    wait_cycles(600);
+    u_host.drs_ready_percent = 100;
+    wait_idle(4000);
+    check_counters(1, 2);
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
+
     // deadline moved in mid-traffic
     u_media.read_latency = 100;
     u_media.read_jitter = 300;
@@ -851,7 +1025,7 @@ module brotula_vma_tb;
     wait_cycles(600);
     traffic_on = 0;
     wait_idle(6000);
-    check_counters(1, 0);
+    check_counters(1, 2);
   endtask
 
   // Reads and writes meeting on one line, also across media-link resets and replay.
@@ -907,6 +1081,36 @@ module brotula_vma_tb;
       wait_idle(3000);
       u_media.write_ready_percent = 100;
     end
+
+    // A link reset in the clk_div2 cycle after a media_wr transfer, or a few cycles later.
+    // In the later passes the media keeps taking write data until the block's own reset
+    // stops it, so the last data-accepted mark is still on its way to the core when the
+    // link reset arrives there. Those writes must not be sent again.
+    for (int pass = 0; pass < 8; pass++) begin
+      u_media.write_ready_percent = pass < 4 ? 100 : 70;
+      media_reset_lag = pass < 2 ? 0 : 24;
+      for (int index = 0; index < 24; index++) begin
+        push_write(46'h60 + index % 12);
+        push_read(46'h60 + index % 12);
+      end
+      wait_write_data(pass % 4);
+      set_pin(pass % 2 == 1 ? "rst_div4_n" : "rst_div2_n", 0);
+      resets++;
+      wait_cycles(48);
+      set_pin(pass % 2 == 1 ? "rst_div4_n" : "rst_div2_n", 1);
+      wait_idle(3000);
+    end
+    media_reset_lag = 0;
+    u_media.write_ready_percent = 100;
+
+    // The media holds the write data until the write buffer is full and RwD backs up
+    u_media.hold_write_data = 1;
+    for (int index = 0; index < 160; index++) begin
+      push_write(46'h90 + index % 16);
+    end
+    wait_cycles(600);
+    u_media.hold_write_data = 0;
+    wait_idle(3000);
 
     // poisoned host lines and lines the media cannot read
     push_write(46'h80, 2'b01);
@@ -974,7 +1178,9 @@ module brotula_vma_tb;
     u_axi.w_delay = 3;
     write_register(REG_DEADLINE, DEADLINE_RESET);
     u_axi.w_delay = 0;
+    u_axi.r_delay = 9;
     check_register(REG_DEADLINE, DEADLINE_RESET);
+    u_axi.r_delay = 0;
     write_register(REG_CREDITS, 32'hFFFF_FFFF);
     check_register(REG_CREDITS, 32'h3F, RESP_OKAY, 32'h3F);
     write_register(REG_CREDITS, 32'h0000_0000, RESP_OKAY, 4'b0000);
@@ -997,7 +1203,8 @@ module brotula_vma_tb;
       check_register(addr, 0);
     end
 
-    // entries in use
+    // Outstanding requests: reads on their entries and writes waiting for their completion,
+    // without the two spare write entries. The count lags by up to 64 cycles.
     u_media.hold_completions = 1;
     for (int index = 0; index < 5; index++) begin
       push_write(46'h700 + index);
@@ -1005,8 +1212,19 @@ module brotula_vma_tb;
     wait_acked(1000);
     wait_cycles(100);
     check_register(REG_STATUS, 32'h0005_0000, RESP_OKAY, 32'h03FF_0003);
+    u_media.hold_reads = 1;
+    for (int index = 0; index < 3; index++) begin
+      push_read(46'h708 + index);
+    end
+    wait_cycles(100);
+    check_register(REG_STATUS, 32'h0008_0000, RESP_OKAY, 32'h03FF_0003);
     u_media.hold_completions = 0;
+    wait_cycles(100);
+    check_register(REG_STATUS, 32'h0003_0000, RESP_OKAY, 32'h03FF_0003);
+    u_media.hold_reads = 0;
     wait_idle(1000);
+    wait_cycles(70);
+    check_register(REG_STATUS, 32'h0000_0000, RESP_OKAY, 32'h03FF_0003);
 
     // a B response waits across a media-link reset, and the register keeps its value
     u_axi.hold_bready = 1;

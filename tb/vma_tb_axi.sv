@@ -25,6 +25,7 @@ module vma_tb_axi (
   // knobs set by the test
   bit hold_bready = 0;
   int w_delay = 0;
+  int r_delay = 0;
 
   bit write_busy = 0;
   bit read_busy = 0;
@@ -115,6 +116,7 @@ module vma_tb_axi (
     end
     @(negedge clk);
     axi_arvalid = 0;
+    repeat (r_delay) @(negedge clk);
     axi_rready = 1;
     forever begin
       @(posedge clk);

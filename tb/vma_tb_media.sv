@@ -63,6 +63,7 @@ module vma_tb_media (
   bit  hold_write_data = 0;
   bit  random_order = 0;
   bit  hold_reads = 0;
+  int  answer_parity = -1;         // -1 every read, 0 or 1 only reads on entries of that parity
   int  hold_completions = 0;       // 0 none, 1 all, 2 odd ids only
   int  completion_error_percent = 0;
   int  credit_delay_min = 2;       // clk_div4 cycles
@@ -152,13 +153,15 @@ module vma_tb_media (
     end
   endfunction
 
-  function automatic bit only_odd_writes_held();
+  function automatic int reads_held(input bit parity);
+    int count;
+    count = 0;
     foreach (commands[position]) begin
-      if (!commands[position].write || !commands[position].id[0]) begin
-        return 0;
+      if (!commands[position].write && commands[position].id[0] == parity) begin
+        count++;
       end
     end
-    return 1;
+    return count;
   endfunction
 
   function automatic void inject_stray(input logic [9:0] id);
@@ -333,6 +336,9 @@ module vma_tb_media (
       return;
     end
     foreach (read_answers[index]) begin
+      if (answer_parity >= 0 && commands[read_answers[index]].id[0] != 1'(answer_parity)) begin
+        continue;
+      end
       if (commands[read_answers[index]].due <= cycle) begin
         eligible.push_back(index);
         if (!random_order || eligible.size() >= 16) begin

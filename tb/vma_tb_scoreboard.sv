@@ -144,6 +144,7 @@ module vma_tb_scoreboard (
   int           line_last[logic [45:0]];
   int           core_barrier = -1;
 
+  int           accepted_at_reset[int];
   int           link_epoch = 0;
   int           freed[$];
   longint       last_reset_cycle = -1;
@@ -231,12 +232,25 @@ module vma_tb_scoreboard (
     return writes[write_by_id[id]].data_accepted;
   endfunction
 
-  // The next read or write that has no media command yet; all ones when there is none
+  // The next read or write that has no media command yet; all ones when there is none. Reads
+  // accepted before the last link reset ended are left to the replay, so the next read in
+  // order is the first one accepted after it.
+  function automatic int next_read_position();
+    foreach (unmapped_reads[position]) begin
+      if (reads[unmapped_reads[position]].accepted > last_reset_end) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic logic [45:0] next_read_addr();
-    if (unmapped_reads.size() == 0) begin
+    int position;
+    position = next_read_position();
+    if (position < 0) begin
       return '1;
     end
-    return reads[unmapped_reads[0]].addr;
+    return reads[unmapped_reads[position]].addr;
   endfunction
 
   function automatic logic [45:0] next_write_addr();
@@ -414,7 +428,9 @@ module vma_tb_scoreboard (
           max_poison = drs_first_cycle - (reads[index].accepted + reads[index].deadline_max);
         end
       end
-      if (reads[index].answers > 0 && !reset_since(reads[index].accepted)) begin
+      // An answer from after the last link reset was taken in and dropped as late. One from
+      // before it may have been lost in the reset instead.
+      if (reads[index].answers > 0 && (!reset_since(reads[index].accepted) || reads[index].answer_cycle > last_reset_end)) begin
         expected_late++;
       end
       if (reads[index].mapped && reads[index].answers > 0) begin
@@ -593,14 +609,30 @@ module vma_tb_scoreboard (
     end
   endtask
 
-  // position in unmapped_reads of a read of this line accepted before the last link reset ended
-  function automatic int replay_candidate(input logic [45:0] addr);
+  // Position in unmapped_reads of a read of this line accepted before the last link reset
+  // ended. done picks reads that already have their DRS (0 or 1), or either (-1).
+  function automatic int replay_candidate(input logic [45:0] addr, input int done = -1);
     foreach (unmapped_reads[position]) begin
-      if (reads[unmapped_reads[position]].accepted <= last_reset_end && reads[unmapped_reads[position]].addr == addr) begin
+      if (reads[unmapped_reads[position]].accepted <= last_reset_end && reads[unmapped_reads[position]].addr == addr
+          && (done < 0 || reads[unmapped_reads[position]].done == 1'(done))) begin
         return position;
       end
     end
     return -1;
+  endfunction
+
+  // The replay's commands enter the issue queue before Req opens again, so once a later read
+  // has its command, a read from before the reset that still has none will never get one. It
+  // was poisoned before its replay turn, which needs its deadline to have passed by then.
+  function automatic void drop_unissued_reads();
+    int index;
+    while (unmapped_reads.size() > 0 && reads[unmapped_reads[0]].accepted <= last_reset_end) begin
+      index = unmapped_reads.pop_front();
+      if (reads[index].accepted + reads[index].deadline_min > cycle) begin
+        fail($sformatf("read tag %h addr %h accepted at %0d was not replayed, and its deadline had not passed",
+                       reads[index].tag, reads[index].addr, reads[index].accepted));
+      end
+    end
   endfunction
 
   function automatic void map_read_command(input int id, input logic [45:0] addr);
@@ -643,12 +675,14 @@ module vma_tb_scoreboard (
       fail($sformatf("read command on entry %0d, which holds a write", id));
       return;
     end
-    found = -1;
-    if (next_read_addr() == addr) begin
-      found = 0;
-    end else begin
-      // after a link reset, reads that never left are reissued in entry order
-      found = replay_candidate(addr);
+    // After a link reset, reads that never left are reissued in entry order, ahead of every
+    // later read. One of them that was already poisoned may instead never be issued.
+    found = replay_candidate(addr, 0);
+    if (found < 0 && next_read_addr() == addr) begin
+      found = next_read_position();
+    end
+    if (found < 0) begin
+      found = replay_candidate(addr, 1);
     end
     if (found < 0) begin
       fail($sformatf("read command entry %0d addr %h matches no accepted read (next expected addr %h)", id, addr,
@@ -672,6 +706,9 @@ module vma_tb_scoreboard (
     end
     index = unmapped_reads[found];
     unmapped_reads.delete(found);
+    if (reads[index].accepted > last_reset_end) begin
+      drop_unissued_reads();
+    end
     if (reads[index].done) begin
       return;
     end
@@ -706,6 +743,22 @@ module vma_tb_scoreboard (
     if (read_by_id.exists(id)) begin
       fail($sformatf("write command on entry %0d, which holds a read", id));
       return;
+    end
+
+    // The media kept this write through the link reset, so the replay must not send it. It
+    // is tracked again so that one fault gives one error.
+    if (accepted_at_reset.exists(id)) begin
+      index = accepted_at_reset[id];
+      accepted_at_reset.delete(id);
+      if (writes[index].addr == addr) begin
+        fail($sformatf("write id %0d (tag %h) sent again after the media took its data before the link reset",
+                       id, writes[index].tag));
+        writes[index].data_accepted = 0;
+        writes[index].media_done = 0;
+        writes[index].map_epoch = link_epoch;
+        write_by_id[id] = index;
+        return;
+      end
     end
     if (next_write_addr() != addr) begin
       fail($sformatf("write command entry %0d addr %h matches no write line (next expected addr %h)", id, addr,
@@ -836,9 +889,11 @@ module vma_tb_scoreboard (
 
     // collect first, since entries must not be deleted inside a foreach over the same array
     freed.delete();
+    accepted_at_reset.delete();
     foreach (write_by_id[id]) begin
       if (writes[write_by_id[id]].data_accepted) begin
         writes[write_by_id[id]].media_done = 1;
+        accepted_at_reset[id] = write_by_id[id];
         freed.push_back(id);
       end
     end
