@@ -209,9 +209,15 @@ covers each case.
        flight.
      - +test=watchdog, +test=random (seeds 1 and 2)
 
-The model counterexamples are not yet reproduced cycle for cycle on the bench. No run stalls
-the DRS channel during a late answer (M-1, M-2), uses DEADLINE 0 with an entry reused within two
-cycles (M-8), or asserts a link reset in the clk_div2 cycle after a media_wr transfer (M-7).
+The bench reproduces the model counterexamples through the ports: +test=watchdog stalls the DRS
+channel while about 200 late answers arrive before their tag reads (M-1), +test=latency runs
+DEADLINE 0 and 300 with entries freed and reused at line rate (M-8), and +test=ordering asserts a
+media-link reset right after media_wr transfers, with the media taking its own reset a few cycles
+after the block (M-7). That last case found one more fault: a media_wr transfer at the first
+edge that sampled the block's media reset was accepted by the media but not recorded, and the
+write was replayed. The acceptance is now recorded at that edge. M-2 (a read return and a tag-read
+mark on one entry in one cycle) cannot occur in the RTL, because a read return holds the TRK port
+that a poison tag read of that entry needs.
 
 These cases were also worked through in the first review and found sound: fill and drain of a
 buffer pair at full rate in both directions, the read return within 8 core cycles, command and

@@ -784,6 +784,10 @@ port's ready outputs and valid outputs are 0, so no port accepts a transfer whil
 behind it is in reset. The port's readies return after the reset ends, and the testbench must
 hold a valid offered in the first cycle after a reset until it is taken.
 
+The output registers fall at the first edge that samples the reset, so media_wr_valid can still
+be high at that one edge. A media_wr transfer there counts: the block records it and treats the
+write as accepted, as the media does.
+
 Power-on
 --------
 
