@@ -18,16 +18,21 @@ Not signed off. Each figure names the commit and run that produced it; runs are 
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Read throughput, cycles per line (workload) | 2.0 | see runs/ | | open |
-| Write throughput, cycles per line (workload) | 2.0 | see runs/ | | open |
-| Read return, core cycles | 8 | | | |
-| Watchdog poison, core cycles after the deadline | 640 | | | |
-| Setup and hold, func and shift, SS and FF | met | not routed yet | | open |
+| Read throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench` | met |
+| Write throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench` | met |
+| Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench` | met, no spare cycle |
+| Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench` | met |
+| Placed setup slack at SS, ideal clocks | -59 ps or better | +4.1 ps | 687c83d, run s2 | met |
+| Setup and hold, func and shift, SS and FF, routed | met | not routed yet | | open |
 | Insertion delay clk_core / divided clocks | 350 / 420 ps | no clock tree yet | | open |
 | Skew in each domain and at crossings | 80 ps | no clock tree yet | | open |
-| SLVT share of cells | 32% | | | |
+| SLVT share of cells | 32% | 0.0% (7 cells) | 687c83d, run s2 | met |
 | Static IR drop per rail | 3% | not run | | open |
-| Placed cells | about 50,000 planned | | | open |
+| Placed cells | about 50,000 planned | 102,249 | 687c83d, run s2 | open, about twice the estimate |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | tree before 1fb5a58, `signoff --only coverage` | met |
+| Mutants caught | 26 of 30 | 23 of 30 | tree before 1fb5a58, `signoff --only mutants` | open |
+
+The block is one flat level, so there is no flat-timing step across a hierarchy.
 
 ## Using the repository
 
