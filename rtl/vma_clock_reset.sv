@@ -37,6 +37,8 @@ module vma_clock_reset (
   logic divider_rst;
   logic divider_div2;
   logic divider_div4;
+  logic core_div2;
+  logic core_div4;
   logic div2_rise_next;
   logic div4_rise_next;
   logic clk_div2;
@@ -81,9 +83,25 @@ module vma_clock_reset (
     end
   end
 
+  // divider state seen by the core
+  // The divider flops sit at the root of the clk_core tree, a few hundred ps ahead of the
+  // core's registers, so nothing on the core tree reads them. These copies run in step with
+  // them from the same reset, and the phase flops below are loaded from the copies.
+  always_ff @(posedge clk_core_tree) begin
+    if (divider_rst) begin
+      core_div2 <= 1'b0;
+      core_div4 <= 1'b0;
+    end else begin
+      core_div2 <= ~core_div2;
+      if (!core_div2) begin
+        core_div4 <= ~core_div4;
+      end
+    end
+  end
+
   // phase flops for the core
-  assign div2_rise_next = rst_clkdiv_n_core & (divider_rst | divider_div2);
-  assign div4_rise_next = rst_clkdiv_n_core & (divider_rst | (divider_div2 & ~divider_div4));
+  assign div2_rise_next = rst_clkdiv_n_core & (divider_rst | core_div2);
+  assign div4_rise_next = rst_clkdiv_n_core & (divider_rst | (core_div2 & ~core_div4));
 
   always_ff @(posedge clk_core_tree) begin
     div2_edge_next <= div2_rise_next;
@@ -96,7 +114,7 @@ module vma_clock_reset (
   // would otherwise merge them, and the pin flops must stay apart from the core's load.
   always_ff @(posedge clk_core_tree) begin
     div2_phase <= rst_clkdiv_n_core & (divider_rst | ~div2_phase);
-    div4_phase <= rst_clkdiv_n_core & (divider_rst | (~div2_phase & ~divider_div4));
+    div4_phase <= rst_clkdiv_n_core & (divider_rst | (~div2_phase & ~core_div4));
   end
 
   // divided clocks
