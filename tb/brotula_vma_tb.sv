@@ -94,6 +94,7 @@ module brotula_vma_tb;
   bit           armed = 0;
   int unsigned  errors = 0;
   bit           finished = 0;
+  bit           clk_core_stop = 0;
 
   brotula_vma dut (
     .clk_core         (clk_core),
@@ -373,7 +374,7 @@ module brotula_vma_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns * 500.0;
     forever begin
-      #(half) clk_core = ~clk_core;
+      #(half) clk_core = ~clk_core & ~clk_core_stop;
     end
   end
 
@@ -627,11 +628,13 @@ module brotula_vma_tb;
   bit          watch_commands = 0;
   int unsigned watched_even = 0;
   int unsigned watched_odd = 0;
+  int          watched_last = -1;
 
   always @(posedge clk_core) begin
     if (watch_commands && div4_phase) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (media_cmd_valid[slot] && !media_cmd_write[slot]) begin
+          watched_last = int'(media_cmd_id[slot * 10 +: 10]);
           if (media_cmd_id[slot * 10]) begin
             watched_odd++;
           end else begin
@@ -651,6 +654,36 @@ module brotula_vma_tb;
       do begin
         @(posedge clk_core);
       end while (!div2_phase);
+    end
+  endtask
+
+  // The core clock stops low and scan_clk drives every tree through the test-mode muxes.
+  // The block must be idle with every credit returned, because the models see no edge.
+  task automatic scan_clock_pass(input int edges);
+    int   toggles;
+    logic previous;
+    @(negedge clk_core);
+    clk_core_stop = 1;
+    #(5000);
+    test_mode = 1;
+    #(2500);
+    previous = div2_phase;
+    toggles = 0;
+    repeat (edges) begin
+      scan_clk = 1;
+      #(2500);
+      scan_clk = 0;
+      #(2500);
+      if (div2_phase !== previous) begin
+        toggles++;
+      end
+      previous = div2_phase;
+    end
+    test_mode = 0;
+    #(5000);
+    clk_core_stop = 0;
+    if (toggles != edges) begin
+      fail($sformatf("div2_phase toggled at %0d of %0d scan_clk edges in test mode", toggles, edges));
     end
   endtask
 
@@ -691,6 +724,10 @@ module brotula_vma_tb;
     traffic_on = 0;
     $display("FIGURE read_cycles_per_line %0.3f", read_cycles);
     $display("FIGURE write_cycles_per_line %0.3f", write_cycles);
+    if (read_cycles > 2.0 || write_cycles > 2.0) begin
+      fail($sformatf("line rate missed: %0.3f cycles per read line and %0.3f per write line, limit 2.0",
+                     read_cycles, write_cycles));
+    end
     $display("workload: %0d lines read and %0d written in a window of %0d cycles",
              u_scoreboard.drs_lines - reads_start, u_scoreboard.ndr_count - writes_start, window_end - window_start);
     wait_idle(4000);
@@ -705,6 +742,7 @@ module brotula_vma_tb;
     int          even_free;
     int          deadline;
     int          waited;
+    int          freed_entry;
     power_on();
 
     // read return, one read at a time
@@ -718,6 +756,9 @@ module brotula_vma_tb;
     end
     u_scoreboard.measure_return = 0;
     $display("FIGURE read_return_cycles %0d", u_scoreboard.max_read_return);
+    if (u_scoreboard.max_read_return > 8) begin
+      fail($sformatf("read return took %0d cycles, limit 8", u_scoreboard.max_read_return));
+    end
 
     // Fill the tracker with reads and answer only those on even entries, so that every odd
     // entry but the write spares ends up holding a read.
@@ -794,6 +835,9 @@ module brotula_vma_tb;
     $display("latency: %0d poisons measured with every read on even entries, deadline %0d",
              u_scoreboard.poison_responses - poisons_start, deadline);
     $display("FIGURE poison_cycles %0d", u_scoreboard.max_poison);
+    if (u_scoreboard.max_poison > 640) begin
+      fail($sformatf("poison took %0d cycles after the deadline, limit 640", u_scoreboard.max_poison));
+    end
 
     // Late answers now free the entries at line rate and new reads take them at once, first
     // with DEADLINE 0, so that the scan races the reuse.
@@ -828,6 +872,61 @@ module brotula_vma_tb;
       push_read(46'h1000 + index * 7);
     end
     wait_idle(2000);
+    check_counters(1, 0);
+
+    // A full tracker with one read waiting at the host. The media answers one read whose
+    // even entry is row 12 of its finder group (entry 24 modulo 32), the only free row of
+    // that group, and the waiting read must take exactly that entry.
+    write_register(REG_DEADLINE, 32'h0010_0000);
+    wait_cycles(8);
+    u_media.hold_reads = 1;
+    reads_start = u_scoreboard.reads_accepted;
+    for (int index = 0; index < ENTRIES - 1; index++) begin
+      push_read(46'h8000 + index);
+    end
+    waited = 0;
+    while (u_media.reads_held(0) + u_media.reads_held(1) < ENTRIES - 2) begin
+      @(posedge clk_core);
+      if (++waited > 4 * ENTRIES) begin
+        fail($sformatf("only %0d reads reached the media in a full tracker",
+                       u_media.reads_held(0) + u_media.reads_held(1)));
+        break;
+      end
+    end
+    wait_cycles(100);
+    if (u_scoreboard.reads_accepted - reads_start != ENTRIES - 2) begin
+      fail($sformatf("a full tracker took %0d reads", u_scoreboard.reads_accepted - reads_start));
+    end
+    freed_entry = -1;
+    for (int entry = 24 + 32 * 5; entry < ENTRIES; entry += 32) begin
+      if (u_media.holds_read(10'(entry))) begin
+        freed_entry = entry;
+        break;
+      end
+    end
+    if (freed_entry < 0) begin
+      fail("no held read on an entry of row 12 in its group");
+    end else begin
+      watched_last = -1;
+      watch_commands = 1;
+      u_media.release_id = freed_entry;
+      waited = 0;
+      while (watched_last < 0) begin
+        @(posedge clk_core);
+        if (++waited > 400) begin
+          fail($sformatf("no read issued within 400 cycles of freeing entry %0d", freed_entry));
+          break;
+        end
+      end
+      watch_commands = 0;
+      if (watched_last >= 0 && watched_last != freed_entry) begin
+        fail($sformatf("the read after entry %0d was freed took entry %0d", freed_entry, watched_last));
+      end
+    end
+    u_media.release_id = -1;
+    u_media.hold_reads = 0;
+    wait_idle(4000);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
     check_counters(1, 0);
   endtask
 
@@ -929,6 +1028,53 @@ module brotula_vma_tb;
     check_counters(1, 0);
     write_register(REG_DEADLINE, 300);
     wait_cycles(8);
+
+    // DRS stalls while the media answers the reads on even entries and the odd ones expire.
+    // When DRS resumes, poisons and data lines alternate while both wait.
+    write_register(REG_DEADLINE, 100);
+    wait_cycles(8);
+    u_media.answer_parity = 0;
+    u_host.drs_ready_percent = 0;
+    for (int index = 0; index < 96; index++) begin
+      push_read(46'h3C0 + index);
+    end
+    wait_cycles(700);
+    u_host.drs_ready_percent = 100;
+    wait_idle(3000, 0);
+    u_media.answer_parity = -1;
+    wait_idle(2000);
+    check_counters(1, 0);
+
+    // Both directions at line rate with a few reads answered long after their deadline.
+    // Read returns, allocation writes and poison tag reads then share the TRK ports, and
+    // every poison must still come within its bound.
+    write_register(REG_DEADLINE, 400);
+    wait_cycles(8);
+    u_media.read_latency = 100;
+    u_media.read_jitter = 100;
+    u_media.write_latency = 100;
+    u_media.write_jitter = 100;
+    u_media.late_percent = 4;
+    u_media.late_latency = 1400;
+    traffic_base = 46'h1_0000;
+    traffic_span = 1024;
+    traffic_read_percent = 100;
+    traffic_write_percent = 100;
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+    wait_idle(3000);
+    u_media.late_percent = 0;
+    traffic_base = 46'h0;
+    traffic_span = 256;
+    traffic_read_percent = 50;
+    traffic_write_percent = 50;
+    check_counters(1, 0);
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
+    u_media.read_jitter = 0;
+    u_media.write_latency = 40;
+    u_media.write_jitter = 0;
 
     // answers long after the deadline are all dropped
     u_media.read_sweep_span = 0;
@@ -1110,6 +1256,16 @@ module brotula_vma_tb;
     end
     wait_cycles(600);
     u_media.hold_write_data = 0;
+    wait_idle(3000);
+
+    // NDR held back while RwD streams, so the write buffer stops taking second beats and
+    // the beat skid buffer fills while RwD is still open
+    u_host.ndr_ready_hold = 1;
+    for (int index = 0; index < 32; index++) begin
+      push_write(46'hA0 + index % 16);
+    end
+    wait_cycles(300);
+    u_host.ndr_ready_hold = 0;
     wait_idle(3000);
 
     // poisoned host lines and lines the media cannot read
@@ -1296,6 +1452,15 @@ module brotula_vma_tb;
     readback(3000);
     check_counters(0, 4);
     check_register(REG_CREDITS, CREDITS_RESET);
+
+    // scan_clk in test mode, then normal traffic again on clk_core
+    wait_cycles(200);
+    scan_clock_pass(16);
+    wait_cycles(4);
+    check_register(REG_ID, ID_VALUE);
+    push_write(46'h920);
+    push_read(46'h920);
+    wait_idle(1000);
   endtask
 
   // Media-link resets at full load on both pins, one after the other and overlapping.

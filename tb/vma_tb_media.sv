@@ -63,6 +63,9 @@ module vma_tb_media (
   bit  hold_write_data = 0;
   bit  random_order = 0;
   bit  hold_reads = 0;
+  int  release_id = -1;            // one read id answered even while reads are held
+  int  late_percent = 0;           // share of reads answered after late_latency instead
+  int  late_latency = 0;
   int  answer_parity = -1;         // -1 every read, 0 or 1 only reads on entries of that parity
   int  hold_completions = 0;       // 0 none, 1 all, 2 odd ids only
   int  completion_error_percent = 0;
@@ -164,6 +167,15 @@ module vma_tb_media (
     return count;
   endfunction
 
+  function automatic bit holds_read(input logic [9:0] id);
+    foreach (commands[position]) begin
+      if (!commands[position].write && commands[position].id == id) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void inject_stray(input logic [9:0] id);
     stray_ids.push_back(id);
   endfunction
@@ -238,6 +250,9 @@ module vma_tb_media (
         commands[current].due = commands[current].captured + read_latency
                                 + (read_jitter > 0 ? random32() % (read_jitter + 1) : 0)
                                 + (read_sweep_span > 0 ? (read_number * read_sweep_step) % read_sweep_span : 0);
+        if (late_percent > 0 && chance(late_percent)) begin
+          commands[current].due = commands[current].captured + late_latency;
+        end
         read_number++;
         read_answers.push_back(current);
       end
@@ -331,6 +346,20 @@ module vma_tb_media (
       rd_data_q = {16{random32()}};
       rd_error_q = 0;
       return;
+    end
+    if (release_id >= 0) begin
+      foreach (read_answers[index]) begin
+        if (commands[read_answers[index]].id == 10'(release_id) && commands[read_answers[index]].due <= cycle) begin
+          rd_sequence = read_answers[index];
+          read_answers.delete(index);
+          release_id = -1;
+          rd_valid_q = 1;
+          rd_id_q = commands[rd_sequence].id;
+          rd_data_q = commands[rd_sequence].result;
+          rd_error_q = commands[rd_sequence].error;
+          return;
+        end
+      end
     end
     if (hold_reads) begin
       return;

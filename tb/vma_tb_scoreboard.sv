@@ -70,6 +70,10 @@ module vma_tb_scoreboard (
   // after the read's request; closer pairs may go either way inside the block.
   localparam int ORDER_SLACK = 32;
 
+  // Watchdog poison bound after the deadline, with DRS ready throughout. A lowered DEADLINE
+  // can expire hundreds of reads at once, so reads accepted soon after a change are exempt.
+  localparam int POISON_BOUND = 640;
+
   typedef struct {
     logic [15:0]  tag;
     logic [45:0]  addr;
@@ -157,6 +161,14 @@ module vma_tb_scoreboard (
   logic [255:0] drs_beat0;
   bit           drs_poison0;
   longint       drs_first_cycle;
+
+  // DRS arbitration history
+  longint       drs_stall_cycle = 0;
+  longint       deadline_change_cycle = 0;
+  longint       media_read_cycle = -1000;
+  longint       line_end_cycle[$];
+  bit           last_line_poison = 0;
+  longint       poison_pairs[$];
 
   bit           rwd_open = 0;
   logic [15:0]  rwd_tag;
@@ -271,6 +283,9 @@ module vma_tb_scoreboard (
   endfunction
 
   function automatic void set_deadline(input int value);
+    if (value != deadline_now) begin
+      deadline_change_cycle = cycle;
+    end
     deadline_now = value;
     foreach (reads[index]) begin
       if (!reads[index].done) begin
@@ -403,6 +418,39 @@ module vma_tb_scoreboard (
     end
   endfunction
 
+  // Read data and poisons alternate on DRS while both wait. Two poisons in a row are recorded
+  // when no media answer was near, and any data line that was already waiting before the
+  // first of them was chosen fails at its own DRS. The first poison was chosen no earlier
+  // than the last beat of the line three places before it, since at most four beats are
+  // outstanding at a choice.
+  function automatic void note_poison_pair();
+    longint chosen_after;
+    if (last_line_poison && line_end_cycle.size() >= 4) begin
+      chosen_after = line_end_cycle[line_end_cycle.size() - 4];
+      if (media_read_cycle + 8 < chosen_after) begin
+        poison_pairs.push_back(chosen_after);
+        if (poison_pairs.size() > 64) begin
+          void'(poison_pairs.pop_front());
+        end
+      end
+    end
+    last_line_poison = 1;
+  endfunction
+
+  function automatic void check_poison_pairs(input int index);
+    if (reads[index].answers != 1 || reset_since(reads[index].accepted)) begin
+      return;
+    end
+    foreach (poison_pairs[position]) begin
+      if (reads[index].answer_cycle + 8 <= poison_pairs[position]) begin
+        fail($sformatf("DRS tag %h: its data line waited from %0d while two poisons went in a row after %0d",
+                       drs_tag, reads[index].answer_cycle, poison_pairs[position]));
+        poison_pairs.delete();
+        return;
+      end
+    end
+  endfunction
+
   function automatic void finish_drs(input logic [511:0] data, input bit poison);
     int index;
     index = read_by_tag[drs_tag];
@@ -414,6 +462,13 @@ module vma_tb_scoreboard (
       // watchdog poison
       poison_responses++;
       reads[index].poisoned = 1;
+      if (!reset_since(reads[index].accepted) && drs_stall_cycle + 64 < reads[index].accepted
+          && deadline_change_cycle + POISON_BOUND < reads[index].accepted
+          && drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
+        fail($sformatf("DRS tag %h poisoned %0d cycles after its deadline with DRS ready throughout",
+                       drs_tag, drs_first_cycle - reads[index].accepted - reads[index].deadline_max));
+      end
+      note_poison_pair();
       if (drs_first_cycle < reads[index].accepted + reads[index].deadline_min) begin
         fail($sformatf("DRS tag %h poisoned %0d cycles after acceptance, before the deadline of %0d",
                        drs_tag, drs_first_cycle - reads[index].accepted, reads[index].deadline_min));
@@ -439,6 +494,8 @@ module vma_tb_scoreboard (
       end
     end else begin
       data_responses++;
+      check_poison_pairs(index);
+      last_line_poison = 0;
       if (!answer_matches(index, data, poison)) begin
         take_twin_answer(index, data, poison);
       end
@@ -605,6 +662,10 @@ module vma_tb_scoreboard (
         end
         drs_lines++;
         finish_drs({s2m_drs_data, drs_beat0}, drs_poison0 | s2m_drs_poison);
+        line_end_cycle.push_back(cycle);
+        if (line_end_cycle.size() > 4) begin
+          void'(line_end_cycle.pop_front());
+        end
       end
     end
   endtask
@@ -796,6 +857,7 @@ module vma_tb_scoreboard (
         end
       end
       if (media_rd_valid && media_rd_ready) begin
+        media_read_cycle = cycle;
         id = media_rd_id;
         if (!read_by_id.exists(id)) begin
           expected_late++;
@@ -950,6 +1012,9 @@ module vma_tb_scoreboard (
     write_by_id.delete();
     core_barrier = write_count - 1;
     drs_open = 0;
+    line_end_cycle.delete();
+    poison_pairs.delete();
+    last_line_poison = 0;
     rwd_open = 0;
     aw_seen = 0;
     w_seen = 0;
@@ -958,6 +1023,9 @@ module vma_tb_scoreboard (
   endfunction
 
   always @(posedge clk) begin
+    if (!s2m_drs_ready) begin
+      drs_stall_cycle = cycle;
+    end
     host_edge();
     media_edge();
     axi_edge();
