@@ -23,6 +23,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# scan pins are idle in func and timed on clk_core like the west edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # drivers and loads that the specification chooses for every port
 [[timing.port]]
 name = ["*"]
