@@ -21,13 +21,17 @@ MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x32
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 # Checks that CI runs through the sign-off command
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Macro groups, by instance name
 WRITE_BUFFER_MACROS ?= *u_write_buffer.*
 READ_BUFFER_MACROS ?= *u_read_buffer.*
 TRACKER_MACROS ?= *u_tracker.*
 TIMESTAMP_MACROS ?= *u_watchdog.*
+
+# Clock tree sink clusters: sinks per leaf buffer and diameter in um
+CTS_CLUSTER_SIZE ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
 
 # Scan
 SCAN_CHAINS ?= 16
@@ -36,13 +40,13 @@ SYNC_FIRST_PATTERN ?= *sync_first_stage*
 
 export FLOW_HOME FLOW_DIR THREADS VT_LIST CLOCK_PERIOD_PS DONT_USE MACROS DESIGN_JSON
 export FUNC_SDC SHIFT_SDC WRITE_BUFFER_MACROS READ_BUFFER_MACROS TRACKER_MACROS TIMESTAMP_MACROS
-export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN
+export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail fill final
 settings_synth := $(VT_LIST) $(CLOCK_PERIOD_PS) $(DONT_USE) $(MACROS)
 settings_layout := $(settings_synth) $(WRITE_BUFFER_MACROS) $(READ_BUFFER_MACROS) $(TRACKER_MACROS) \
-  $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN)
+  $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
 
 # Stage inputs
 # A stage is redone when the hash of its inputs, scripts and settings changes.
@@ -53,6 +57,11 @@ inputs_scan_swap := $(BUILD)/pdn/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(
 inputs_place_global := $(BUILD)/scan_swap/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/pins.tcl
 inputs_scan_stitch := $(BUILD)/place_global/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl
 inputs_place_detail := $(BUILD)/scan_stitch/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place_detail.tcl
+inputs_cts := $(BUILD)/place_detail/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl cts.tcl hold_repair.tcl corner.tcl)
+inputs_route_global := $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl route_global.tcl)
+inputs_route_detail := $(BUILD)/route_global/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_detail.tcl
+inputs_fill := $(BUILD)/route_detail/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
+inputs_final := $(BUILD)/fill/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl final.tcl)
 
 stage_input_floorplan := $(NETLIST)
 stage_input_pdn := $(BUILD)/floorplan/$(TOP).odb
@@ -60,6 +69,11 @@ stage_input_scan_swap := $(BUILD)/pdn/$(TOP).odb
 stage_input_place_global := $(BUILD)/scan_swap/$(TOP).odb
 stage_input_scan_stitch := $(BUILD)/place_global/$(TOP).odb
 stage_input_place_detail := $(BUILD)/scan_stitch/$(TOP).odb
+stage_input_cts := $(BUILD)/place_detail/$(TOP).odb
+stage_input_route_global := $(BUILD)/cts/$(TOP).odb
+stage_input_route_detail := $(BUILD)/route_global/$(TOP).odb
+stage_input_fill := $(BUILD)/route_detail/$(TOP).odb
+stage_input_final := $(BUILD)/fill/$(TOP).odb
 
 .PHONY: all synth $(STAGES) check-floorplan clean FORCE
 all: place_detail
@@ -87,6 +101,106 @@ $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha
 	  || { tail -n 20 $(@D)/$*.log; exit 1; }; \
 	  echo "$* $$((SECONDS - start)) s" > $(@D)/runtime.txt
 
+# GDS by KLayout from the final DEF and the kit's cell layouts
+KIT := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach tag,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+FINAL := $(BUILD)/final/$(TOP)
+
+final: $(FINAL).gds
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb ;
+
+$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/stream_gds.py
+	@echo "gds: $(@D)/gds.log"
+	@klayout -zz -r $(FLOW_DIR)/stream_gds.py -rd def_path=$(FINAL).def -rd out=$@ -rd top=$(TOP) \
+	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd platform=$(KIT) > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+# Hand-off views
+# Each Liberty view comes from a session with one corner loaded.
+VIEW_DIR ?= $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_LIBS) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/$(TOP)_%.spef: $(FINAL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+define view_lib
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL).spef $(FINAL).odb $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
+	@mkdir -p $$(@D)
+	@echo "view $(1) $(2): $$(@D)/$(1)_$(2).log"
+	@VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
+	  openroad -no_init -no_splash -exit -log $$(@D)/$(1)_$(2).log $(FLOW_DIR)/views.tcl > /dev/null \
+	  || { tail -n 20 $$(@D)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_func.sdc
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL).spef $(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/views_sdc.tcl
+	@mkdir -p $(@D)
+	@echo "view $* constraints: $(@D)/$*_sdc.log"
+	@VIEW_MODE=$* VIEW_DIR=$(@D) VIEW_SPEF=$(FINAL).spef STAGE_INPUT=$(FINAL).odb \
+	  openroad -no_init -no_splash -exit -log $(@D)/$*_sdc.log $(FLOW_DIR)/views_sdc.tcl > /dev/null \
+	  || { tail -n 20 $(@D)/$*_sdc.log; exit 1; }
+
+# Targets that the sign-off command does not measure, on the routed design
+REPORT_DIR := $(BUILD)/reports
+.PHONY: clock-report crossing-report cell-mix check-routed reports
+reports: clock-report crossing-report cell-mix check-routed
+
+clock-report: $(FINAL).odb $(FINAL).spef
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$$corner CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.rpt \
+	    openroad -no_init -no_splash -exit -log $(REPORT_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
+	    && rc=0 || rc=$$?; grep -E '^(MISS|clock_report)' $(REPORT_DIR)/clock_$$corner.log || true; \
+	  [ $$rc -eq 0 ] || status=1; done; exit $$status
+
+crossing-report: $(FINAL).odb $(FINAL).spef
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  sdc=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ); \
+	  CROSS_DB=$(FINAL).odb CROSS_SPEF=$(FINAL).spef CROSS_MODE=$$mode CROSS_CORNER=$$corner CROSS_SDC=$$sdc \
+	    CROSS_REPORT=$(REPORT_DIR)/crossing_$${mode}_$$corner.rpt \
+	    openroad -no_init -no_splash -exit -log $(REPORT_DIR)/crossing_$${mode}_$$corner.log scripts/crossing_report.tcl > /dev/null \
+	    && rc=0 || rc=$$?; grep -E '^(MISS|crossing_report)' $(REPORT_DIR)/crossing_$${mode}_$$corner.log || true; \
+	  [ $$rc -eq 0 ] || status=1; done; done; exit $$status
+
+cell-mix: $(FINAL).odb
+	@mkdir -p $(REPORT_DIR)
+	CELL_DB=$< CELL_REPORT=$(REPORT_DIR)/cell_mix.rpt openroad -no_init -no_splash -exit scripts/cell_mix.tcl
+
+check-routed: $(FINAL).odb
+	CHECK_DB=$< CHECK_ROUTED=1 CHECK_CHAINS=$(BUILD)/scan_stitch/scan_chains.rpt CHECK_SETTINGS=$(FLOW_DIR)/setup.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Layout pictures
+PICTURE_DIR := $(BUILD)/pictures
+.PHONY: pictures
+pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
+$(PICTURE_DIR)/placed.png: $(BUILD)/place_detail/$(TOP).odb $(FLOW_DIR)/picture.py
+	@mkdir -p $(@D)
+	STAGE_INPUT=$< PICTURE_DEF=$(@D)/placed.def openroad -no_init -no_splash -exit $(FLOW_DIR)/write_def.tcl
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd def_path=$(@D)/placed.def -rd lefs="$(KIT_LEFS)" -rd platform=$(KIT) -rd out=$@
+$(PICTURE_DIR)/routed.png: $(FINAL).gds $(FLOW_DIR)/picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd def_path=$(FINAL).def -rd lefs="$(KIT_LEFS)" -rd platform=$(KIT) -rd out=$@
+
 # Floorplan and scan targets on the placed design
 CHECK_STAGE ?= place_detail
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
@@ -107,6 +221,18 @@ check-placed: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
 
+# Four-state reset simulation and scan shift simulation of the final netlist
+.PHONY: fourstate scan-sim
+SCAN_THREADS ?= 4
+
+fourstate:
+	tests/fourstate/run.sh
+
+# The database is named, not made: a missing one fails the script.
+scan-sim:
+	SCAN_DB=$(BUILD)/$(CHECK_STAGE)/$(TOP).odb SCAN_CHAINS_RPT=$(BUILD)/scan_stitch/scan_chains.rpt \
+	  SCAN_THREADS=$(SCAN_THREADS) tests/scan/run.sh
+
 # Protocol models (outside CI)
 .PHONY: model model-check-broken test test-function test-reference test-flow check-placed early
 model:
@@ -124,11 +250,13 @@ test-function:
 test-reference:
 	/usr/bin/python3 -m pytest -q tests
 
+# The gate reads the legalised database: before detailed placement no cell
+# sits on a row, so none reaches the rails.
 test-flow:
-	$(MAKE) scan_stitch
-	$(MAKE) check-placed CHECK_STAGE=scan_stitch
-	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
-	$(MAKE) early CHECK_STAGE=scan_stitch
+	$(MAKE) place_detail
+	$(MAKE) check-placed CHECK_STAGE=place_detail
+	$(MAKE) check-floorplan CHECK_STAGE=place_detail
+	$(MAKE) early CHECK_STAGE=place_detail
 
 clean:
 	rm -rf $(BUILD)

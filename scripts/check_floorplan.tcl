@@ -298,11 +298,71 @@ foreach net [$block getNets] {
   }
 }
 
+# Signal wires on kept M7 tracks
+# On a routed database (CHECK_ROUTED=1) no signal or clock wire on M7 may
+# come within a wire spacing of a kept track.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set routed 0
+  set m7_segments 0
+  set reach [expr {$half + [$m7 getSpacing]}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    $iterator begin $wire
+    set touched 0
+    while {!$touched && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        incr m7_segments
+        foreach x $kept {
+          if {[$shape xMax] > $x - $reach && [$shape xMin] < $x + $reach} {
+            fail "[$net getName] has an M7 wire at [um [$shape xMin]] um on the kept track at [um $x] um"
+            set touched 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$routed == 0} {
+    fail "CHECK_ROUTED is set but no signal net has a wire"
+  }
+  puts "routed signal nets: $routed, M7 segments: $m7_segments"
+}
+
 # Scan chains
 # Sixteen chains, each on one clock net, stitched SI from QN, scan_in[k] to
 # scan_out[k], with no synchronizer first stage.
+# Net ahead of any buffers that placement, repair or the clock tree put on a net
+proc source_net {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 proc clock_root {inst} {
-  return [[[$inst findITerm CLK] getNet] getName]
+  return [[source_net [[$inst findITerm CLK] getNet]] getName]
 }
 set handle [open $chains_report]
 set chain_lines [split [read $handle] "\n"]
@@ -341,7 +401,7 @@ dict for {chain entry} $chains {
     if {[string match [need SYNC_FIRST_PATTERN] $name]} {
       fail "chain $chain holds the synchronizer first stage $name"
     }
-    if {[[$inst findITerm SI] getNet] ne $previous_net} {
+    if {[source_net [[$inst findITerm SI] getNet]] ne [source_net $previous_net]} {
       fail "chain $chain breaks at $name"
       break
     }
@@ -353,7 +413,7 @@ dict for {chain entry} $chains {
     fail "chain $chain spans clock nets [lsort -unique $roots]"
   }
   set tail [$block findBTerm "scan_out\[$chain\]"]
-  if {$tail eq "NULL" || [$tail getNet] ne $previous_net} {
+  if {$tail eq "NULL" || [source_net [$tail getNet]] ne [source_net $previous_net]} {
     fail "chain $chain does not end on scan_out\[$chain\]"
   }
 }

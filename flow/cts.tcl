@@ -1,0 +1,386 @@
+# Clock trees, then timing repair against the propagated clocks
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+read_constraints
+routing_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wire estimate
+# Clock nets are routed on the upper layers, so they are estimated with M5's
+# resistance rather than the platform's 51 ohm/um average.
+proc clock_wires {} {
+  set_wire_rc -clock -layer M5
+}
+clock_wires
+estimate_parasitics -placement
+
+set clock_buffer BUFx12_ASAP7_75t_L
+
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match DFF* $name] || [string match SDF* $name]}]
+}
+
+proc location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins
+# They come off the clock net before the tree is built and join the register
+# tree afterwards, so that the builder does not balance them on a macro tree
+# of their own.
+set macro_pins {}
+set root_net ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts: macro [$inst getName] has no connected clk pin"
+  }
+  if {$root_net eq ""} {
+    set root_net [$iterm getNet]
+  } elseif {[$iterm getNet] ne $root_net} {
+    error "cts: SRAM clock pins on more than one net"
+  }
+  lappend macro_pins $iterm
+  $iterm disconnect
+}
+if {[llength $macro_pins] != 12} {
+  error "cts: 12 SRAM clock pins expected, [llength $macro_pins] found"
+}
+
+# Cells from a generated clock's source back to its divider flop, source first
+proc divider_path {clock} {
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $source]]]
+  set path [list $inst]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend path $driver
+    if {[is_register $driver]} {
+      return $path
+    }
+    set inst $driver
+  }
+  error "cts: no divider flop found behind $clock"
+}
+
+# Divider flops
+# Each divided clock is generated on the buffer behind its divider flop. The
+# flops are taken off the clk_core net here too and tapped into the built
+# tree below, at the point that lines the divided trees up with clk_core.
+set dividers [dict create]
+set divider_paths [dict create]
+foreach clock {clk_div2 clk_div4} {
+  set path [divider_path $clock]
+  dict set divider_paths $clock $path
+  set flop [lindex $path end]
+  set iterm [$flop findITerm CLK]
+  if {[$iterm getNet] ne $root_net} {
+    error "cts: divider [$flop getName] is not clocked from the clk_core root net"
+  }
+  dict set dividers $clock $iterm
+  $iterm disconnect
+  puts "Divider of $clock: [$flop getName]"
+}
+
+# Clock path ahead of the trees
+# The test muxes, the divider flops and the cells between them come from the
+# RTL in small RVT sizes. Each is swapped for a strong LVT cell of the same
+# function, because every ps on this path adds to the trees behind it.
+set stronger {
+  AO22x*_ASAP7_75t_* AO22x2_ASAP7_75t_L
+  BUFx*_ASAP7_75t_* BUFx12_ASAP7_75t_L
+  INVx*_ASAP7_75t_* INVx3_ASAP7_75t_L
+  DFFHQNx*_ASAP7_75t_* DFFHQNx3_ASAP7_75t_L
+}
+proc strengthen {inst} {
+  set name [[$inst getMaster] getName]
+  foreach {pattern target} $::stronger {
+    if {[string match $pattern $name]} {
+      if {$name ne $target} {
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        puts "Clock path cell [$inst getName]: $name to $target"
+      }
+      return
+    }
+  }
+  error "cts: no stronger cell for [$inst getName] ($name)"
+}
+
+# Cells from a net down to the next net with more than one load
+proc single_load_chain {net} {
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [is_register [lindex $loads 0]] || [[[lindex $loads 0] getMaster] isBlock]} {
+      return $chain
+    }
+    set inst [lindex $loads 0]
+    lappend chain $inst
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return $chain
+    }
+  }
+}
+
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    strengthen [$iterm getInst]
+  }
+}
+
+foreach clock {clk_div2 clk_div4} {
+  set path [dict get $divider_paths $clock]
+  foreach inst $path {
+    strengthen $inst
+  }
+  foreach inst [single_load_chain [[[lindex $path 0] findITerm Y] getNet]] {
+    strengthen $inst
+  }
+}
+
+# Clock root beside the clk_core pin
+# The core mux is moved next to the pin, with the buffer that repair put in
+# front of it, and drives the tree through one strong buffer right beside it.
+# The port then drives a short wire and the mux a light load. That driver is
+# a size apart from the tree's buffers, since the tree builder skips a net
+# that one of its own buffers already drives (CTS-0105).
+set root_driver BUFx16f_ASAP7_75t_L
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + $dbu}]
+set mux ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux [$iterm getInst]
+  }
+}
+if {$mux eq ""} {
+  error "cts: no driver on the clk_core tree net"
+}
+set root_cells [list $mux]
+foreach input [$mux getITerms] {
+  if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] ne "clk_core"} {
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+        lappend root_cells [$other getInst]
+      }
+    }
+  }
+}
+foreach inst $root_cells {
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+  puts "Clock root cell [$inst getName] moved to the clk_core pin"
+}
+estimate_parasitics -placement
+insert_buffer -buffer_cell $root_driver -net [$root_net getName] \
+  -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 0.3}]] \
+  -buffer_name clock_root_buffer -net_name clock_root
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $root_driver]} {
+    set root_net [[[$iterm getInst] findITerm Y] getNet]
+    break
+  }
+}
+puts "Clock root net [$root_net getName], [llength [$root_net getITerms]] pins"
+detailed_placement
+
+# Tree
+# One strong LVT buffer everywhere keeps the tree shallow and its delay
+# predictable across corners. The non-default rule is left off because timing
+# repair after the tree can stop on it (ODB-0445).
+clock_tree_synthesis \
+  -buf_list $clock_buffer \
+  -root_buf $clock_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Clock nets of the clk_core tree, with their drivers
+proc core_tree_nets {} {
+  sta::worst_slack_cmd max
+  set nets {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical clkbuf*] -filter "direction == output"] {
+    if {[lsearch -exact [get_name [get_property $pin clocks]] clk_core] >= 0} {
+      lappend nets [list [get_full_name $pin] [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]]
+    }
+  }
+  return $nets
+}
+
+# Latency at a pin on the slow corner, in ps, midway between early and late
+proc latency {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $found $clock ss]} {
+    error "cts: no $clock arrival at $pin"
+  }
+  return [expr {[dict get $found $clock ss] * 1e12}]
+}
+
+proc mean_latency {clock} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $found $clock ss]} {
+      set total [expr {$total + [dict get $found $clock ss]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register reached by $clock"
+  }
+  return [expr {$total / $count * 1e12}]
+}
+
+# SRAM clock pins onto the nearest leaf net
+set leaves {}
+foreach entry [core_tree_nets] {
+  set net [lindex $entry 1]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend leaves $entry
+      break
+    }
+  }
+}
+if {$leaves eq {}} {
+  error "cts: no leaf net found in the clk_core tree"
+}
+foreach iterm $macro_pins {
+  lassign [location $iterm] x y
+  set best ""
+  foreach entry $leaves {
+    lassign $entry pin net
+    set driver [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] findITerm Y]
+    lassign [location $driver] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  $iterm connect [lindex $best 1]
+  puts [format "SRAM clock %s on %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+}
+
+# Divided clocks lined up with clk_core
+# Both dividers start on the root net. Where a divided tree comes out earlier
+# than the core tree, its divider is moved down the core tree by the
+# difference: onto the net whose latency comes nearest the wanted tap, or the
+# one nearest the divider among those within 10 ps of that.
+foreach clock {clk_div2 clk_div4} {
+  [dict get $dividers $clock] connect $root_net
+}
+estimate_parasitics -placement
+set core_latency [mean_latency clk_core]
+puts [format "clk_core mean latency %.1f ps at SS" $core_latency]
+set tree_nets [core_tree_nets]
+lappend tree_nets [list [get_full_name [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == output"]] $root_net]
+foreach clock {clk_div2 clk_div4} {
+  set iterm [dict get $dividers $clock]
+  set flop [$iterm getInst]
+  set divided_latency [mean_latency $clock]
+  set tap_latency [latency [$flop getName]/CLK clk_core]
+  set wanted [expr {$tap_latency + $core_latency - $divided_latency}]
+  puts [format "%s mean latency %.1f ps with its divider at %.1f ps, tap wanted at %.1f ps" \
+    $clock $divided_latency $tap_latency $wanted]
+  if {$wanted <= $tap_latency} {
+    puts "$clock: divider stays on the root net"
+    continue
+  }
+  set candidates {}
+  foreach entry $tree_nets {
+    lassign $entry pin net
+    lappend candidates [list [expr {abs([latency $pin clk_core] - $wanted)}] $pin $net]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set nearest_off [lindex $candidates 0 0]
+  lassign [location $iterm] x y
+  set best ""
+  foreach entry $candidates {
+    lassign $entry off pin net
+    if {$off > $nearest_off + 10.0} {
+      break
+    }
+    set driver [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lassign [$driver getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $off]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  puts [format "%s: divider %s moved to %s, %.1f ps from the wanted tap" \
+    $clock [$flop getName] [[lindex $best 1] getName] [lindex $best 2]]
+}
+
+# Constraints against the built tree
+# Port budgets now count from the registers' mean arrival, so the SDC is read
+# again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+estimate_parasitics -placement
+foreach clock {clk_core clk_div2 clk_div4} {
+  puts [format "%s mean latency %.1f ps at SS after the taps" $clock [mean_latency $clock]]
+}
+report_stage "cts before repair"
+file rename -force $::env(REPORT_DIR)/timing.rpt $::env(REPORT_DIR)/timing_before_repair.rpt
+
+# Setup repair
+# Setup is repaired at SS with both corners loaded.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement.rpt} result]} {
+  write_db $::env(REPORT_DIR)/unchecked.odb
+  error "check_placement failed, see check_placement.rpt: $result"
+}
+estimate_parasitics -placement
+report_stage cts
+report_cts -out_file $::env(REPORT_DIR)/cts.rpt
+
+# Hold repair
+# It runs in a session with FF alone (hold_repair.tcl), which writes the
+# stage's database. The hold margin leaves room for the fakeram pins and for
+# the few ps that flat timing at the top reads worse than the block alone.
+set setup_repaired $::env(REPORT_DIR)/setup_repaired.odb
+write_db $setup_repaired
+exec env HOLD_INPUT=$setup_repaired openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+  -log $::env(REPORT_DIR)/hold_repair.log $::env(FLOW_DIR)/hold_repair.tcl > /dev/null 2>@1
+file delete $setup_repaired
