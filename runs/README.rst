@@ -42,3 +42,14 @@ leave out the twelve macros. A record of each run that decided something is besi
      - not routed
      - not routed
      - `s2_placement.rst <s2_placement.rst>`_
+   * - s2 (tree)
+     - 687c83d
+     - clock tree; global route overflowed
+     - 114,488
+     - not recorded
+     - +10.1
+     - 0
+     - +12.0 (FF)
+     - 3,228 (5 iterations)
+     - not routed
+     - `s2_clock_tree.rst <s2_clock_tree.rst>`_
