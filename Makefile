@@ -29,10 +29,6 @@ READ_BUFFER_MACROS ?= *u_read_buffer.*
 TRACKER_MACROS ?= *u_tracker.*
 TIMESTAMP_MACROS ?= *u_watchdog.*
 
-# Clock tree sink clusters: sinks per leaf buffer and diameter in um
-CTS_CLUSTER_SIZE ?= 30
-CTS_CLUSTER_DIAMETER ?= 60
-
 # Scan
 SCAN_CHAINS ?= 16
 ASYNC_INPUTS ?= rst_clkdiv_n rst_core_n rst_div2_n rst_div4_n
@@ -40,13 +36,20 @@ SYNC_FIRST_PATTERN ?= *sync_first_stage*
 
 export FLOW_HOME FLOW_DIR THREADS VT_LIST CLOCK_PERIOD_PS DONT_USE MACROS DESIGN_JSON
 export FUNC_SDC SHIFT_SDC WRITE_BUFFER_MACROS READ_BUFFER_MACROS TRACKER_MACROS TIMESTAMP_MACROS
-export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail fill final
 settings_synth := $(VT_LIST) $(CLOCK_PERIOD_PS) $(DONT_USE) $(MACROS)
 settings_layout := $(settings_synth) $(WRITE_BUFFER_MACROS) $(READ_BUFFER_MACROS) $(TRACKER_MACROS) \
-  $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
+  $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN)
+
+# Clock tree sink clusters: sinks per leaf buffer and diameter in um
+# Only the clock tree stage hashes them, so a change reruns it and the stages after.
+CTS_CLUSTER_SIZE ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+settings_cts := $(settings_layout) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
 
 # Stage inputs
 # A stage is redone when the hash of its inputs, scripts and settings changes.
@@ -85,7 +88,7 @@ $(foreach stage,synth $(STAGES),$(eval $(BUILD)/$(stage)/inputs.sha: $(inputs_$(
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(inputs_$*); echo '$(if $(filter synth,$*),$(settings_synth),$(settings_layout))'; } | sha256sum > $@.new
+	@{ sha256sum $(inputs_$*); echo '$(or $(settings_$*),$(settings_layout))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
@@ -193,13 +196,13 @@ check-routed: $(FINAL).odb
 PICTURE_DIR := $(BUILD)/pictures
 .PHONY: pictures
 pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
-$(PICTURE_DIR)/placed.png: $(BUILD)/place_detail/$(TOP).odb $(FLOW_DIR)/picture.py
+$(PICTURE_DIR)/placed.png: $(BUILD)/place_detail/$(TOP).odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR)/picture.py
 	@mkdir -p $(@D)
-	STAGE_INPUT=$< PICTURE_DEF=$(@D)/placed.def openroad -no_init -no_splash -exit $(FLOW_DIR)/write_def.tcl
-	klayout -zz -r $(FLOW_DIR)/picture.py -rd def_path=$(@D)/placed.def -rd lefs="$(KIT_LEFS)" -rd platform=$(KIT) -rd out=$@
+	STAGE_INPUT=$< PICTURE_BOXES=$(@D)/placed.boxes openroad -no_init -no_splash -exit $(FLOW_DIR)/picture_boxes.tcl > /dev/null
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd boxes=$(@D)/placed.boxes -rd out=$@
 $(PICTURE_DIR)/routed.png: $(FINAL).gds $(FLOW_DIR)/picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r $(FLOW_DIR)/picture.py -rd def_path=$(FINAL).def -rd lefs="$(KIT_LEFS)" -rd platform=$(KIT) -rd out=$@
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd gds=$< -rd out=$@
 
 # Floorplan and scan targets on the placed design
 CHECK_STAGE ?= place_detail
@@ -232,6 +235,15 @@ fourstate:
 scan-sim:
 	SCAN_DB=$(BUILD)/$(CHECK_STAGE)/$(TOP).odb SCAN_CHAINS_RPT=$(BUILD)/scan_stitch/scan_chains.rpt \
 	  SCAN_THREADS=$(SCAN_THREADS) tests/scan/run.sh
+
+# Whole sign-off: the routed design, its views, the project's own scripts and
+# the sign-off command. Every part runs even when an earlier one misses.
+.PHONY: signoff
+signoff: final views
+	@status=0; \
+	for target in reports fourstate scan-sim; do $(MAKE) $$target CHECK_STAGE=final || status=1; done; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(THREADS) || status=1; \
+	exit $$status
 
 # Protocol models (outside CI)
 .PHONY: model model-check-broken test test-function test-reference test-flow check-placed early
