@@ -43,10 +43,12 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: lock, design and bench checks of `signoff`, the reference model's tests, and the flow through scan stitching with the placed-design checks and the early sign-off run |
+| `make test` | the CI test command (about 35 minutes at 8 threads): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through detailed placement with the placed-design checks and the early sign-off run |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make model` | both Murphi models of the entry protocol (outside CI, a few minutes) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation of the placed netlist |
+| `make signoff` | the whole flow to GDS and views, the project's own scripts and the sign-off command |
 
 `build/` is a link to a folder outside the checkout (for example `/var/cache/brotula/build`). A
 stage is redone when the content of its inputs changes.
