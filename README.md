@@ -24,13 +24,13 @@ Not signed off. Each figure names the commit and run that produced it; runs are 
 | Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench` | met |
 | Placed setup slack at SS, ideal clocks | -59 ps or better | +4.1 ps | 687c83d, run s2 | met |
 | Setup and hold, func and shift, SS and FF, routed | met | not routed yet | | open |
-| Insertion delay clk_core / divided clocks | 350 / 420 ps | no clock tree yet | | open |
-| Skew in each domain and at crossings | 80 ps | no clock tree yet | | open |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 427 / 486 / 408 ps (met at FF) | 687c83d, run s2 tree | open |
+| Skew in each domain / at crossing registers, SS | 80 ps | 70, 53, 35 / 120 ps clk_core to clk_div2 | 687c83d, run s2 tree | open |
 | SLVT share of cells | 32% | 0.0% (7 cells) | 687c83d, run s2 | met |
 | Static IR drop per rail | 3% | not run | | open |
-| Placed cells | about 50,000 planned | 102,249 | 687c83d, run s2 | open, about twice the estimate |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | tree before 1fb5a58, `signoff --only coverage` | met |
-| Mutants caught | 26 of 30 | 23 of 30 | tree before 1fb5a58, `signoff --only mutants` | open |
+| Placed cells | about 50,000 planned, 100,000 ceiling | 102,249 placed, 114,488 after the tree | 687c83d, run s2 | open, about twice the estimate |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI run (runs/ci_checks.rst) | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI run | met |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy.
 
