@@ -92,6 +92,7 @@ module brotula_vma_tb;
   real          period_ns = 1.176;
   longint       max_cycles = 60000;
   bit           armed = 0;
+  bit           live = 0;
   int unsigned  errors = 0;
   bit           finished = 0;
   bit           clk_core_stop = 0;
@@ -264,6 +265,7 @@ module brotula_vma_tb;
   vma_tb_scoreboard u_scoreboard (
     .clk              (clk_core),
     .cycle            (cycle),
+    .live             (live),
     .div2_phase       (div2_phase),
     .div4_phase       (div4_phase),
     .rst_core_n       (rst_core_n),
@@ -446,6 +448,7 @@ module brotula_vma_tb;
     set_pin("rst_clkdiv_n", 1);
     wait_cycles(40);
     @(negedge clk_core);
+    live = 1;
     rst_core_n = 1;
     rst_div2_n = 1;
     rst_div4_n = 1;

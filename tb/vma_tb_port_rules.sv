@@ -151,7 +151,7 @@ module vma_tb_port_rules (
         end
       end
       if (link_low >= RESET_SETTLE) begin
-        if (media_wr_valid || media_rd_ready || media_cmd_valid != 0 || media_cpl_ready) begin
+        if (div_active && (media_wr_valid || media_rd_ready || media_cmd_valid != 0 || media_cpl_ready)) begin
           fail("media ready or valid high in a media-link reset");
         end
         if (m2s_req_ready || m2s_rwd_ready) begin

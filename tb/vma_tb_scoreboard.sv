@@ -3,6 +3,7 @@
 module vma_tb_scoreboard (
   input  logic         clk,
   input  longint       cycle,
+  input  bit           live,
   input  logic         div2_phase,
   input  logic         div4_phase,
   input  logic         rst_core_n,
@@ -1026,9 +1027,13 @@ module vma_tb_scoreboard (
     if (!s2m_drs_ready) begin
       drs_stall_cycle = cycle;
     end
-    host_edge();
-    media_edge();
-    axi_edge();
+    // Ports carry no transfers until the power-on reset has reached every output flop,
+    // and a gate-level start leaves them random before that.
+    if (live) begin
+      host_edge();
+      media_edge();
+      axi_edge();
+    end
 
     if (!rst_core_n || !rst_div2_n || !rst_div4_n) begin
       if (!link_in_reset) begin
