@@ -15,7 +15,9 @@ proc clock_wires {} {
 clock_wires
 estimate_parasitics -placement
 
-set clock_buffer BUFx12_ASAP7_75t_L
+# Clock cells are SLVT, which cuts the insertion delay by about an eighth at
+# SS for a few hundred cells of the SLVT share.
+set clock_buffer BUFx12_ASAP7_75t_SL
 
 proc is_register {inst} {
   set name [[$inst getMaster] getName]
@@ -102,13 +104,13 @@ foreach clock {clk_div2 clk_div4} {
 
 # Clock path ahead of the trees
 # The test muxes, the divider flops and the cells between them come from the
-# RTL in small RVT sizes. Each is swapped for a strong LVT cell of the same
+# RTL in small RVT sizes. Each is swapped for a strong SLVT cell of the same
 # function, because every ps on this path adds to the trees behind it.
 set stronger {
-  AO22x*_ASAP7_75t_* AO22x2_ASAP7_75t_L
-  BUFx*_ASAP7_75t_* BUFx12_ASAP7_75t_L
-  INVx*_ASAP7_75t_* INVx3_ASAP7_75t_L
-  DFFHQNx*_ASAP7_75t_* DFFHQNx3_ASAP7_75t_L
+  AO22x*_ASAP7_75t_* AO22x2_ASAP7_75t_SL
+  BUFx*_ASAP7_75t_* BUFx12_ASAP7_75t_SL
+  INVx*_ASAP7_75t_* INVx3_ASAP7_75t_SL
+  DFFHQNx*_ASAP7_75t_* DFFHQNx3_ASAP7_75t_SL
 }
 proc strengthen {inst} {
   set name [[$inst getMaster] getName]
@@ -173,7 +175,7 @@ foreach clock {clk_div2 clk_div4} {
 # The port then drives a short wire and the mux a light load. That driver is
 # a size apart from the tree's buffers, since the tree builder skips a net
 # that one of its own buffers already drives (CTS-0105).
-set root_driver BUFx16f_ASAP7_75t_L
+set root_driver BUFx16f_ASAP7_75t_SL
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[[$block getCoreArea] yMin] + $dbu}]
@@ -215,7 +217,7 @@ puts "Clock root net [$root_net getName], [llength [$root_net getITerms]] pins"
 detailed_placement
 
 # Tree
-# One strong LVT buffer everywhere keeps the tree shallow and its delay
+# One strong SLVT buffer everywhere keeps the tree shallow and its delay
 # predictable across corners. The non-default rule is left off because timing
 # repair after the tree can stop on it (ODB-0445).
 clock_tree_synthesis \
@@ -266,42 +268,134 @@ proc mean_latency {clock} {
   return [expr {$total / $count * 1e12}]
 }
 
-# SRAM clock pins onto the nearest leaf net
-set leaves {}
+# SRAM clock pins onto the tree
+# A macro clock pin loads its net like fifty register clock pins. Hung on the
+# nearest leaf it made the write buffer macros 50 ps later than the registers,
+# and hung higher up it slowed every register below. Each macro clock pin
+# therefore gets a tree buffer of its own beside the pin, driven from the
+# nearest tree net that sees the clock 15 to 45 ps ahead of the registers'
+# mean, about one level above the leaves. With the buffer beside that net's
+# driver instead, the wire to the macro made the write buffer macros 25 ps
+# later still.
+estimate_parasitics -placement
+set register_latency [mean_latency clk_core]
+set taps {}
 foreach entry [core_tree_nets] {
-  set net [lindex $entry 1]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-      lappend leaves $entry
-      break
-    }
+  set value [latency [lindex $entry 0] clk_core]
+  if {$value >= $register_latency - 45.0 && $value <= $register_latency - 15.0} {
+    lappend taps [concat $entry $value]
   }
 }
-if {$leaves eq {}} {
-  error "cts: no leaf net found in the clk_core tree"
+if {$taps eq {}} {
+  error "cts: no clk_core tree net within 15 to 45 ps ahead of the registers"
 }
+set index 0
 foreach iterm $macro_pins {
   lassign [location $iterm] x y
   set best ""
-  foreach entry $leaves {
-    lassign $entry pin net
+  foreach entry $taps {
+    lassign $entry pin net value
     set driver [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] findITerm Y]
     lassign [location $driver] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $net $value]
     }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "SRAM clock %s on %s, %.1f um from its driver" \
-    [[$iterm getInst] getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+  lassign $best distance net value
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  set side [expr {2 * $x > [$macro_box xMin] + [$macro_box xMax] ? 2 : -2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block sram_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation [expr {$x + $side * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "SRAM clock %s from %s, %.1f um from its driver, %.1f ps at SS" \
+    [$macro getName] [$net getName] [expr {[lindex $best 0] / double($dbu)}] [lindex $best 2]]
+}
+detailed_placement
+
+# Latency at a register clock pin at SS in ps, empty where the clock does not arrive
+proc pin_latency {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock ss]} {
+    return ""
+  }
+  return [expr {[dict get $found $clock ss] * 1e12}]
+}
+
+proc register_clock_pin {pin} {
+  if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+    return ""
+  }
+  set name [get_property $inst ref_name]
+  if {![string match DFF* $name] && ![string match SDF* $name]} {
+    return ""
+  }
+  return [get_pins -of_objects $inst -filter "name == CLK"]
+}
+
+# Mean of the divided clock's latency less clk_core's over the register paths
+# between the two clocks, in either direction
+proc crossing_gap {divided} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach {from to} [list clk_core $divided $divided clk_core] {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set capture [register_clock_pin [$path_end pin]]
+      set launch ""
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set launch [register_clock_pin $pin]
+        if {$launch ne ""} {
+          break
+        }
+      }
+      if {$capture eq "" || $launch eq ""} {
+        continue
+      }
+      set launch_latency [pin_latency $launch $from]
+      set capture_latency [pin_latency $capture $to]
+      if {$launch_latency eq "" || $capture_latency eq ""} {
+        continue
+      }
+      set gap [expr {$capture_latency - $launch_latency}]
+      set total [expr {$total + ($from eq "clk_core" ? $gap : -$gap)}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register path between clk_core and $divided"
+  }
+  return [expr {$total / $count}]
+}
+
+# Latency at a pin at one corner, in ps
+proc corner_latency {pin clock corner} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $found $clock $corner]} {
+    error "cts: no $clock arrival at $pin at $corner"
+  }
+  return [expr {[dict get $found $clock $corner] * 1e12}]
 }
 
 # Divided clocks lined up with clk_core
-# Both dividers start on the root net. Where a divided tree comes out earlier
-# than the core tree, its divider is moved down the core tree by the
-# difference: onto the net whose latency comes nearest the wanted tap, or the
-# one nearest the divider among those within 10 ps of that.
+# Both dividers start on the root net. Where a divided clock comes out earlier
+# than clk_core at the registers of their crossing paths, its divider is moved
+# down the core tree by the difference: onto the net whose latency comes
+# nearest the wanted tap, or the one nearest the divider among those within
+# 5 ps of that. Near the root the levels lie about 70 ps apart. Lining up the
+# means of all registers instead put clk_div4 up to 100 ps after clk_core at
+# its crossings.
+# With both corners loaded, a divided clock takes its latency up to the
+# divider from FF at SS too, which reads it about 30 ps early at SS. The gap
+# is corrected by the divider clock pin's SS less FF latency.
 foreach clock {clk_div2 clk_div4} {
   [dict get $dividers $clock] connect $root_net
 }
@@ -313,11 +407,12 @@ lappend tree_nets [list [get_full_name [get_pins -of_objects [get_nets [$root_ne
 foreach clock {clk_div2 clk_div4} {
   set iterm [dict get $dividers $clock]
   set flop [$iterm getInst]
-  set divided_latency [mean_latency $clock]
   set tap_latency [latency [$flop getName]/CLK clk_core]
-  set wanted [expr {$tap_latency + $core_latency - $divided_latency}]
-  puts [format "%s mean latency %.1f ps with its divider at %.1f ps, tap wanted at %.1f ps" \
-    $clock $divided_latency $tap_latency $wanted]
+  set source_bias [expr {$tap_latency - [corner_latency [$flop getName]/CLK clk_core ff]}]
+  set gap [expr {[crossing_gap $clock] + $source_bias}]
+  set wanted [expr {$tap_latency - $gap}]
+  puts [format "%s %.1f ps after clk_core at its crossings with its divider at %.1f ps, tap wanted at %.1f ps" \
+    $clock $gap $tap_latency $wanted]
   if {$wanted <= $tap_latency} {
     puts "$clock: divider stays on the root net"
     continue
@@ -329,11 +424,15 @@ foreach clock {clk_div2 clk_div4} {
   }
   set candidates [lsort -real -index 0 $candidates]
   set nearest_off [lindex $candidates 0 0]
+  if {$nearest_off >= $wanted - $tap_latency} {
+    puts "$clock: divider stays on the root net, no tap comes nearer"
+    continue
+  }
   lassign [location $iterm] x y
   set best ""
   foreach entry $candidates {
     lassign $entry off pin net
-    if {$off > $nearest_off + 10.0} {
+    if {$off > $nearest_off + 5.0} {
       break
     }
     set driver [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
@@ -359,6 +458,7 @@ estimate_parasitics -placement
 foreach clock {clk_core clk_div2 clk_div4} {
   puts [format "%s mean latency %.1f ps at SS after the taps" $clock [mean_latency $clock]]
 }
+
 report_stage "cts before repair"
 file rename -force $::env(REPORT_DIR)/timing.rpt $::env(REPORT_DIR)/timing_before_repair.rpt
 

@@ -11,6 +11,12 @@ read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
+
+# Delay cells for hold
+# The fakeram inputs need about 50 ps of hold, which took about five BUFx2 a
+# pin, most of them in the pair channels. The HB delay cells, which the xp
+# pattern in DONT_USE bars, give it in one or two.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 

@@ -7,10 +7,9 @@ if {![grt::have_routes]} {
 
 # Router
 # The kept M7 tracks are obstructions in the database, so the router leaves
-# them free without a setting of its own.
+# them free without a setting of its own. The layer range comes from
+# set_routing_layers, since this router refuses its own layer options.
 set router_options [list \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $::env(REPORT_DIR)/drc.rpt \
   -output_maze $::env(REPORT_DIR)/maze.log \
   -drc_report_iter_step 5 \

@@ -140,10 +140,13 @@ proc write_channel_report {lines} {
 
 # Global route
 # Overflow stops the stage: the database is kept beside the reports for a look
-# at the congestion, and nothing goes on to detailed routing.
+# at the congestion, and nothing goes on to detailed routing. Fifteen extra
+# iterations leave room over the ten that this design needed. One that needs
+# more has a placement problem, and fifty iterations ran for 48 minutes on one
+# without finishing.
 set congestion_report $::env(REPORT_DIR)/congestion.rpt
 pin_access
-if {[catch {global_route -congestion_report_file $congestion_report -congestion_iterations 50 -verbose} result]} {
+if {[catch {global_route -congestion_report_file $congestion_report -congestion_iterations 15 -verbose} result]} {
   write_channel_report [channel_overflow $congestion_report]
   write_db $::env(REPORT_DIR)/congested.odb
   error "global routing overflows: $result"
@@ -163,7 +166,10 @@ set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-detailed_placement
+
+# Long-wire buffers from repair can land over a macro, where the legaliser's
+# default search found no free site for five of them.
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 if {[catch {check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement.rpt} result]} {
   write_db $::env(REPORT_DIR)/unchecked.odb

@@ -50,9 +50,14 @@ proc read_constraints {} {
 
 # Routing layers
 # Signals and clocks stay on M2 to M7. M8 and M9 carry only the power mesh.
+# M2 and M3 keep a quarter of their tracks back for pin access beside the
+# rails. M4 to M7 keep less, since the macro pins, the pair channels and the
+# routes over the macros use them and M7 has already lost a third to the kept
+# tracks.
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.15
 }
 
 # Every stage ends with the supplies tied, since swaps and repairs add cells

@@ -53,3 +53,25 @@ leave out the twelve macros. A record of each run that decided something is besi
      - 3,228 (5 iterations)
      - not routed
      - `s2_clock_tree.rst <s2_clock_tree.rst>`_
+   * - s3
+     - 07d0170
+     - detailed placement
+     - 101,130 placed (93,432 synthesis)
+     - 29,941 (with macros)
+     - +10.0
+     - 0
+     - +9.6
+     - 5 (probe, 5 iterations)
+     - not routed
+     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`_
+   * - s3 (tree)
+     - 07d0170
+     - global route; detailed routing started
+     - 107,693
+     - 30,727 (with macros)
+     - +8.9
+     - 0
+     - +14.7 (FF, clock tree)
+     - 0
+     - running: 10,071 at 30% of the first iteration
+     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`_
