@@ -13,8 +13,11 @@ clocks (clk_core, clk_div2, clk_div4) plus scan_clk.
 
 ## Targets and measured results
 
-Not signed off. Each figure names the commit and run that produced it; runs are recorded in
-[runs/](runs/).
+Not signed off: the design has been placed, clock-tree built and globally routed, but no routed
+database, GDS or whole sign-off run exists yet. Each figure names the commit and run that
+produced it; runs are recorded in [runs/](runs/), and open items stand in
+[signoff/pending](signoff/pending). On the placed netlists of run s3, `signoff` passes bench,
+gatesim, equiv, structure and crossings. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -22,13 +25,14 @@ Not signed off. Each figure names the commit and run that produced it; runs are 
 | Write throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench` | met |
 | Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench` | met, no spare cycle |
 | Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench` | met |
-| Placed setup slack at SS, ideal clocks | -59 ps or better | +4.1 ps | 687c83d, run s2 | met |
-| Setup and hold, func and shift, SS and FF, routed | met | not routed yet | | open |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 427 / 486 / 408 ps (met at FF) | 687c83d, run s2 tree | open |
-| Skew in each domain / at crossing registers, SS | 80 ps | 70, 53, 35 / 120 ps clk_core to clk_div2 | 687c83d, run s2 tree | open |
-| SLVT share of cells | 32% | 0.0% (7 cells) | 687c83d, run s2 | met |
+| Placed setup slack at SS, ideal clocks | -59 ps or better | +10.0 ps | 07d0170, run s3 | met |
+| Setup and hold after the tree and global route, SS and FF | met | setup +8.9 ps at SS, hold +14.7 ps at FF after the tree | 07d0170, run s3 | met before routing; not routed yet |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 357 / 409 / 438 ps in the routed tree; 346 / 411 / 359 ps with the current tree script on the same placement; met at FF | 07d0170, run s3 | open |
+| Skew in each domain / at crossing registers, SS | 80 ps | clk_core 31 / 82 ps clk_core to clk_div2 (current tree script) | 07d0170, run s3 | open by 2 ps |
+| SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 07d0170, run s3 | met |
+| Global-route overflow | none | 0 (was 3,228 in s2) | 07d0170, run s3 | met |
 | Static IR drop per rail | 3% | not run | | open |
-| Placed cells | about 50,000 planned, 100,000 ceiling | 102,249 placed, 114,488 after the tree | 687c83d, run s2 | open, about twice the estimate |
+| Placed cells | about 50,000 planned, 100,000 ceiling | 101,130 placed, 107,693 after the tree | 07d0170, run s3 | open, about twice the estimate |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI run (runs/ci_checks.rst) | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI run | met |
 
