@@ -79,7 +79,10 @@ covers each case.
      - serious
      - Channels of 15 um holding the write fan-out, read mux and pin flops, about 660 usable
        tracks. Bands of 163 um still fit the 191 um core.
-     - First placement's global route with no overflow at the channel mouths (runs/)
+     - Global route of runs s2 and s3 (runs/s2_clock_tree.rst, runs/s3_channels_and_tree.rst):
+       the mouths carry 63% to 78% of their tracks in both. s2 overflowed inside the east read
+       channel, where placement had put logic with no pin on that pair; with partial placement
+       blockages over the channels, s3 has no overflow
    * - 9
      - The cell count was fixed at synthesis, before hold buffers on the macro inputs and
        padding on the 512-bit crossings add 8,000 to 15,000 cells.
