@@ -782,7 +782,14 @@ The divided trees start after the core mux, the divider flop, the clock buffer a
 mux, so they are built shallower than the core tree by that delay. The crossing registers at
 the east edge and in the register file are balanced between the trees. Clock nets use M5 and
 M6. The macros' clock pins join the core tree after it is built, so they do not get a
-balanced tree of their own.
+balanced tree of their own. A fakeram clock pin loads about 25 fF, as much as fifty register
+clock pins, so each one gets a buffer of its own beside the pin, fed from the nearest tree net.
+
+The tree cells, the root driver and the cells of the divider path are SLVT. In LVT the core
+tree took seven levels of about 37 ps at SS and missed 350 ps (run s2: 427 ps). In SLVT a level
+takes about 32 ps. The SLVT share of all cells stays under 1%, far inside the 32% limit. Nothing
+on the core tree reads the divider flops, which sit at its root: the core reads copies of the
+divider state that run in step with it from the same reset.
 
 Scan
 ====
