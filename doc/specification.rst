@@ -694,6 +694,14 @@ through a 15 um opening are counted below.
 The 660 usable tracks carry the 530 nets with about 20% to spare. A 10 um channel would give
 only about 440.
 
+The channel holds only the logic with pins on its own pair. Left to itself, global placement
+put the read buffer's write-data flops and their repair buffers in the east read channel,
+driving the west pair across two macros, and about 1,000 nets then ran through that channel
+(run s2, 3,228 overflows there). Global placement therefore sees a partial blockage of 15%
+density over each channel, removed before legalisation, so that the clock tree and hold repair
+can still place cells beside the macro pins. The mouths then carry 63% to 71% of their tracks
+with no overflow (run s3).
+
 No macro sits in the east-west corridor between the bands, so the 512-bit media buses run on
 every layer from M2 to M7 and never over a macro on M6 alone. The corridor is about 136 um
 high, which gives about 2,800 M4 and 2,100 M6 tracks against about 1,340 east-edge nets.
