@@ -7,7 +7,8 @@ and mutants checks, the reference model's tests, and the flow through detailed p
 three gates on the placed database: ``make check-placed``, ``make check-floorplan`` and the
 early sign-off run. A clean clone with an empty build folder took 35 minutes at 8 threads
 (commit cba28aa): 13 minutes of function checks (mutants 694 s), 13 minutes of flow and 9 minutes
-of gates.
+of gates. With the channel blockages of run s3 (commit 14b5303) it took 36 minutes and passed
+again, with a detailed-placement run of the flow sharing the machine.
 
 Each gate was seen to fail once on a bad input:
 
