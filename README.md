@@ -17,7 +17,7 @@ Not signed off: the design has been placed, clock-tree built and globally routed
 database, GDS or whole sign-off run exists yet. Each figure names the commit and run that
 produced it; runs are recorded in [runs/](runs/), and open items stand in
 [signoff/pending](signoff/pending). On the placed netlists of run s3, `signoff` passes bench,
-gatesim, equiv, structure and crossings. RTL freeze is not declared yet.
+gatesim, equiv, rtl, structure and crossings. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -26,7 +26,7 @@ gatesim, equiv, structure and crossings. RTL freeze is not declared yet.
 | Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench` | met, no spare cycle |
 | Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench` | met |
 | Placed setup slack at SS, ideal clocks | -59 ps or better | +10.0 ps | 07d0170, run s3 | met |
-| Setup and hold after the tree and global route, SS and FF | met | setup +8.9 ps at SS, hold +14.7 ps at FF after the tree | 07d0170, run s3 | met before routing; not routed yet |
+| Setup and hold after the tree and global route, SS and FF | met | setup +11.4 ps at SS after global route; hold +14.7 ps at FF after the tree (FF alone) | 07d0170, run s3 | met before routing; not routed yet |
 | Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 357 / 409 / 438 ps in the routed tree; 346 / 411 / 359 ps with the current tree script on the same placement; met at FF | 07d0170, run s3 | open |
 | Skew in each domain / at crossing registers, SS | 80 ps | clk_core 31 / 82 ps clk_core to clk_div2 (current tree script) | 07d0170, run s3 | open by 2 ps |
 | SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 07d0170, run s3 | met |
