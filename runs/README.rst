@@ -75,3 +75,14 @@ leave out the twelve macros. A record of each run that decided something is besi
      - 0
      - running: 10,071 at 30% of the first iteration
      - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`_
+   * - s3 (route)
+     - 07d0170
+     - detailed route converged; antenna check and save still running at the record
+     - 107,391
+     - not recorded
+     - +11.4 (global route)
+     - 0
+     - not judged with FF alone
+     - 0
+     - 0 router violations after 10 iterations
+     - `s3_route.rst <s3_route.rst>`_

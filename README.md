@@ -13,8 +13,9 @@ clocks (clk_core, clk_div2, clk_div4) plus scan_clk.
 
 ## Targets and measured results
 
-Not signed off: the design has been placed, clock-tree built and globally routed, but no routed
-database, GDS or whole sign-off run exists yet. Each figure names the commit and run that
+Not signed off: the design has been placed, clock-tree built and routed (detailed routing
+converged to no violations in run s3), but no saved routed database, GDS or whole sign-off run
+exists yet. Each figure names the commit and run that
 produced it; runs are recorded in [runs/](runs/), and open items stand in
 [signoff/pending](signoff/pending). On the placed netlists of run s3, `signoff` passes bench,
 gatesim, equiv, rtl, structure and crossings. RTL freeze is not declared yet.
@@ -31,6 +32,7 @@ gatesim, equiv, rtl, structure and crossings. RTL freeze is not declared yet.
 | Skew in each domain / at crossing registers, SS | 80 ps | clk_core 31 / 82 ps clk_core to clk_div2 (current tree script) | 07d0170, run s3 | open by 2 ps |
 | SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 07d0170, run s3 | met |
 | Global-route overflow | none | 0 (was 3,228 in s2) | 07d0170, run s3 | met |
+| Detailed-route violations | none | 0 after 10 iterations (51,133 after the first) | 07d0170, run s3 route | met; database not yet saved, no GDS |
 | Static IR drop per rail | 3% | not run | | open |
 | Placed cells | about 50,000 planned, 100,000 ceiling | 101,130 placed, 107,693 after the tree | 07d0170, run s3 | open, about twice the estimate |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI run (runs/ci_checks.rst) | met |
