@@ -34,7 +34,9 @@ markers between signal wires and the supply straps at the west end of the read b
 pair channel (x 81 to 87 um, y 51 to 57 um), and one short on M2. Iterations 6 to 10 cleared
 them.
 
-The antenna check (ASAP7's technology LEF has no antenna rules) was still running when this
-record was written, so the routed database was not yet saved and fill, the final database, the
+The antenna check that follows in ``flow/route_detail.tcl`` ran for more than 25 minutes
+although ASAP7's technology LEF has no antenna rules, and was still running when this record
+was written. The next run should skip it when the LEF defines no rules, as the sign-off command
+finds nothing to judge there either. Because of it, the routed database was not yet saved and fill, the final database, the
 GDS, the views, the clock and crossing reports on extracted parasitics and a sign-off run did
 not happen in this session.
