@@ -1,6 +1,6 @@
-======================================
-s3: clock tree, global and detail route
-======================================
+=========================================
+s3: clock tree, global and detailed route
+=========================================
 
 Run s3 (RTL 07d0170) was taken again from its placed database through the clock tree, global
 route and detailed route with the committed scripts (``make route_detail BUILD=build/flow_s3
