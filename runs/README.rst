@@ -30,7 +30,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - +10.0
      - not routed
      - not routed
-     - `s1_first_placement.rst <s1_first_placement.rst>`_
+     - `s1_first_placement.rst <s1_first_placement.rst>`__
    * - s2
      - 687c83d
      - detailed placement
@@ -41,7 +41,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - +9.9
      - not routed
      - not routed
-     - `s2_placement.rst <s2_placement.rst>`_
+     - `s2_placement.rst <s2_placement.rst>`__
    * - s2 (tree)
      - 687c83d
      - clock tree; global route overflowed
@@ -52,7 +52,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - +12.0 (FF)
      - 3,228 (5 iterations)
      - not routed
-     - `s2_clock_tree.rst <s2_clock_tree.rst>`_
+     - `s2_clock_tree.rst <s2_clock_tree.rst>`__
    * - s3
      - 07d0170
      - detailed placement
@@ -63,7 +63,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - +9.6
      - 5 (probe, 5 iterations)
      - not routed
-     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`_
+     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`__
    * - s3 (tree)
      - 07d0170
      - global route; detailed routing started
@@ -74,7 +74,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - +14.7 (FF, clock tree)
      - 0
      - running: 10,071 at 30% of the first iteration
-     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`_
+     - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`__
    * - s3 (route)
      - 07d0170
      - detailed route converged; antenna check and save still running at the record
@@ -85,4 +85,4 @@ leave out the twelve macros. A record of each run that decided something is besi
      - not judged with FF alone
      - 0
      - 0 router violations after 10 iterations
-     - `s3_route.rst <s3_route.rst>`_
+     - `s3_route.rst <s3_route.rst>`__
