@@ -39,7 +39,7 @@ export FUNC_SDC SHIFT_SDC WRITE_BUFFER_MACROS READ_BUFFER_MACROS TRACKER_MACROS 
 export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail fill final
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco fill final
 settings_synth := $(VT_LIST) $(CLOCK_PERIOD_PS) $(DONT_USE) $(MACROS)
 settings_layout := $(settings_synth) $(WRITE_BUFFER_MACROS) $(READ_BUFFER_MACROS) $(TRACKER_MACROS) \
   $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN)
@@ -63,7 +63,8 @@ inputs_place_detail := $(BUILD)/scan_stitch/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/s
 inputs_cts := $(BUILD)/place_detail/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl cts.tcl hold_repair.tcl corner.tcl)
 inputs_route_global := $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl route_global.tcl)
 inputs_route_detail := $(BUILD)/route_global/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_detail.tcl
-inputs_fill := $(BUILD)/route_detail/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
+inputs_eco := $(BUILD)/route_detail/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl corner.tcl clock_latency.tcl eco.tcl eco_round.tcl)
+inputs_fill := $(BUILD)/eco/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
 inputs_final := $(BUILD)/fill/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl final.tcl)
 
 stage_input_floorplan := $(NETLIST)
@@ -75,7 +76,8 @@ stage_input_place_detail := $(BUILD)/scan_stitch/$(TOP).odb
 stage_input_cts := $(BUILD)/place_detail/$(TOP).odb
 stage_input_route_global := $(BUILD)/cts/$(TOP).odb
 stage_input_route_detail := $(BUILD)/route_global/$(TOP).odb
-stage_input_fill := $(BUILD)/route_detail/$(TOP).odb
+stage_input_eco := $(BUILD)/route_detail/$(TOP).odb
+stage_input_fill := $(BUILD)/eco/$(TOP).odb
 stage_input_final := $(BUILD)/fill/$(TOP).odb
 
 .PHONY: all synth $(STAGES) check-floorplan clean FORCE
@@ -222,7 +224,7 @@ check-placed: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 
 # Sign-off's early run: constraints and taps before routing
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out build/signoff/early -j $(THREADS)
 
 # Four-state reset simulation and scan shift simulation of the final netlist
 .PHONY: fourstate scan-sim
@@ -242,7 +244,7 @@ scan-sim:
 signoff: final views
 	@status=0; \
 	for target in reports fourstate scan-sim; do $(MAKE) $$target CHECK_STAGE=final || status=1; done; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out build/signoff/$(TOP) -j $(THREADS) || status=1; \
 	exit $$status
 
 # Protocol models (outside CI)
@@ -257,7 +259,7 @@ test: test-function test-reference test-flow
 
 test-function:
 	signoff lock
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/function -j $(THREADS)
 
 test-reference:
 	/usr/bin/python3 -m pytest -q tests

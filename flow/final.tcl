@@ -27,6 +27,7 @@ write_verilog -remove_cells $physical_only $out_dir/$top.v
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/$top.spef
 foreach corner {ss ff} {

@@ -1,4 +1,4 @@
-# Detailed routing on M2 to M7, antenna check and repair
+# Detailed routing on M2 to M7
 source $::env(FLOW_DIR)/setup.tcl
 routing_layers
 if {![grt::have_routes]} {
@@ -17,17 +17,12 @@ set router_options [list \
 detailed_route {*}$router_options
 
 # Antennas
-# ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
-# Any net that is flagged gets a repair and another routing pass.
-set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt]
-for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
-  repair_antennas -iterations 3
-  detailed_route {*}$router_options
-  set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt]
-}
-if {$antenna_nets > 0} {
-  error "route_detail: $antenna_nets nets still break the antenna rules"
-}
+# ASAP7's technology LEF carries no antenna rules (no ANTENNA keyword in it or
+# in the cell LEFs), so check_antennas and repair_antennas have nothing to judge
+# or repair here; sign-off's own antenna check says the same of this kit. On
+# run s3 check_antennas still walked every net for over 25 minutes before the
+# session ended, and the routed database was never saved. This stage therefore
+# runs neither, and the README lists antenna repair as not applicable.
 
 set violations 0
 if {[file exists $::env(REPORT_DIR)/drc.rpt]} {

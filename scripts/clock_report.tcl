@@ -17,7 +17,7 @@ set flow_dir [need FLOW_DIR]
 foreach variable {FLOW_HOME VT_LIST MACROS} {
   need $variable
 }
-foreach file [list $database $spef $sdc $flow_dir/corner.tcl] {
+foreach file [list $database $spef $sdc $flow_dir/corner.tcl $flow_dir/clock_latency.tcl] {
   if {![file readable $file]} {
     puts "MISS cannot read $file"
     exit 1
@@ -56,27 +56,7 @@ foreach clock $clocks {
 }
 report_worst_slack -max
 
-# Latency of a clock at a pin, midway between early and late, in ps
-proc latency {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge_time [[sta::find_clock $clock] time rise]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
-        lappend times [expr {([$path arrival] - $edge_time) * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {$times eq {}} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
+source $flow_dir/clock_latency.tcl
 
 # Clock pins of every register and macro
 # The divider flops generate the divided clocks and are no sinks of a tree.

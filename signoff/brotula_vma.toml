@@ -3,10 +3,14 @@ include = "signoff/brotula_vma.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; `make signoff BUILD=...` passes its own
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/brotula_vma.v"
-odb = "build/flow/final/brotula_vma.odb"
-gds = "build/flow/final/brotula_vma.gds"
+synth = "$build/synth/brotula_vma.v"
+odb = "$build/final/brotula_vma.odb"
+gds = "$build/final/brotula_vma.gds"
 
 [[mode]]
 name = "func"

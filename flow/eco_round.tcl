@@ -1,0 +1,234 @@
+# One ECO round: one mode, one corner, and crossing skew, setup or hold
+source $::env(FLOW_DIR)/corner.tcl
+source $::env(FLOW_DIR)/clock_latency.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(ECO_CORNER)
+set check $::env(ECO_CHECK)
+set side [dict get {skew max setup max hold min} $check]
+set report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND).rpt
+
+read_db $::env(ECO_INPUT)
+read_corner $corner
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+define_process_corner -ext_model_index 0 X
+set block [ord::get_db_block]
+file delete $report
+
+# Slack on the routed wires
+proc judge {title} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set worst [expr {[sta::worst_slack_cmd $::side] * 1e12}]
+  set handle [open $::report a]
+  puts $handle [format "%s: %s WNS %.1f ps at %s" $title [dict get {max setup min hold} $::side] $worst $::corner]
+  close $handle
+  report_checks -path_delay $::side -group_path_count 5 -format end >> $::report
+  report_checks -path_delay $::side >> $::report
+  puts [format "eco %s: WNS %.1f ps at %s" $title $worst $::corner]
+  return $worst
+}
+
+proc save_round {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  write_db $::env(ECO_OUTPUT)
+}
+
+# Crossing skew, capture latency less launch latency, of every register path
+# between clk_core and a divided clock, as a list of launch, capture, from,
+# to and skew
+proc crossing_skews {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  sta::worst_slack_cmd max
+  set latencies [dict create]
+  foreach clock {clk_core clk_div2 clk_div4} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set value [latency $pin $clock]
+      if {$value ne ""} {
+        dict set latencies [get_full_name [get_cells -of_objects $pin]] $value
+      }
+    }
+  }
+  set skews {}
+  foreach divided {clk_div2 clk_div4} {
+    foreach {from to} [list clk_core $divided $divided clk_core] {
+      foreach path_side {max min} {
+        foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_side \
+                            -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+          set capture [get_full_name [get_cells -of_objects [$path_end pin]]]
+          set launch ""
+          foreach pin [[$path_end path] pins] {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $latencies $inst] && $inst ne $capture} {
+              set launch $inst
+              break
+            }
+          }
+          if {$launch eq "" || ![dict exists $latencies $capture]} {
+            continue
+          }
+          set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+          lappend skews [list $launch $capture $from $to $skew]
+        }
+      }
+    }
+  }
+  return $skews
+}
+
+proc worst_crossing_skew {skews} {
+  set worst 0.0
+  foreach entry $skews {
+    set worst [expr {max($worst, abs([lindex $entry 4]))}]
+  }
+  return $worst
+}
+
+# Cells as they stand before an edit
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+if {$check eq "skew"} {
+  # Crossing registers
+  # A clk_core register that sees a divided clock more than the aim after it
+  # at a crossing is clocked later by a buffer on its clock pin, one buffer for
+  # the registers of each leaf net. The move is kept within what the
+  # register's other crossings allow. The aim leaves 6 ps of the 80 ps target
+  # for the new wires, and the move is taken as the buffer's delay at SS with
+  # a light load.
+  set aim 74.0
+  set delay_cell BUFx2_ASAP7_75t_R
+  set cell_delay 20.0
+  set skews [crossing_skews]
+  set handle [open $report a]
+  puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+  close $handle
+  set wanted [dict create]
+  set room [dict create]
+  foreach entry $skews {
+    lassign $entry launch capture from to skew
+    if {$from eq "clk_core"} {
+      set core $launch
+      dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $skew + $aim)}]
+      if {$skew > $aim} {
+        dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], $skew - $aim)}]
+      }
+    } else {
+      set core $capture
+      dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $aim - $skew)}]
+      if {$skew < -$aim} {
+        dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], -$aim - $skew)}]
+      }
+    }
+  }
+  set groups [dict create]
+  dict for {core amount} $wanted {
+    if {[dict get $room $core] < max($amount, $cell_delay)} {
+      puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
+      continue
+    }
+    set pin [get_pins $core/CLK]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups $net [get_full_name $pin]
+  }
+  if {[dict size $groups] == 0} {
+    puts "eco skew: no crossing register to move"
+    save_round
+    exit
+  }
+  global_route -start_incremental
+  set index 0
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+      -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
+    set handle [open $report a]
+    puts $handle "crossing_skew_buffer_$index on $net: [llength $pins] clock pins"
+    close $handle
+    incr index
+  }
+} else {
+  if {[judge "routed"] >= 0.0} {
+    save_round
+    exit
+  }
+
+  # Repair
+  # Hold may take the HB delay cells, as in the clock tree stage.
+  global_route -start_incremental
+  if {$check eq "setup"} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  } else {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+    repair_timing -hold -hold_margin 5
+  }
+}
+
+# Legalisation
+# Cells that the round did not touch are locked while the new ones are
+# legalised, so that the routed neighbourhood stays where it is.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt -verbose 1
+
+if {$check eq "skew"} {
+  set skews [crossing_skews]
+  set handle [open $report a]
+  puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+  close $handle
+} else {
+  judge "repaired"
+}
+save_round
