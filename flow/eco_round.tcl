@@ -220,8 +220,24 @@ dict for {name net} $touched {
   }
 }
 puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt -verbose 1
+
+# Rerouting
+# The hold buffers crowd the read buffer macros' data pins, where the
+# incremental global route ended with some overflow on run s3. The detailed
+# router is left to clear it, and its violation count decides the round.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_congestion.rpt
+set drc_report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+if {$violations > 0} {
+  error "eco $::env(ECO_ROUND): $violations router violations left, see $drc_report"
+}
 
 if {$check eq "skew"} {
   set skews [crossing_skews]
