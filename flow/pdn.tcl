@@ -48,6 +48,34 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {
 add_pdn_connect -grid macros -layers {M4 M7}
 
 pdngen
+
+# Trimmed M7 straps
+# pdngen trims a strap back to its last via. A strap that runs over a macro's
+# halo, where there are no rails below, then ends flush with the edge of the
+# first M8 strap that it meets, and the V7 array there lacks the M7 end
+# enclosure (V7.M7.EN.1 at sign-off on run s3, at the two straps beside read
+# buffer macro 0). Such straps are drawn on to the core edges like the others.
+set core [$block getCoreArea]
+set extended 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set y0 [expr {min([$box yMin], [$core yMin])}]
+      set y1 [expr {max([$box yMax], [$core yMax])}]
+      if {$y0 == [$box yMin] && $y1 == [$box yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr extended
+    }
+  }
+}
+puts "M7 straps drawn on to the core edges: $extended"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
