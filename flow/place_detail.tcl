@@ -5,7 +5,26 @@ routing_layers
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
+# buffer_ports skips inputs that the SDC holds by case analysis, which left
+# scan_clk meeting the clock muxes with no buffer on run s3. The test pins are
+# therefore freed while the ports are buffered. scan_enable then stays free
+# for repair_design, which otherwise treats its net as a constant and left one
+# port buffer driving all 16,562 SE pins (893 to 975 ns of slew at sign-off on
+# run s3). Freed, the net gets a buffer tree like any other high-fanout signal.
+set test_pins [get_ports {scan_clk test_mode scan_enable}]
+unset_case_analysis $test_pins
 buffer_ports -inputs -outputs
+foreach name {scan_clk test_mode scan_enable} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set masters {}
+  foreach iterm [$net getITerms] {
+    lappend masters [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $masters] != 1 || ![string match BUF* [lindex $masters 0]]} {
+    error "place_detail: port $name drives [join $masters {, }] rather than one buffer"
+  }
+}
+set_case_analysis 0 [get_ports {scan_clk test_mode}]
 repair_design
 
 # Legalisation
