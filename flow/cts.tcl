@@ -476,11 +476,16 @@ report_stage cts
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 
 # Hold repair
-# It runs in a session with FF alone (hold_repair.tcl), which writes the
-# stage's database. The hold margin leaves room for the fakeram pins and for
-# the few ps that flat timing at the top reads worse than the block alone.
+# It runs in sessions of their own (hold_repair.tcl): the functional mode with
+# FF alone, then shift mode with SS and FF, the second writing the stage's
+# database. The hold margin leaves room for the fakeram pins and for the few
+# ps that flat timing at the top reads worse than the block alone.
 set setup_repaired $::env(REPORT_DIR)/setup_repaired.odb
+set func_repaired $::env(REPORT_DIR)/hold_func.odb
 write_db $setup_repaired
-exec env HOLD_INPUT=$setup_repaired openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-  -log $::env(REPORT_DIR)/hold_repair.log $::env(FLOW_DIR)/hold_repair.tcl > /dev/null 2>@1
-file delete $setup_repaired
+foreach {mode input output} [list func $setup_repaired $func_repaired shift $func_repaired $::env(STAGE_OUTPUT)] {
+  exec env HOLD_MODE=$mode HOLD_INPUT=$input HOLD_OUTPUT=$output \
+    openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $::env(REPORT_DIR)/hold_repair_$mode.log $::env(FLOW_DIR)/hold_repair.tcl > /dev/null 2>@1
+}
+file delete $setup_repaired $func_repaired
