@@ -77,7 +77,7 @@ leave out the twelve macros. A record of each run that decided something is besi
      - `s3_channels_and_tree.rst <s3_channels_and_tree.rst>`__
    * - s3 (route)
      - 07d0170
-     - detailed route converged; antenna check and save still running at the record
+     - detailed route converged and saved (4,282 s, see s3_signoff.rst)
      - 107,391
      - not recorded
      - +11.4 (global route)
@@ -86,3 +86,14 @@ leave out the twelve macros. A record of each run that decided something is besi
      - 0
      - 0 router violations after 10 iterations
      - `s3_route.rst <s3_route.rst>`__
+   * - s3n
+     - 07d0170
+     - routed database with no ECO: fill, final, GDS, own scripts, sign-off run (not whole)
+     - 107,391
+     - not recorded
+     - +12.4 (final, both corners)
+     - not recorded
+     - -59.2 (both corners); -23.6 at FF alone (ECO round)
+     - 0
+     - 0 router violations; sign-off drc: 2 V7.M7.EN.1
+     - `s3_signoff.rst <s3_signoff.rst>`__
