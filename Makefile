@@ -64,11 +64,7 @@ inputs_cts := $(BUILD)/place_detail/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DI
 inputs_route_global := $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl route_global.tcl)
 inputs_route_detail := $(BUILD)/route_global/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_detail.tcl
 inputs_eco := $(BUILD)/route_detail/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl corner.tcl clock_latency.tcl eco.tcl eco_round.tcl)
-# FILL_FROM=route_detail fills the routed database with no timing ECO, for a
-# sign-off run that can start while the ECO stage works in another build folder.
-FILL_FROM ?= eco
-inputs_fill := $(BUILD)/$(FILL_FROM)/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
-settings_fill := $(settings_layout) $(FILL_FROM)
+inputs_fill := $(BUILD)/eco/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
 inputs_final := $(BUILD)/fill/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl final.tcl)
 
 stage_input_floorplan := $(NETLIST)
@@ -81,7 +77,7 @@ stage_input_cts := $(BUILD)/place_detail/$(TOP).odb
 stage_input_route_global := $(BUILD)/cts/$(TOP).odb
 stage_input_route_detail := $(BUILD)/route_global/$(TOP).odb
 stage_input_eco := $(BUILD)/route_detail/$(TOP).odb
-stage_input_fill := $(BUILD)/$(FILL_FROM)/$(TOP).odb
+stage_input_fill := $(BUILD)/eco/$(TOP).odb
 stage_input_final := $(BUILD)/fill/$(TOP).odb
 
 .PHONY: all synth $(STAGES) check-floorplan clean FORCE
