@@ -8,9 +8,9 @@
 # on unchanged.
 set input $::env(STAGE_INPUT)
 set outputs {}
-foreach {mode corner check} {func ss skew func ss setup func ff hold shift ff hold} {
+foreach {mode corner check} {func ss skew func ss setup func ff hold shift ss hold shift ff hold} {
   set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
-  set round ${check}_$mode
+  set round ${check}_${mode}_$corner
   set output $::env(REPORT_DIR)/eco_$round.odb
   exec env ECO_INPUT=$input ECO_OUTPUT=$output ECO_CORNER=$corner ECO_CHECK=$check ECO_SDC=$sdc ECO_ROUND=$round \
     openroad -no_init -no_splash -threads $::env(THREADS) -exit \

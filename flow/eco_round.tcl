@@ -20,8 +20,21 @@ set block [ord::get_db_block]
 file delete $report
 
 # Slack on the routed wires
-proc judge {title} {
+# Parasitics of the routed wires
+# extract_parasitics fills the database's RC network, not the timer's: only
+# read_spef gives the timer the wires. Without it the rounds of run s4 timed
+# pin loads alone, which read the worst crossing skew as 61.3 ps where the
+# final SPEF gives 94.7 on the same wires.
+proc routed_parasitics {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef $::env(REPORT_DIR)/eco_$::env(ECO_ROUND).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc judge {title} {
+  routed_parasitics
   set worst [expr {[sta::worst_slack_cmd $::side] * 1e12}]
   set handle [open $::report a]
   puts $handle [format "%s: %s WNS %.1f ps at %s" $title [dict get {max setup min hold} $::side] $worst $::corner]
@@ -43,7 +56,7 @@ proc save_round {} {
 # between clk_core and a divided clock, as a list of launch, capture, from,
 # to and skew
 proc crossing_skews {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  routed_parasitics
   sta::worst_slack_cmd max
   set latencies [dict create]
   foreach clock {clk_core clk_div2 clk_div4} {
@@ -51,6 +64,22 @@ proc crossing_skews {} {
       set value [latency $pin $clock]
       if {$value ne ""} {
         dict set latencies [get_full_name [get_cells -of_objects $pin]] $value
+      }
+    }
+  }
+  # The macros' clock pins are crossing ends too, as in scripts/clock_report.tcl;
+  # all_registers leaves them out, since their views have no flop group. On
+  # run s3 the round read 60.3 ps without them where the report read 81.8.
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set clocks [get_name [get_property $pin clocks]]
+    if {[llength $clocks] == 1} {
+      set value [latency $pin $clocks]
+      if {$value ne ""} {
+        dict set latencies [$inst getName] $value
       }
     }
   }
@@ -134,7 +163,10 @@ if {$check eq "skew"} {
       puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
       continue
     }
-    set pin [get_pins $core/CLK]
+    set pin [get_pins -quiet $core/CLK]
+    if {$pin eq ""} {
+      set pin [get_pins $core/clk]
+    }
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend groups $net [get_full_name $pin]
   }
