@@ -163,12 +163,19 @@ if {$check eq "skew"} {
       puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
       continue
     }
-    set pin [get_pins -quiet $core/CLK]
+    # Brackets in a register's name are a character class to get_pins, so
+    # they are escaped; on run s4 the unescaped lookup found only the one
+    # register without a bus index.
+    set escaped [string map {[ \\[ ] \\]} $core]
+    set pin [get_pins -quiet $escaped/CLK]
     if {$pin eq ""} {
-      set pin [get_pins $core/clk]
+      set pin [get_pins -quiet $escaped/clk]
+    }
+    if {[llength $pin] != 1} {
+      error "eco skew: no single clock pin on $core"
     }
     set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net [get_full_name $pin]
+    dict lappend groups $net $pin
   }
   if {[dict size $groups] == 0} {
     puts "eco skew: no crossing register to move"
@@ -181,7 +188,7 @@ if {$check eq "skew"} {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set iterm [$block findITerm $pin]
+      set iterm [sta::sta_to_db_pin $pin]
       set box [$iterm getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
