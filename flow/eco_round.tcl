@@ -1,14 +1,26 @@
-# One ECO round: one mode, one corner, and crossing skew, setup or hold
+# One ECO round: one mode, its corners, and one or more edits in order
+# ECO_CORNER is a corner or a list of corners; several are loaded together
+# only where no generated clock mixes them (shift mode). ECO_CHECK lists the
+# edits: design (slew and capacitance repair), skew (crossing registers),
+# setup, hold. The round's edits share one reroute.
 source $::env(FLOW_DIR)/corner.tcl
 source $::env(FLOW_DIR)/clock_latency.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(ECO_CORNER)
-set check $::env(ECO_CHECK)
-set side [dict get {skew max setup max hold min} $check]
+set corners $::env(ECO_CORNER)
+set corner [join $corners /]
+set checks $::env(ECO_CHECK)
 set report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND).rpt
 
-read_db $::env(ECO_INPUT)
-read_corner $corner
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach scene $corners {
+    read_corner $scene 1
+  }
+  read_db $::env(ECO_INPUT)
+} else {
+  read_db $::env(ECO_INPUT)
+  read_corner $corners
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
@@ -29,20 +41,31 @@ proc routed_parasitics {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   set spef $::env(REPORT_DIR)/eco_$::env(ECO_ROUND).spef
   write_spef $spef
-  read_spef $spef
+  if {[llength $::corners] > 1} {
+    foreach scene $::corners {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
   file delete $spef
 }
 
-proc judge {title} {
-  routed_parasitics
-  set worst [expr {[sta::worst_slack_cmd $::side] * 1e12}]
+proc judge {title side} {
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set handle [open $::report a]
-  puts $handle [format "%s: %s WNS %.1f ps at %s" $title [dict get {max setup min hold} $::side] $worst $::corner]
+  puts $handle [format "%s: %s WNS %.1f ps at %s" $title [dict get {max setup min hold} $side] $worst $::corner]
   close $handle
-  report_checks -path_delay $::side -group_path_count 5 -format end >> $::report
-  report_checks -path_delay $::side >> $::report
-  puts [format "eco %s: WNS %.1f ps at %s" $title $worst $::corner]
+  report_checks -path_delay $side -group_path_count 5 -format end >> $::report
+  report_checks -path_delay $side >> $::report
+  puts [format "eco %s: %s WNS %.1f ps at %s" $title [dict get {max setup min hold} $side] $worst $::corner]
   return $worst
+}
+
+proc report_slew {title} {
+  set handle [open $::report a]
+  puts $handle "$title: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations at $::corner"
+  close $handle
 }
 
 proc save_round {} {
@@ -56,7 +79,6 @@ proc save_round {} {
 # between clk_core and a divided clock, as a list of launch, capture, from,
 # to and skew
 proc crossing_skews {} {
-  routed_parasitics
   sta::worst_slack_cmd max
   set latencies [dict create]
   foreach clock {clk_core clk_div2 clk_div4} {
@@ -124,99 +146,182 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-if {$check eq "skew"} {
-  # Crossing registers
-  # A clk_core register that sees a divided clock more than the aim after it
-  # at a crossing is clocked later by a buffer on its clock pin, one buffer for
-  # the registers of each leaf net. The move is kept within what the
-  # register's other crossings allow. The aim leaves 6 ps of the 80 ps target
-  # for the new wires, and the move is taken as the buffer's delay at SS with
-  # a light load.
-  set aim 74.0
-  set delay_cell BUFx2_ASAP7_75t_R
-  set cell_delay 20.0
-  set skews [crossing_skews]
-  set handle [open $report a]
-  puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
-  close $handle
-  set wanted [dict create]
-  set room [dict create]
-  foreach entry $skews {
-    lassign $entry launch capture from to skew
-    if {$from eq "clk_core"} {
-      set core $launch
-      dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $skew + $aim)}]
-      if {$skew > $aim} {
-        dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], $skew - $aim)}]
-      }
-    } else {
-      set core $capture
-      dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $aim - $skew)}]
-      if {$skew < -$aim} {
-        dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], -$aim - $skew)}]
-      }
-    }
+set editing 0
+proc start_edits {} {
+  if {!$::editing} {
+    global_route -start_incremental
+    set ::editing 1
   }
-  set groups [dict create]
-  dict for {core amount} $wanted {
-    if {[dict get $room $core] < max($amount, $cell_delay)} {
-      puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
+}
+
+routed_parasitics
+foreach check $checks {
+ switch -- $check {
+ design {
+  # Slew and capacitance
+  # Routed wires took some repair buffers' nets past the kit's 320 ps slew
+  # limit (119 loads of one BUFx10 at 381 ps on run s4n), which the estimates
+  # before routing did not show. repair_design runs on the routed parasitics
+  # with a margin.
+  report_slew "routed"
+  start_edits
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Far clock sinks
+  # The tree builder left some register clock pins more than 60 um from the
+  # buffer that drives them, beyond the 60 um cluster diameter it was given:
+  # on run s4n seven clk_div4 synchronizer flops sat 88 um from their leaf
+  # buffer, whose wire gave them 80 ps of slew at TT against sign-off's 60.
+  # Each such group gets a buffer of the tree's own kind at its centroid.
+  set far_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+  set far_index 0
+  foreach net [$block getNets] {
+    # Only the tree builder's own nets: the divider flops hang on the root
+    # net far from its driver by design, where flow/cts.tcl taps them.
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
       continue
     }
-    # Brackets in a register's name are a character class to get_pins, so
-    # they are escaped; on run s4 the unescaped lookup found only the one
-    # register without a bus index.
-    set escaped [string map {[ \\[ ] \\]} $core]
-    set pin [get_pins -quiet $escaped/CLK]
-    if {$pin eq ""} {
-      set pin [get_pins -quiet $escaped/clk]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-    if {[llength $pin] != 1} {
-      error "eco skew: no single clock pin on $core"
+    if {$driver eq ""} {
+      continue
     }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net $pin
-  }
-  if {[dict size $groups] == 0} {
-    puts "eco skew: no crossing register to move"
-    save_round
-    exit
-  }
-  global_route -start_incremental
-  set index 0
-  dict for {net pins} $groups {
+    lassign [[$driver getInst] getLocation] dx dy
+    set pins {}
     set x 0.0
     set y 0.0
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] ix iy
+      if {abs($ix - $dx) + abs($iy - $dy) <= $far_limit} {
+        continue
+      }
+      # The database's names carry their brackets escaped already.
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    if {$pins eq {}} {
+      continue
     }
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
-      -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins -location $location \
+      -buffer_name far_clock_buffer_$far_index -net_name far_clock_net_$far_index
+    # insert_buffer numbers the new net's name, so it is found from a load.
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     set handle [open $report a]
-    puts $handle "crossing_skew_buffer_$index on $net: [llength $pins] clock pins"
+    puts $handle "far_clock_buffer_$far_index on [$net getName]: [llength $pins] clock pins"
     close $handle
-    incr index
+    incr far_index
   }
-} else {
-  if {[judge "routed"] >= 0.0} {
-    save_round
-    exit
+ }
+ skew {
+    # Crossing registers
+    # A clk_core register that sees a divided clock more than the aim after it
+    # at a crossing is clocked later by a buffer on its clock pin, one buffer for
+    # the registers of each leaf net. The move is kept within what the
+    # register's other crossings allow. The aim leaves 6 ps of the 80 ps target
+    # for the new wires, and the move is taken as the buffer's delay at SS with
+    # a light load.
+    set aim 74.0
+    set delay_cell BUFx2_ASAP7_75t_R
+    set cell_delay 20.0
+    set skews [crossing_skews]
+    set handle [open $::report a]
+    puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+    close $handle
+    set wanted [dict create]
+    set room [dict create]
+    foreach entry $skews {
+      lassign $entry launch capture from to skew
+      if {$from eq "clk_core"} {
+        set core $launch
+        dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $skew + $aim)}]
+        if {$skew > $aim} {
+          dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], $skew - $aim)}]
+        }
+      } else {
+        set core $capture
+        dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $aim - $skew)}]
+        if {$skew < -$aim} {
+          dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], -$aim - $skew)}]
+        }
+      }
+    }
+    set groups [dict create]
+    dict for {core amount} $wanted {
+      if {[dict get $room $core] < max($amount, $cell_delay)} {
+        puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
+        continue
+      }
+      # Brackets in a register's name are a character class to get_pins, so
+      # they are escaped; on run s4 the unescaped lookup found only the one
+      # register without a bus index.
+      set escaped [string map {[ \\[ ] \\]} $core]
+      set pin [get_pins -quiet $escaped/CLK]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet $escaped/clk]
+      }
+      if {[llength $pin] != 1} {
+        error "eco skew: no single clock pin on $core"
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend groups $net $pin
+    }
+    if {[dict size $groups] == 0} {
+      puts "eco skew: no crossing register to move"
+    } else {
+      start_edits
+    }
+    set index 0
+    dict for {net pins} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+        -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
+      set handle [open $report a]
+      puts $handle "crossing_skew_buffer_$index on $net: [llength $pins] clock pins"
+      close $handle
+      incr index
+    }
+ }
+ setup -
+ hold {
+  set side [dict get {setup max hold min} $check]
+  if {[judge "routed" $side] < 0.0} {
+    # Hold may take the HB delay cells, as in the clock tree stage.
+    start_edits
+    if {$check eq "setup"} {
+      repair_timing -setup -setup_margin 5 -repair_tns 100
+    } else {
+      unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+      repair_timing -hold -hold_margin 5
+    }
   }
-
-  # Repair
-  # Hold may take the HB delay cells, as in the clock tree stage.
-  global_route -start_incremental
-  if {$check eq "setup"} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-  } else {
-    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin 5
-  }
+ }
+ default {
+  error "eco: unknown check $check"
+ }
+ }
+}
+if {!$editing} {
+  save_round
+  exit
 }
 
 # Legalisation
@@ -278,12 +383,21 @@ if {$violations > 0} {
   error "eco $::env(ECO_ROUND): $violations router violations left, see $drc_report"
 }
 
-if {$check eq "skew"} {
-  set skews [crossing_skews]
-  set handle [open $report a]
-  puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
-  close $handle
-} else {
-  judge "repaired"
+routed_parasitics
+foreach check $checks {
+  switch -- $check {
+    design {
+      report_slew "repaired"
+    }
+    skew {
+      set skews [crossing_skews]
+      set handle [open $report a]
+      puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+      close $handle
+    }
+    setup - hold {
+      judge "repaired" [dict get {setup max hold min} $check]
+    }
+  }
 }
 save_round
