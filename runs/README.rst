@@ -97,3 +97,25 @@ leave out the twelve macros. A record of each run that decided something is besi
      - 0
      - 0 router violations; sign-off drc: 2 V7.M7.EN.1
      - `s3_signoff.rst <s3_signoff.rst>`__
+   * - s4
+     - 07d0170
+     - detailed route (new machine, every stage rebuilt)
+     - 109,059
+     - 30,948 (with macros)
+     - -5.7 (global route, both corners)
+     - -21.7
+     - +13.9 (FF alone, clock tree stage)
+     - 0
+     - 0 router violations after 8 iterations
+     - `s4.rst <s4.rst>`__
+   * - s4n
+     - 07d0170
+     - s4's route with no ECO: fill, final, GDS, own scripts, whole sign-off run
+     - 109,059
+     - 30,948 (with macros)
+     - -6.7 (sign-off, SS)
+     - -17.2 (final report, SS)
+     - -15.2 (sign-off, shift FF); -0.1 (func FF)
+     - 0
+     - sign-off drc and routing pass
+     - `s4.rst <s4.rst>`__

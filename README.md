@@ -9,34 +9,54 @@ not answered by a programmed deadline. The block is one flat level, `brotula_vma
 from SystemVerilog to GDS in ASAP7 at 850 MHz with twelve SRAM macros and three synchronous
 clocks (clk_core, clk_div2, clk_div4) plus scan_clk.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout, run s4n](runs/layout_routed.png)
+
+The picture is the GDS of run s4n (routed, filled, no timing ECO); the placed picture of run
+s2 is [runs/layout_placed.png](runs/layout_placed.png).
 
 ## Targets and measured results
 
-Not signed off: the design has been placed, clock-tree built and routed (detailed routing
-converged to no violations in run s3), but no saved routed database, GDS or whole sign-off run
-exists yet. Each figure names the commit and run that
-produced it; runs are recorded in [runs/](runs/), and open items stand in
-[signoff/pending](signoff/pending). On the placed netlists of run s3, `signoff` passes bench,
-gatesim, equiv, rtl, structure and crossings. RTL freeze is not declared yet.
+Not signed off. Run s4 (RTL 07d0170, flow commit 583c462) was rebuilt on a new machine from
+the committed files through detailed routing with no router violation. Its routed database,
+filled and written to GDS with no timing ECO (s4n), had a whole `signoff run`: 23 checks
+pass, among them drc, lvs, routing, grid, gatesim (24 of 24), bench, equiv, crossings,
+coverage and mutants; ir, slack, clocks and electrical fail with the figures below, rtl did
+not finish (killed by memory while other checks ran), and record had no row yet. The timing
+ECO stage that mends slack, clock slew and electrical slew was still running at this record.
+Each figure names the commit and run that produced it; runs are recorded in [runs/](runs/)
+(s4: [runs/s4.rst](runs/s4.rst)), and every open item stands in
+[signoff/pending](signoff/pending). Antenna repair is not applicable: ASAP7's technology LEF
+has no antenna rules, and `signoff` says the same.
+
+**RTL freeze: commit 07d0170.** The RTL has not changed since that commit, and none of the
+run s4 results calls for an RTL change: the misses lie in the clock tree, the power grid and
+the timing ECO. A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Read throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench` | met |
-| Write throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench` | met |
-| Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench` | met, no spare cycle |
-| Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench` | met |
-| Placed setup slack at SS, ideal clocks | -59 ps or better | +10.0 ps | 07d0170, run s3 | met |
-| Setup and hold after the tree and global route, SS and FF | met | setup +11.4 ps at SS after global route; hold +14.7 ps at FF after the tree (FF alone) | 07d0170, run s3 | met before routing; not routed yet |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 357 / 409 / 438 ps in the routed tree; 346 / 411 / 359 ps with the current tree script on the same placement; met at FF | 07d0170, run s3 | open |
-| Skew in each domain / at crossing registers, SS | 80 ps | clk_core 31 / 82 ps clk_core to clk_div2 (current tree script) | 07d0170, run s3 | open by 2 ps |
-| SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 07d0170, run s3 | met |
-| Global-route overflow | none | 0 (was 3,228 in s2) | 07d0170, run s3 | met |
-| Detailed-route violations | none | 0 after 10 iterations (51,133 after the first) | 07d0170, run s3 route | met; database not yet saved, no GDS |
-| Static IR drop per rail | 3% | not run | | open |
-| Placed cells | about 50,000 planned, 100,000 ceiling | 101,130 placed, 107,693 after the tree | 07d0170, run s3 | open, about twice the estimate |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI run (runs/ci_checks.rst) | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI run | met |
+| Read throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench`; 2 in s4n's whole run | met |
+| Write throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench`; 2 in s4n | met |
+| Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench`; 8 in s4n | met, no spare cycle |
+| Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench`; 505 in s4n | met |
+| Setup slack, routed, SS / TT / FF | 0 | -6.7 ps at SS (3 endpoints) / +221.1 / +288.2 | 583c462, run s4n, `signoff` slack | open: the ECO stage's setup round |
+| Hold slack, routed, func FF / shift SS, TT, FF | 0 | -0.1 ps (1 endpoint) / -5.5, -9.3, -15.2 ps (1 to 4 endpoints) | 583c462, run s4n, `signoff` slack | open: the ECO stage's hold rounds |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 338.3 / 407.1 / 341.2 ps; 236.0 / 281.7 / 227.2 at FF | 583c462, run s4n, scripts/clock_report.tcl | met |
+| Skew in each domain at SS, clk_core / clk_div2 / clk_div4 | 80 ps | 36.0 / 85.8 / 30.7 ps; all met at FF (68.2 for clk_div2) | 583c462, run s4n | open for clk_div2 |
+| Skew at crossing registers at SS, clk_core to clk_div2 / back / with clk_div4 | 80 ps | 94.7 / 86.5 / at most 28.1 ps; met at FF (70.3) | 583c462, run s4n | open for clk_div2 |
+| Crossing groups among the three clocks, setup and hold, SS and FF | met | all met; worst hold 12.0 ps at SS, 6.1 at FF; no exception between the clocks | 583c462, run s4n, scripts/crossing_report.tcl | met |
+| Clock pin slew at TT | 60 ps | 79.9 ps at eleven clk_div4 pins | 583c462, run s4n, `signoff` clocks | open: the ECO stage's far-sink buffers |
+| Signal slew | 320 ps | 381 ps at 139 pins of one net | 583c462, run s4n, `signoff` electrical | open: the ECO stage's slew repair |
+| SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 583c462, run s4n, scripts/cell_mix.tcl | met |
+| Global-route overflow | none | 0 | 583c462, run s4 | met |
+| Detailed-route violations | none | 0 after 8 iterations (48,315 after the first) | 583c462, run s4; `signoff` routing passes on s4n | met |
+| DRC and LVS | clean | drc and lvs pass | 583c462, run s4n | met |
+| Static IR drop per rail, fed at the M9 pins, 3 mW per SRAM | 3% | VDD 4.40%, VSS 3.92% at the timestamp macros | 583c462, run s4n, `signoff` ir | open |
+| Placed cells | about 50,000 planned, 100,000 ceiling | 109,059 after the tree, hold repair and global route | 583c462, run s4 | open, about twice the estimate |
+| Utilisation | none set | 57.4% of a 53,953 um2 core | 583c462, run s4n | recorded |
+| Power at TT, workload | none set | 108.65 mW | 583c462, run s4n, `signoff` power | recorded |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI run (runs/ci_checks.rst); coverage passes in s4n | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI run; mutants pass in s4n | met |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy.
 
