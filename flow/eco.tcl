@@ -7,7 +7,8 @@
 #   wrongly by 30 to 100 ps;
 # - shift at SS and FF together: hold. There is no generated clock in this
 #   mode, so the corners do not mix.
-# A round that finds nothing to mend passes the database on unchanged.
+# A round that finds nothing to mend passes the database on unchanged. Each
+# round reads a SPEF extracted from its input in a session of its own.
 set input $::env(STAGE_INPUT)
 set outputs {}
 foreach {mode corners checks} {
@@ -18,10 +19,13 @@ foreach {mode corners checks} {
   set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
   set round ${mode}_[join $corners _]
   set output $::env(REPORT_DIR)/eco_$round.odb
-  exec env ECO_INPUT=$input ECO_OUTPUT=$output ECO_CORNER=$corners ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round \
+  set spef $::env(REPORT_DIR)/eco_$round.spef
+  exec env ECO_INPUT=$input ECO_SPEF=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $::env(REPORT_DIR)/eco_${round}_extract.log $::env(FLOW_DIR)/eco_extract.tcl > /dev/null 2>@1
+  exec env ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output ECO_CORNER=$corners ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round \
     openroad -no_init -no_splash -threads $::env(THREADS) -exit \
     -log $::env(REPORT_DIR)/eco_$round.log $::env(FLOW_DIR)/eco_round.tcl > /dev/null 2>@1
-  lappend outputs $output
+  lappend outputs $output $spef
   set input $output
 }
 

@@ -37,10 +37,12 @@ file delete $report
 # read_spef gives the timer the wires. Without it the rounds of run s4 timed
 # pin loads alone, which read the worst crossing skew as 61.3 ps where the
 # final SPEF gives 94.7 on the same wires.
-proc routed_parasitics {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef $::env(REPORT_DIR)/eco_$::env(ECO_ROUND).spef
-  write_spef $spef
+# extract_parasitics also drops the router's patches from the wires in
+# memory, after which the ECO's detailed route found 12,553 untouched nets
+# broken and crashed (signal 11) on run s4. A round therefore reads a SPEF
+# that a session of its own extracted from the input database
+# (eco_extract.tcl), and extracts in memory only after its database is saved.
+proc read_parasitics {spef} {
   if {[llength $::corners] > 1} {
     foreach scene $::corners {
       read_spef -corner $scene $spef
@@ -48,6 +50,13 @@ proc routed_parasitics {} {
   } else {
     read_spef $spef
   }
+}
+
+proc routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_repaired.spef
+  write_spef $spef
+  read_parasitics $spef
   file delete $spef
 }
 
@@ -154,7 +163,7 @@ proc start_edits {} {
   }
 }
 
-routed_parasitics
+read_parasitics $::env(ECO_SPEF)
 foreach check $checks {
  switch -- $check {
  design {
@@ -383,6 +392,7 @@ if {$violations > 0} {
   error "eco $::env(ECO_ROUND): $violations router violations left, see $drc_report"
 }
 
+save_round
 routed_parasitics
 foreach check $checks {
   switch -- $check {
@@ -400,4 +410,3 @@ foreach check $checks {
     }
   }
 }
-save_round
