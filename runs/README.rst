@@ -119,3 +119,14 @@ leave out the twelve macros. A record of each run that decided something is besi
      - 0
      - sign-off drc and routing pass
      - `s4.rst <s4.rst>`__
+   * - s4 (ECO)
+     - 07d0170
+     - timing ECO on s4's route (three rounds, each rerouted clean), fill, final
+     - 109,341
+     - not recorded
+     - -8.3 (ECO report, SS alone)
+     - not recorded
+     - +5.0 (func FF alone); -6.0 (shift, SS and FF)
+     - 0
+     - 0 router violations after each reroute
+     - `s4.rst <s4.rst>`__

@@ -120,12 +120,48 @@ ECO stage
 =========
 
 The first ECO runs on s4's routed database showed that the stage's in-session extraction
-never reached the timer: on the s4n final
-database the skew round's own code read 61.3 ps with ``extract_parasitics`` alone and 94.7 ps
-after ``read_spef`` of the same extraction. Its rounds now read their SPEF. Two further tries
-were killed by memory (signal 9, about 20 GB each for the reroute) while sign-off checks of up
-to 24 GB ran beside them; the ECO now runs alone. The stage now makes three rounds (func SS:
-slew repair, far clock sinks, crossing skew and setup; func FF: hold; shift SS and FF: hold),
-each with one reroute. On s4's routed database its first round found 139 slew violations
-(repair_design added 112 buffers and resized 27 cells), two far clock groups (7 and 1 clock
-pins), and 16 groups of clk_core registers to clock later for crossing skew.
+never reached the timer: on the s4n final database the skew round's own code read 61.3 ps
+with ``extract_parasitics`` alone and 94.7 ps after ``read_spef`` of the same extraction. Its
+rounds now read a SPEF.
+
+The next attempts ended in their detailed reroute. Two were killed by the kernel for memory
+(about 26 GB for the round, while sign-off checks of up to 24 GB ran beside it). The third ran
+alone and stopped with signal 11 at 27.6 GB: in its first iteration the router reported
+``checkConnectivity break`` on 12,553 nets, almost all of them untouched. ``extract_parasitics``
+drops the router's patches from the wires in memory (the sign-off command's help says the same
+of the final database), so the round's own extraction had broken the wires it then asked the
+router to keep. The s3 attempt that died in its reroute with no message most likely met the
+same. Each round now reads a SPEF that a session of its own extracted from the round's input
+(``flow/eco_extract.tcl``), and extracts in memory only after its database is written.
+
+The stage now makes three rounds (func SS: slew repair, far clock sinks, crossing skew and
+setup; func FF: hold; shift SS and FF: hold), each with one reroute. On s4's routed database
+its first round found 139 slew violations (repair_design added 112 buffers and resized 27
+cells), two far clock groups (7 and 1 clock pins), 16 groups of clk_core registers to clock
+later for crossing skew, and setup at -6.7 ps at SS, the figure sign-off gave on s4n.
+
+With the separate extraction the first round rerouted cleanly (149 cells added, 348 nets
+rerouted, 3 router violations after the third pass and none after the fourth). Its own report
+on the rerouted wires (``build/flow/eco/eco_func_ss.rpt``)::
+
+    routed: 139 slew and 0 capacitance violations at ss
+    routed: worst crossing skew 94.7 ps at ss over 12970 paths
+    routed: setup WNS -6.7 ps at ss
+    repaired: 4 slew and 0 capacitance violations at ss
+    repaired: worst crossing skew 84.3 ps at ss over 12971 paths
+    repaired: setup WNS -8.3 ps at ss
+
+Setup repair read +12.8 ps when it ended but -8.3 ps (one endpoint,
+u_core.u_counters.total[3][31]) on the rerouted wires: the resizer timed the nets it changed
+with wire-load models (EST-0027), since the round had given it no estimate. Crossing skew
+fell by 10 ps with sixteen clock buffers, and stays over the 80 ps target because the
+clk_div2 tree itself spreads by 86 ps.
+
+The second round (func at FF alone) read hold at -21.8 ps on the first round's output and
++5.0 ps after 101 cells and a clean reroute. The third (shift at SS and FF) read -44.9 ps, since
+the skew buffers clock some clk_core capture registers later in shift mode too, and -6.0 ps
+after 32 cells and its reroute, at u_core.u_read_buffer.e1_data[2]. The whole stage took
+about 55 minutes at 8 threads (``make final BUILD=build/flow THREADS=8``, commit a5a6e8a), each
+reroute under 15 minutes. Fill and the final stage followed; the sign-off run on this
+database (s4e) is recorded separately once it is whole.
+
