@@ -21,8 +21,12 @@ the committed files through detailed routing with no router violation. Its route
 filled and written to GDS with no timing ECO (s4n), had a whole `signoff run`: 23 checks
 pass, among them drc, lvs, routing, grid, gatesim (24 of 24), bench, equiv, crossings,
 coverage and mutants; ir, slack, clocks and electrical fail with the figures below, rtl did
-not finish (killed by memory while other checks ran), and record had no row yet. The timing
-ECO stage that mends slack, clock slew and electrical slew was still running at this record.
+not finish (killed by memory while other checks ran), and record had no row yet. The timing ECO stage (commit a5a6e8a)
+then ran on s4's route in three rounds, each rerouted with no violation: signal slew went from
+139 pins over to 4 at SS, crossing skew from 94.7 to 84.3 ps, func hold at FF from -21.8 to
++5.0 ps, shift hold from -44.9 to -6.0 ps, and setup from -6.7 to -8.3 ps at one endpoint (its
+own reports, [runs/s4.rst](runs/s4.rst)); the sign-off run on that database had not finished
+at this record.
 Each figure names the commit and run that produced it; runs are recorded in [runs/](runs/)
 (s4: [runs/s4.rst](runs/s4.rst)), and every open item stands in
 [signoff/pending](signoff/pending). Antenna repair is not applicable: ASAP7's technology LEF
