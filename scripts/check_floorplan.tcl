@@ -49,6 +49,11 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Filler cells of a finished database are no placed logic: counted, they
+  # read run s4n's routed database as 95.6% full.
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
