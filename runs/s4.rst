@@ -59,6 +59,13 @@ At FF every figure met (clk_div2 skew 68.2 ps, clk_core to clk_div2 70.3 ps). Th
 spreads from 321 ps (media read ids) to 407 ps (media spare data): some clk_div2 registers hang
 on upper tree levels, and one leaf of clk_div4 reaches synchronizer flops 88 um from its buffer.
 
+``scripts/check_floorplan.tcl`` on the routed database (``CHECK_ROUTED=1``, after a fix that
+leaves filler cells out of the utilisation): every target met; 1,125 of 3,375 M7 tracks kept
+free, 2,517 M7 segments over 112,286 routed signal nets, 16 chains (14 on clk_core with 14,543
+flops, one on clk_div2 with 1,725, one on clk_div4 with 293). ``make scan-sim`` on the final
+netlist of s4n: ``SCAN PASS: 16 chains, 1853 shift cycles``. ``make fourstate`` on the RTL:
+``FOURSTATE PASS: 24 control outputs known in 1676 samples``.
+
 ``scripts/crossing_report.tcl``: every crossing group met in func at SS and FF (worst SS hold
 12.0 ps, clk_core to clk_div4; worst FF hold 6.1 ps), with no exception between the functional
 clocks; shift mode has one clock and no group. ``scripts/cell_mix.tcl``: LVT 91.4%, RVT 7.8%,
