@@ -25,8 +25,14 @@ not finish (killed by memory while other checks ran), and record had no row yet.
 then ran on s4's route in three rounds, each rerouted with no violation: signal slew went from
 139 pins over to 4 at SS, crossing skew from 94.7 to 84.3 ps, func hold at FF from -21.8 to
 +5.0 ps, shift hold from -44.9 to -6.0 ps, and setup from -6.7 to -8.3 ps at one endpoint (its
-own reports, [runs/s4.rst](runs/s4.rst)); the sign-off run on that database had not finished
-at this record.
+own reports, [runs/s4.rst](runs/s4.rst)). The sign-off run on that database (s4e,
+`--record`, commit a5a6e8a) had reported these items at this record: lock, size, design,
+structure, crossings, equiv, placement, grid, bench, coverage, lvs, power, gatesim, parasitics,
+corners, drc and mutants pass, and rtl passes all its own items; slack fails with setup -7.6 ps
+at SS (one endpoint) and shift hold -6.0 ps at FF (one endpoint), func hold passes at every
+corner. Its timing reports show 4 pins over the slew limit at SS (electrical); ir, routing,
+clocks and the rest were still running, so the run is not yet whole and runs/signoff.csv is
+not yet written.
 Each figure names the commit and run that produced it; runs are recorded in [runs/](runs/)
 (s4: [runs/s4.rst](runs/s4.rst)), and every open item stands in
 [signoff/pending](signoff/pending). Antenna repair is not applicable: ASAP7's technology LEF
