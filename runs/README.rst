@@ -4,7 +4,8 @@ Flow runs
 
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
-leave out the twelve macros. A record of each run that decided something is beside this file.
+leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
+``signoff run ... --record`` (run s4e, on the ECO'd database of s4) and is not edited by hand.
 
 .. list-table::
    :header-rows: 1

@@ -25,14 +25,13 @@ not finish (killed by memory while other checks ran), and record had no row yet.
 then ran on s4's route in three rounds, each rerouted with no violation: signal slew went from
 139 pins over to 4 at SS, crossing skew from 94.7 to 84.3 ps, func hold at FF from -21.8 to
 +5.0 ps, shift hold from -44.9 to -6.0 ps, and setup from -6.7 to -8.3 ps at one endpoint (its
-own reports, [runs/s4.rst](runs/s4.rst)). The sign-off run on that database (s4e,
-`--record`, commit a5a6e8a) had reported these items at this record: lock, size, design,
-structure, crossings, equiv, placement, grid, bench, coverage, lvs, power, gatesim, parasitics,
-corners, drc and mutants pass, and rtl passes all its own items; slack fails with setup -7.6 ps
-at SS (one endpoint) and shift hold -6.0 ps at FF (one endpoint), func hold passes at every
-corner. Its timing reports show 4 pins over the slew limit at SS (electrical); ir, routing,
-clocks and the rest were still running, so the run is not yet whole and runs/signoff.csv is
-not yet written.
+own reports, [runs/s4.rst](runs/s4.rst)). The whole sign-off run on that database (s4e, `--record`, commit a5a6e8a, 2 h at -j 3)
+ended SIGNOFF FAIL with 23 checks passed. Open with figures in signoff/pending: slack (setup
+-7.6 ps at SS and shift hold -6.0 ps at FF, one endpoint each; func hold passes), clocks (clock
+pin slew 80.1 ps at TT on 73 pins), electrical (4 pins over the slew limit at SS only) and ir
+(unchanged). rtl, slack and record failed only on pending rows that the run itself made stale
+(rtl passes all its items, func FF hold passes, the record is written); those rows are gone.
+runs/signoff.csv holds that run's 17 figures.
 Each figure names the commit and run that produced it; runs are recorded in [runs/](runs/)
 (s4: [runs/s4.rst](runs/s4.rst)), and every open item stands in
 [signoff/pending](signoff/pending). Antenna repair is not applicable: ASAP7's technology LEF
