@@ -48,14 +48,14 @@ written in its commit message.
 | Write throughput, workload, cycles per line | 2.0 | 2.000 | 1fb5a58, `signoff --only bench`; 2 in s4n | met |
 | Read return, core cycles | 8 | 8 | 1fb5a58, `signoff --only bench`; 8 in s4n | met, no spare cycle |
 | Watchdog poison after the deadline, every read on one TS macro | 640 | 505 | 1fb5a58, `signoff --only bench`; 505 in s4n | met |
-| Setup slack, routed, SS / TT / FF | 0 | -6.7 ps at SS (3 endpoints) / +221.1 / +288.2 | 583c462, run s4n, `signoff` slack | open: the ECO stage's setup round |
-| Hold slack, routed, func FF / shift SS, TT, FF | 0 | -0.1 ps (1 endpoint) / -5.5, -9.3, -15.2 ps (1 to 4 endpoints) | 583c462, run s4n, `signoff` slack | open: the ECO stage's hold rounds |
+| Setup slack, routed, SS | 0 | -7.6 ps (1 endpoint) after the ECO; -6.7 ps (3) before | a5a6e8a, run s4e; 583c462, run s4n | open |
+| Hold slack, routed, func / shift at FF | 0 | func met at SS, TT and FF; shift -6.0 ps at FF (1 endpoint), met at SS and TT, after the ECO; -0.1 / -15.2 ps before | a5a6e8a, run s4e; 583c462, run s4n | open for shift FF |
 | Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 338.3 / 407.1 / 341.2 ps; 236.0 / 281.7 / 227.2 at FF | 583c462, run s4n, scripts/clock_report.tcl | met |
 | Skew in each domain at SS, clk_core / clk_div2 / clk_div4 | 80 ps | 36.0 / 85.8 / 30.7 ps; all met at FF (68.2 for clk_div2) | 583c462, run s4n | open for clk_div2 |
 | Skew at crossing registers at SS, clk_core to clk_div2 / back / with clk_div4 | 80 ps | 94.7 / 86.5 / at most 28.1 ps; met at FF (70.3) | 583c462, run s4n | open for clk_div2 |
 | Crossing groups among the three clocks, setup and hold, SS and FF | met | all met; worst hold 12.0 ps at SS, 6.1 at FF; no exception between the clocks | 583c462, run s4n, scripts/crossing_report.tcl | met |
-| Clock pin slew at TT | 60 ps | 79.9 ps at eleven clk_div4 pins | 583c462, run s4n, `signoff` clocks | open: the ECO stage's far-sink buffers |
-| Signal slew | 320 ps | 381 ps at 139 pins of one net | 583c462, run s4n, `signoff` electrical | open: the ECO stage's slew repair |
+| Clock pin slew at TT | 60 ps | 80.1 ps at 73 pins after the ECO; 79.9 ps at 11 before | a5a6e8a, run s4e; 583c462, run s4n | open |
+| Signal slew | 320 ps | 392 ps at 4 pins at SS after the ECO, TT and FF clean; 381 ps at 139 pins before | a5a6e8a, run s4e; 583c462, run s4n | open |
 | SLVT share of cells | 32% | 0.8% (SLVT clock tree) | 583c462, run s4n, scripts/cell_mix.tcl | met |
 | Global-route overflow | none | 0 | 583c462, run s4 | met |
 | Detailed-route violations | none | 0 after 8 iterations (48,315 after the first) | 583c462, run s4; `signoff` routing passes on s4n | met |
