@@ -41,7 +41,7 @@ covers each case.
      - minor
      - A scan pointer per TS macro and reads alternating between parities. The bound is 512
        cycles plus the pipeline, inside 640.
-     - +test=latency, every read on one TS macro, bench_max_poison_cycles
+     - +test=latency, every read on one TS macro, bench_poison_cycles
    * - 4
      - No divided-clock edge was given at the boundary. A neighbour dividing clk_core itself
        can come up one core cycle off, leaving media_wr 74 ps instead of 1.18 ns and taking
@@ -142,7 +142,11 @@ covers each case.
      - serious
      - The replay decides by entry state alone. Expired reads are freed, and every other read
        is reissued, even past its deadline, keeping its arrival time.
-     - Message model. No bench run yet holds a read past its deadline across a link reset.
+     - Message model, and +test=watchdog, which holds 48 reads past their deadline across a
+       media link reset (rst_div4_n) with the DRS stalled: some have their poison at the
+       reset, some wait for their tag read and some are not yet scanned, and the replay must
+       reissue only the reads still waiting (the bench's counters and scoreboard check each
+       read gets exactly one DRS line).
    * - W-1
      - Both directions at line rate with 850-cycle read and write-completion latencies need
        about 430 outstanding reads plus 430 outstanding writes, above any allowed depth (384

@@ -930,14 +930,16 @@ The testbench checks these figures at the ports. Cycles are clk_core cycles.
    * - bench_write_cycles_per_line
      - 2.0
      - Sustained cycles per RwD line under the same load.
-   * - bench_max_read_return_cycles
+   * - bench_read_return_cycles
      - 8
-     - From the clk_div2 edge at which media_rd transfers to the clk_core edge at which the
-       first DRS beat of that line transfers, with s2m_drs_ready 1 and no other DRS traffic.
-   * - bench_max_poison_cycles
+     - The longest, over the run, from the clk_div2 edge at which media_rd transfers to the
+       clk_core edge at which the first DRS beat of that line transfers, with s2m_drs_ready 1
+       and no other DRS traffic.
+   * - bench_poison_cycles
      - 640
-     - From DEADLINE cycles after the Req transfer to the transfer of the first poison beat,
-       with s2m_drs_ready 1, also with every read on one TS macro at line rate.
+     - The longest, over the run, from DEADLINE cycles after the Req transfer to the transfer
+       of the first poison beat, with s2m_drs_ready 1, also with every read on one TS macro at
+       line rate.
 
 The read return and the poison are bounded together. A read whose media answer transfers at
 least 8 cycles before DEADLINE cycles have passed since its Req transfer gets the media data.

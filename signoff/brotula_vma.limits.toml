@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 placed cells; this is a ceiling at twice the estimate
+# cell-count ceiling at synthesis, twice the first estimate of 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -86,9 +86,14 @@ max = 2.0
 
 # uncontended latencies fixed by the architecture, in core cycles
 [[goal]]
-figure = "bench_max_read_return_cycles"
+figure = "bench_read_return_cycles"
 max = 8
 
 [[goal]]
-figure = "bench_max_poison_cycles"
+figure = "bench_poison_cycles"
 max = 640
+
+# outline at RTL freeze: 52% starting utilization, height 1.2 times width (216 x 259.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 56000
