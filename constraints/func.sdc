@@ -44,6 +44,11 @@ set_case_analysis 0 [get_ports scan_enable]
 # OpenSTA's clock network, which does not follow the mux select.
 set_case_analysis 0 [get_ports scan_clk]
 
+# The divided clocks' muxes take the core tree at their test inputs. test_mode deselects
+# those inputs in this mode, but the clock network does not follow the select, so without
+# the cut clk_core would reach the divided trees' registers as well.
+set_disable_timing -from B1 -to Y [get_cells {u_clock_reset.u_div2_mux.u_cell u_clock_reset.u_div4_mux.u_cell}]
+
 # drivers and loads
 # Every input, clocks included, is driven by a BUFx4 in the neighbouring block, and
 # every output sees 10 fF of wire and receiver.

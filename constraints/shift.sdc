@@ -21,7 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test pins
-# Shift mode: the three test muxes pass scan_clk to every register, divider included.
+# Shift mode: the core mux passes scan_clk to every register, divider included, and
+# the divided domains' muxes pass the core tree to their trees.
 set_case_analysis 1 [get_ports test_mode]
 
 # Shift mode: every scan flop takes its SI input.

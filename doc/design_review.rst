@@ -232,3 +232,89 @@ completion slots at full rate, the switch between shift and func, a completion a
 on one entry in one cycle, late answers after expiry, timestamp wrap, DEADLINE writes in
 mid-traffic, die size and pin counts per edge, port budgets with 3% uncertainty, and the
 divided clocks' insertion budget with LVT tree cells.
+
+Clock entry change
+==================
+
+After RTL freeze the shift hold report showed scan_clk reaching the clk_div2 tree 57 ps after
+the clk_core tree at FF (runs s4n and s4e), because scan_clk entered each tree at its own mux.
+The divided muxes now take the core mux's output in test mode (see the specification, clocking).
+The change was reviewed before it was built, by a reader who had no part in it, with only the
+specification and the change. The reader worked through func, shift and capture, both edges of
+test_mode, and each reset alone and together, and simulated ``vma_clock_reset`` alone in Icarus
+with behavioural cell delays: 96 test_mode rises and 96 falls swept over four clk_core periods,
+before and after the change, and power-on, each reset alone and rst_clkdiv_n in test mode after
+it. The reader did not run STA, CTS or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The stand-in for the divider flop and its clock buffer was only in the text. Without it
+       the divided trees run early in shift, and if CTS balanced the test inputs as sinks they
+       would run late by most of the core insertion.
+     - serious
+     - The clock tree stage takes the test inputs off the root net before CTS and feeds each
+       from its divider's tap through a buffer chain beside the divider, grown until its
+       delay at SS matches the divider path. It reports the match at SS and FF.
+     - cts stage log of each run, shift crossing report
+   * - C-2
+     - The clock tree targets covered func only, and nothing bounded the chain's mismatch.
+     - minor
+     - The clock tree section states where the chain sits and what it matches, and shift is
+       judged by the slack between the trees at SS and FF.
+     - shift crossing report
+   * - C-3
+     - While test_mode rises, both AND terms of a divided mux are open for an inverter delay,
+       so the divided trees can take core edges. The simulation gave 12 of 96 short clk_div2
+       periods and 17 of clk_div4 (none before the change).
+     - note
+     - Covered by the mode change rule of C-4.
+     - specification rule only, no gate-level run
+   * - C-4
+     - No rule said when test_mode may change, and after shift the divider flops (off the
+       chains) and their copies and phase flops (on the chains) are out of step. 56 of 96
+       test_mode falls gave a runt on clk_div2, before and after the change alike.
+     - minor
+     - test_mode changes only with clk_core and scan_clk held low, and leaving test mode is
+       followed by the power-on reset sequence (specification, scan and resets; interface,
+       test_mode).
+     - specification rule only, no gate-level run
+   * - C-5
+     - In func the core tree now toggles the two test inputs and their chains, a few uW, and
+       a test_mode glitch would put core edges on the divided trees.
+     - note
+     - Accepted. The chains are in the netlist that the power check reads.
+     - sign-off power check
+   * - C-6
+     - The reason given for the func cut may be wrong, since OpenSTA drops arcs that a
+       constant mux select blocks, and a cut that matched no cell would be lost silently.
+     - note
+     - The reason is reworded as a safeguard. A cut that matches nothing warns while the SDC is
+       read, and the placed-design gate fails on that warning.
+     - make check-placed
+   * - C-7
+     - Capture (test_mode 1, scan_enable 0) has no timing view. shift.sdc holds scan_enable at
+       1.
+     - minor
+     - Stated in the specification. Capture shares shift's clock relation, which matches func
+       to within the chain's mismatch. No capture view was added.
+     - open: not timed in a view of its own
+   * - C-8
+     - The resets are unchanged, but the text read as if rst_clkdiv_n stopped the divided
+       clocks in every mode.
+     - note
+     - The sentence now says func, and test mode is described.
+     - reset simulation of the review
+   * - C-9
+     - An unwrapped line, scan_clk said to be used in shift only, and the RTL header claiming
+       the tap that only the flow makes.
+     - note
+     - Text corrected.
+     - none needed

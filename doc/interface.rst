@@ -517,7 +517,7 @@ Clocks, resets, phase and test
      - in
      - 1
      -
-     - 200 MHz (5.0 ns), asynchronous, used in shift only and held low otherwise.
+     - 200 MHz (5.0 ns), asynchronous, used in test mode only and held low otherwise.
    * - rst_clkdiv_n
      - in
      - 1
@@ -552,7 +552,8 @@ Clocks, resets, phase and test
      - in
      - 1
      -
-     - 1 selects scan_clk for every clock tree. 0 in func.
+     - 1 selects scan_clk for every clock tree. 0 in func. Changes only with clk_core and
+       scan_clk held low, and leaving test mode is followed by the power-on reset sequence.
    * - scan_enable
      - in
      - 1
@@ -769,7 +770,8 @@ unmapped, and so is any address with bits 1:0 not zero.
      - 0
      - Media-link resets. Overlapping rst_div2_n and rst_div4_n count once.
 
-Counters are 32 bits and wrap. Unused bits read 0. wstrb selects the bytes written in a RW
+Counters are 32 bits and wrap. A counter moves two core cycles after its event, and a read
+returns its value as of the last clk_div2 edge. Unused bits read 0. wstrb selects the bytes written in a RW
 register (only wstrb[0] matters for CREDITS). A write to a RO or unmapped offset, and a read of
 an unmapped offset, answer SLVERR with no effect and rdata 0. Everything else answers OKAY. A
 DEADLINE write takes effect within 4 core cycles of its B response, for every read that is

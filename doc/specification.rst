@@ -406,6 +406,14 @@ clk_div2. Each divided clock is taken from a kit clock buffer (``vma_clock_buf``
 divider flop, never from the flop's own output, and passes a test-mode mux of its own before
 its tree. The three clocks are edge-aligned from any start.
 
+In test mode the divided clocks' muxes take the core mux's output, not the scan_clk pin.
+scan_clk therefore enters the block at one mux only, and each divided tree sees it from the
+point of the core tree where its divider flop is clocked, through a few buffers that stand in
+for the flop and its clock buffer. Each tree then sees scan_clk in the relation in which it
+sees its functional clock, so the crossings between the trees hold in shift as they do in
+func. In func the core tree reaches these mux inputs too, and the mux holds them off with
+test_mode at 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 14 42
@@ -504,7 +512,11 @@ for that reason (see the clock tree).
 The only timing exceptions are at the asynchronous pins. The reset pins land only on
 synchronizer first stages and get a one-period maximum delay and no hold check. scan_in and
 scan_out get a one-period maximum delay and no hold check in func, because the tester is
-detached in that mode. scan_clk and clk_core are asynchronous in shift.
+detached in that mode. scan_clk and clk_core are asynchronous in shift. The func constraints
+also cut the divided muxes' test inputs, and the shift constraints the core mux's clk_core
+input. Case analysis on test_mode already holds the AND term of those inputs at 0, so the cuts
+remove no real path. They stand so that no second clock reaches a tree if the timer keeps a
+deselected clock arc, and a cut that matches no cell fails the placed-design gate.
 
 Resets
 ======
@@ -539,8 +551,10 @@ sixth edges, whenever the others are released. The media link leaves reset toget
 core, so the replay below runs over the empty tracker and the host readies come up only when
 its walk ends.
 
-The expander asserts rst_clkdiv_n at no other time. Asserted alone, it stops both divided
-clocks low and the divided domains hold their state. The core follows the divider's phase, so
+The expander asserts rst_clkdiv_n at no other time, apart from the power-on sequence that
+follows test mode (see scan). Asserted alone in func, it stops both divided clocks low and the
+divided domains hold their state. In test mode the divided trees run on scan_clk whatever the
+divider does. The core follows the divider's phase, so
 it sends nothing to them and takes nothing from them until the clocks run again.
 
 The register file is reset by rst_core_n alone, so a media-link reset changes no register and
@@ -799,6 +813,14 @@ takes about 32 ps. The SLVT share of all cells stays under 1%, far inside the 32
 on the core tree reads the divider flops, which sit at its root: the core reads copies of the
 divider state that run in step with it from the same reset.
 
+In test mode each divided mux takes the core tree at its divider's tap through a test clock
+chain, a few SLVT buffers beside the divider's clock buffer. The clock tree stage sizes each
+chain so that its delay at SS matches the divider flop's clock-to-output, its inverter, the
+clock buffer and their wire, and reports the match at SS and FF. In shift the skew between the
+trees at the crossing registers is then the func skew plus that mismatch. It is judged through
+the hold and setup slack of the paths between the trees in the shift crossing report, at SS and
+FF, since all three trees run on scan_clk there.
+
 Scan
 ====
 
@@ -810,7 +832,16 @@ to SDFH cells after floorplan and the chains are stitched by placement after glo
 The divider flops and the first stage of every synchronizer stay off the chains.
 
 In shift, test_mode and scan_enable are 1 and scan_clk reaches every register through the
-three test-mode muxes. Functional outputs are timed against scan_clk in that mode.
+core mux, and the divided domains' registers through their test-mode muxes behind it.
+Functional outputs are timed against scan_clk in that mode. Capture (test_mode 1, scan_enable
+0) has no timing view of its own. Its clock relation between the trees is the one of shift, and
+that is the func relation to within the match of the test clock chains (see the clock tree).
+
+test_mode changes only while clk_core and scan_clk are both held low. The muxes are plain
+AO22 cells, so a change with a clock running gives runt pulses on the trees, and while
+test_mode rises the divided trees briefly take the core tree as well. The divider flops stay
+off the chains while their core copies and the phase flops are on them, so leaving test mode
+is followed by the power-on reset sequence, which brings them back in step.
 
 Size
 ====

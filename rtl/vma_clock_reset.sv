@@ -1,6 +1,7 @@
 // Clocks and resets of the block. clk_core passes a test-mode mux, and the divider flops
 // behind it make clk_div2 and clk_div4, each taken from a clock buffer and passed through a
-// test-mode mux of its own. Every reset pin is synchronized in each domain that uses it, and
+// test-mode mux of its own. In test mode the divided trees take the core mux's output, so
+// scan_clk enters the block at one mux only. Every reset pin is synchronized in each domain that uses it, and
 // each domain reset is a flop that combines synchronized resets only. The phase flops are
 // loaded from the divider's next state, so they are high in the core cycle that ends in a
 // rising edge of the divided clock.
@@ -125,7 +126,7 @@ module vma_clock_reset (
 
   vma_clock_mux u_div2_mux (
     .clk0    (clk_div2),
-    .clk1    (scan_clk),
+    .clk1    (clk_core_tree),
     .sel     (test_mode),
     .clk_out (clk_div2_tree)
   );
@@ -137,7 +138,7 @@ module vma_clock_reset (
 
   vma_clock_mux u_div4_mux (
     .clk0    (clk_div4),
-    .clk1    (scan_clk),
+    .clk1    (clk_core_tree),
     .sel     (test_mode),
     .clk_out (clk_div4_tree)
   );

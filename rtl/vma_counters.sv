@@ -31,15 +31,27 @@ module vma_counters (
 );
 
   logic [5:0]  event_now;
+  logic [5:0]  event_seen;
   logic [31:0] total [6];
 
   assign event_now = {link_reset, write_error, read_late, poison_sent, write_done, read_done};
+
+  // Events are registered before the increment, so a count moves one cycle after its
+  // event. The late-read event comes out of a deep compare in the read buffer, and with
+  // the 32-bit increment behind it the path missed setup at SS.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= event_now;
+    end
+  end
 
   for (genvar k = 0; k < 6; k++) begin : g_count
     always_ff @(posedge clk) begin
       if (rst) begin
         total[k] <= '0;
-      end else if (event_now[k]) begin
+      end else if (event_seen[k]) begin
         total[k] <= total[k] + 32'd1;
       end
     end
