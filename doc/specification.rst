@@ -846,16 +846,51 @@ is followed by the power-on reset sequence, which brings them back in step.
 Size
 ====
 
-The planned count is 50,000 placed cells, about 12,000 of them flops (port registers, media
-data registers, host skid buffers, entry state). Placement, repair and hold fixing add cells
-that synthesis never sees, mostly hold buffers on the macros' 2,484 inputs and padding on the
-512-bit crossings, about 8,000 to 15,000 cells. The first synthesis is read with that growth
-in mind.
+The first plan estimated 50,000 placed cells. That estimate is corrected: at TRACKER_DEPTH
+512 the block is about 93,000 cells at synthesis and about 109,000 placed standard cells after
+the clock tree, timing repair and hold fixing, without taps and fill. The breakdown below is
+from the final database of run s4e (scripts/cell_mix.tcl groups the cells by role).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cells
+     - Count
+     - Notes
+   * - Flops
+     - 16,571
+     - About 13,000 have an enable, which ASAP7 builds as a flop and a mux cell, so the
+       enables add about as many cells again to the logic below. The port registers and the
+       512-bit media data registers that cross between clk_core and clk_div2 in both
+       directions are among them.
+   * - Logic
+     - 81,518
+     - Everything else from synthesis, enable muxes included, after resizing.
+   * - Hold buffers
+     - 7,849
+     - From the clock tree stage's hold repair and the ECO.
+   * - Port buffers
+     - 2,162
+     - One on each port.
+   * - Clock tree
+     - 785
+     - Tree, SRAM clock and delay buffers.
+   * - Other repair buffers
+     - 456
+     - Slew, capacitance and long-wire buffers.
+   * - Total
+     - 109,341
+     - Also 7,049 tap cells and the 12 SRAMs.
+
+The design is neither padded nor cut to a size. Clock gating of the wide registers would remove
+most of the enable muxes, and is left to a later power and area step.
 
 TRACKER_DEPTH is a multiple of 128. The supported values are 384 and 512, with two TRK and two
 TS macros. The planned value is 512. Entry state and allocation scale with the depth. Note
 that depth 384 reaches line rate in both directions only with media read latencies below
-about 720 core cycles (see throughput). The specification's ceiling is 100,000 cells.
+about 720 core cycles (see throughput). The specification's ceiling of 100,000 cells applies
+to synthesis.
 
 Protocol models
 ===============

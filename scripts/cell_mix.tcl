@@ -24,6 +24,27 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# Role of a cell, from its master and the name that the flow gave it
+proc cell_role {name master} {
+  if {[string match DFF* $master] || [string match SDF* $master]} {
+    return flops
+  }
+  if {[regexp {^(clkbuf|clkload|sram_clock_buffer|far_sink|far_clock|divider_clock|clock_|crossing_skew|clk_div)} $name]} {
+    return "clock tree"
+  }
+  if {[string match hold* $name]} {
+    return "hold buffers"
+  }
+  if {[regexp {^(input|output)[0-9]} $name]} {
+    return "port buffers"
+  }
+  if {[regexp {^(rebuffer|split|wire|fanout|max_)} $name]} {
+    return "other repair buffers"
+  }
+  return logic
+}
+set roles [dict create flops 0 logic 0 "hold buffers" 0 "port buffers" 0 "clock tree" 0 "other repair buffers" 0]
+
 # Cells by flavour
 # Fillers, taps and macros are left out of the count. Their area, bar the
 # fillers', counts towards utilisation.
@@ -47,6 +68,7 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $flavour
   incr cells
+  dict incr roles [cell_role [$inst getName] $name]
 }
 if {$cells == 0} {
   puts "MISS no standard cells in $database"
@@ -74,6 +96,11 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
   puts $report [format "%-8s %8d %6.1f%%" $label [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $cells}]]
 }
 puts $report [format "%-8s %8d" total $cells]
+puts $report ""
+puts $report [format "%-22s %8s" role cells]
+dict for {role count} $roles {
+  puts $report [format "%-22s %8d" $role $count]
+}
 puts $report ""
 puts $report [format "Utilisation %.1f%% (cells, taps and macros over a %.0f um2 core)" $utilisation $core_area]
 foreach failure $failures {
