@@ -169,6 +169,23 @@ foreach clock {clk_div2 clk_div4} {
   }
 }
 
+# Test inputs of the divided clocks' muxes
+# In test mode each divided tree takes the core tree from its divider's tap, so
+# the muxes' clk1 pins come off the root net here and are fed below through a
+# buffer chain that stands in for the divider flop and its clock buffer.
+set test_inputs [dict create]
+foreach clock {clk_div2 clk_div4} {
+  set source [lindex [dict get $divider_paths $clock] 0]
+  set mux [lindex [single_load_chain [[$source findITerm Y] getNet]] 0]
+  set iterm [$mux findITerm B1]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $root_net} {
+    error "cts: test input of the $clock mux [$mux getName] is not on the clk_core root net"
+  }
+  dict set test_inputs $clock $iterm
+  $iterm disconnect
+  puts "Test input of $clock: [$mux getName]/B1"
+}
+
 # Clock root beside the clk_core pin
 # The core mux is moved next to the pin, with the buffer that repair put in
 # front of it, and drives the tree through one strong buffer right beside it.
@@ -267,6 +284,243 @@ proc mean_latency {clock} {
   }
   return [expr {$total / $count * 1e12}]
 }
+
+# Tree shaping
+# Read on run s4's tree: the clk_div2 sinks are 1,560 media data registers in
+# a strip along the east edge and 146 register-file flops in the south-west, so
+# the builder spans its tree over the whole die with long wires to sparse
+# leaves. Its sinks spread over 88 ps at SS, and the tree came out 44 ps after
+# clk_core at the crossing registers with its divider already on the root net.
+# Three steps follow, each of which ran on that placement (STAT lines of the
+# stage log give the figures).
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc drives_tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc new_clock_cell {name master net_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc sink_latency {iterm clock} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins [[$iterm getInst] getName]/CLK] vertices] 0] rise]
+  if {![dict exists $found $clock ss]} {
+    return ""
+  }
+  return [expr {[dict get $found $clock ss] * 1e12}]
+}
+
+proc pin_latency {inst pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0] rise]
+  if {![dict exists $found $clock ss]} {
+    return ""
+  }
+  return [expr {[dict get $found $clock ss] * 1e12}]
+}
+
+# Leaf groups of a clock: each net that only feeds registers, with its driver
+# and the registers' mean latency at SS
+proc leaf_groups {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name] && ![string match far_sink_buffer* $name]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[drives_tree_buffer $net]} {
+      continue
+    }
+    set values {}
+    foreach sink [register_sinks $net] {
+      set value [sink_latency $sink $clock]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    if {$values ne {}} {
+      lappend groups [list $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  return $groups
+}
+
+# Stronger clk_div2 tree
+# Its long branches are driven a size up. BUFx16f took 14 ps off its latency;
+# BUFx24 was slower, since its input loads the level above. The core tree is
+# left as built: made faster it would only need more of the trunk delay below.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf*_clk_div2_tree* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    incr upsized
+  }
+}
+puts "clk_div2 tree: $upsized buffers to BUFx16f"
+
+# Far sinks
+# The builder leaves some register clock pins well beyond the cluster diameter
+# from their leaf buffer: on run s4 nine clk_div4 synchronizer flops sat 88 um
+# from theirs, at 107 ps of slew at SS (80 ps at TT on run s4n, against
+# sign-off's 60). Each group of far sinks gets a buffer of the tree's kind
+# among them, driven from the leaf's own input net so that it keeps about the
+# leaf's latency.
+set far_limit [expr {45 * $dbu}]
+set far_index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set far {}
+  foreach sink [register_sinks $net] {
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $sink $x $y]
+    }
+  }
+  while {$far ne {}} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry sink x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $far_limit / 2} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set buffer [new_clock_cell far_sink_buffer_$far_index $clock_buffer far_sink_clock_$far_index $center_x $center_y]
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect [[$buffer findITerm Y] getNet]
+    }
+    puts "Far sinks: [llength $group] of [$net getName] on far_sink_buffer_$far_index"
+    incr far_index
+  }
+}
+
+# Leaf balancing
+# Leaves more than 15 ps after the target move up onto their parent's input
+# net where that lands nearer it, and leaves more than 12 ps before it get SLVT
+# BUFx4 delay cells ahead of their driver, about 12 ps each at SS with the
+# light load. The registers that the builder hung on branch nets go to the
+# nearest leaf near the target. clk_div2 aims at its median: on run s4's
+# placement the spread of its sinks between the 2nd and 98th percentile fell
+# from 61 to 23 ps at SS. The same step on clk_core, aimed at its 95th
+# percentile, left its spread as it was and moved the SRAM taps out of reach.
+proc balance_leaves {clock aim move_up} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 2} {incr round} {
+    set groups [leaf_groups $clock]
+    set values [lsort -real [lmap group $groups {lindex $group 1}]]
+    set target [lindex $values [expr {int([llength $values] * $aim)}]]
+    puts [format "%s balance round %d: %d leaves from %.1f to %.1f ps, target %.1f" \
+      $clock $round [llength $groups] [lindex $values 0] [lindex $values end] $target]
+    set changed 0
+    if {$round == 0} {
+      foreach inst [$block getInsts] {
+        if {![string match clkbuf*_${clock}_tree* [$inst getName]]} {
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {![drives_tree_buffer $net]} {
+          continue
+        }
+        foreach sink [register_sinks $net] {
+          lassign [[$sink getInst] getLocation] x y
+          set best ""
+          foreach group $groups {
+            lassign $group leaf latency
+            if {abs($latency - $target) > 10.0} {
+              continue
+            }
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance $leaf]
+            }
+          }
+          if {$best ne ""} {
+            $sink disconnect
+            $sink connect [[[lindex $best 1] findITerm Y] getNet]
+            incr changed
+          }
+        }
+      }
+    }
+    foreach group $groups {
+      lassign $group leaf latency
+      set input [$leaf findITerm A]
+      set parent [net_driver [$input getNet]]
+      if {$move_up && $latency > $target + 15.0 && $parent ne "" && [string match clkbuf* [$parent getName]]} {
+        set gain [expr {[pin_latency $parent Y $clock] - [pin_latency $parent A $clock]}]
+        if {$latency - $gain >= $target - 12.0} {
+          $input disconnect
+          $input connect [[$parent findITerm A] getNet]
+          incr changed
+        }
+      } elseif {$latency < $target - 12.0} {
+        lassign [$leaf getLocation] x y
+        for {set stage 0} {$stage < int(($target - $latency) / 12.0)} {incr stage} {
+          set cell [new_clock_cell clock_delay_$::delay_index BUFx4_ASAP7_75t_SL clock_delay_net_$::delay_index $x $y]
+          incr ::delay_index
+          set upstream [$input getNet]
+          $input disconnect
+          $input connect [[$cell findITerm Y] getNet]
+          [$cell findITerm A] connect $upstream
+          set input [$cell findITerm A]
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+set delay_index 0
+balance_leaves clk_div2 0.5 1
+detailed_placement
 
 # SRAM clock pins onto the tree
 # A macro clock pin loads its net like fifty register clock pins. Hung on the
@@ -448,6 +702,178 @@ foreach clock {clk_div2 clk_div4} {
     $clock [$flop getName] [[lindex $best 1] getName] [lindex $best 2]]
 }
 
+# Core trunk delay
+# With its divider on the root net clk_div2 still came out about 37 ps after
+# clk_core at the crossing registers on run s5's placement, and no tap can make
+# it earlier. Buffers of the tree's kind go in front of the core tree's top
+# buffer instead, which makes every clk_core sink and SRAM later while the
+# dividers stay where they are. They are added while the gap is above 10 ps
+# and the core's latest sink stays under about 355 ps at SS, which leaves the
+# routed tree inside its 350 ps insertion limit (routed latencies came out
+# about 9 ps under this estimate on run s4).
+proc latest_core_sink {} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string match *divider_div* [get_full_name $pin]]} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $found clk_core ss]} {
+      set latest [expr {max($latest, [dict get $found clk_core ss] * 1e12)}]
+    }
+  }
+  return $latest
+}
+
+set top_buffer [$block findInst clkbuf_0_clk_core_tree]
+if {$top_buffer eq "NULL"} {
+  error "cts: no clkbuf_0_clk_core_tree"
+}
+lassign [$top_buffer getLocation] trunk_x trunk_y
+set trunk_index 0
+while {1} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set flop [[dict get $dividers clk_div2] getInst]
+  set source_bias [expr {[corner_latency [$flop getName]/CLK clk_core ss] - [corner_latency [$flop getName]/CLK clk_core ff]}]
+  set gap [expr {[crossing_gap clk_div2] + $source_bias}]
+  set latest [latest_core_sink]
+  puts [format "Core trunk: %d buffers, clk_div2 %.1f ps after clk_core at its crossings, latest core sink %.1f ps" \
+    $trunk_index $gap $latest]
+  if {$gap <= 10.0 || $latest > 340.0 || $trunk_index >= 4} {
+    break
+  }
+  set input [$top_buffer findITerm A]
+  set cell [new_clock_cell core_trunk_buffer_$trunk_index $clock_buffer core_trunk_$trunk_index $trunk_x $trunk_y]
+  set upstream [$input getNet]
+  $input disconnect
+  $input connect [[$cell findITerm Y] getNet]
+  [$cell findITerm A] connect $upstream
+  set top_buffer $cell
+  incr trunk_index
+}
+
+# Test clock chains
+# Each divided mux's clk1 pin is fed from its divider's tap through buffers
+# beside the divider's clock buffer, so that scan_clk reaches each divided tree
+# as late as clk_core's divided edge does in func. The chain grows until its
+# delay at SS reaches the divider flop's clock-to-output plus its inverter,
+# clock buffer and wire, and keeps the length that matches SS and FF best.
+# Both are measured with the generated clocks taken off, since their source
+# latency mixes the corners in this session. A stage is about 22 ps at SS and
+# 14 at FF, against about 115 and 70 for the divider path, so the match is
+# within about 12 ps.
+proc clock_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner \\S+ clk_core \\^ \\(clock prop\\)" [$path tag]]} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc data_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ clk_core \\^" [$path tag]] && ![string match "*(clock*" [$path tag]]} {
+        set value [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || $value > $found} {
+          set found $value
+        }
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc chain_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+delete_generated_clock [get_clocks {clk_div2 clk_div4}]
+foreach clock {clk_div2 clk_div4} {
+  set flop [[dict get $dividers $clock] getInst]
+  set tap_net [[dict get $dividers $clock] getNet]
+  set test_pin [dict get $test_inputs $clock]
+  set mux [$test_pin getInst]
+  set source [lindex [dict get $divider_paths $clock] 0]
+  lassign [$source getLocation] x y
+  set flop_clock "[$flop getName]/CLK"
+  set mux_name [$mux getName]
+
+  set first [chain_cell ${clock}_test_driver BUFx12_ASAP7_75t_SL $x $y]
+  set test_net [odb::dbNet_create $block ${clock}_test_clock]
+  $test_net setSigType CLOCK
+  [$first findITerm Y] connect $test_net
+  $test_pin connect $test_net
+  [$first findITerm A] connect $tap_net
+  set stages 1
+  set previous_error ""
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set report ""
+    set short 0.0
+    set error 0.0
+    foreach corner {ss ff} {
+      set start [clock_arrival $flop_clock $corner]
+      set functional [data_arrival $mux_name/A1 $corner]
+      set test [clock_arrival $mux_name/B1 $corner]
+      if {$start eq "" || $functional eq "" || $test eq ""} {
+        error "cts: no arrival at the $clock divider or mux at $corner"
+      }
+      append report [format " %s functional %.1f test %.1f ps" $corner [expr {$functional - $start}] [expr {$test - $start}]]
+      set error [expr {max($error, abs($functional - $test))}]
+      if {$corner eq "ss"} {
+        set short [expr {$functional - $test}]
+      }
+    }
+    puts "$clock test chain of $stages:$report"
+    if {$short <= 0.0 && $previous_error ne "" && $previous_error < $error} {
+      # The stage before matched both corners better: take this one out again.
+      set stage_net [[$first findITerm Y] getNet]
+      foreach iterm [$stage_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $stage_net
+      incr stages -1
+      puts "$clock test chain of $stages kept"
+      break
+    }
+    if {$short <= 0.0 || $stages >= 8} {
+      break
+    }
+    set previous_error $error
+    set stage [chain_cell ${clock}_test_delay_$stages BUFx4_ASAP7_75t_SL $x $y]
+    set stage_net [odb::dbNet_create $block ${clock}_test_chain_$stages]
+    $stage_net setSigType CLOCK
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $stage_net
+    [$stage findITerm Y] connect $stage_net
+    [$stage findITerm A] connect $tap_net
+    set first $stage
+    incr stages
+  }
+}
+
 # Constraints against the built tree
 # Port budgets now count from the registers' mean arrival, so the SDC is read
 # again with the tree marked as built.
@@ -458,6 +884,38 @@ estimate_parasitics -placement
 foreach clock {clk_core clk_div2 clk_div4} {
   puts [format "%s mean latency %.1f ps at SS after the taps" $clock [mean_latency $clock]]
 }
+
+# Tree summary
+# Sink latencies per clock and corner, with the 2nd and 98th percentiles, and
+# the worst register clock pin slew. The divided clocks' figures carry the
+# corner mixing of this two-corner session up to their dividers.
+sta::worst_slack_cmd max
+foreach clock {clk_core clk_div2 clk_div4} {
+  foreach corner {ss ff} {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $found $clock $corner] && ![string match *divider_div* [get_full_name $pin]]} {
+        lappend values [expr {[dict get $found $clock $corner] * 1e12}]
+      }
+    }
+    set values [lsort -real $values]
+    set count [llength $values]
+    puts [format "Tree %s %s: %d sinks, %.1f to %.1f ps, mean %.1f, 2nd to 98th percentile %.1f to %.1f" \
+      $clock $corner $count [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / $count}] \
+      [lindex $values [expr {$count / 50}]] [lindex $values [expr {$count - 1 - $count / 50}]]]
+  }
+}
+set worst_slew 0.0
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > 50.0} {
+    incr slow_pins
+  }
+}
+puts [format "Tree clock pin slew: worst %.1f ps, %d pins over 50 ps" $worst_slew $slow_pins]
 
 report_stage "cts before repair"
 file rename -force $::env(REPORT_DIR)/timing.rpt $::env(REPORT_DIR)/timing_before_repair.rpt

@@ -313,10 +313,13 @@ foreach check $checks {
  hold {
   set side [dict get {setup max hold min} $check]
   if {[judge "routed" $side] < 0.0} {
-    # Hold may take the HB delay cells, as in the clock tree stage.
+    # Hold may take the HB delay cells, as in the clock tree stage. Setup is
+    # repaired with a 20 ps margin, because the resizer times the nets it
+    # changes on placement estimates (EST-0027): on run s4e its repair read
+    # +12.8 ps and the rerouted path came out at -8.3.
     start_edits
     if {$check eq "setup"} {
-      repair_timing -setup -setup_margin 5 -repair_tns 100
+      repair_timing -setup -setup_margin 20 -repair_tns 100
     } else {
       unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
       repair_timing -hold -hold_margin 5

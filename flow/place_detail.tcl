@@ -24,8 +24,12 @@ foreach name {scan_clk test_mode scan_enable} {
     error "place_detail: port $name drives [join $masters {, }] rather than one buffer"
   }
 }
-set_case_analysis 0 [get_ports {scan_clk test_mode}]
+# test_mode also stays free for repair_design. Held at 0 it kept one port
+# buffer driving the clock muxes' selects across the die (329 ps of slew at SS
+# on run s4e against the kit's 320).
+set_case_analysis 0 [get_ports scan_clk]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legalisation
 # One site of padding either side leaves room for the repair buffers below.

@@ -164,7 +164,9 @@ file rename -force $::env(REPORT_DIR)/timing.rpt $::env(REPORT_DIR)/timing_befor
 # 100 ps too pessimistic at FF.
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
-repair_design
+# The slew margin leaves room for routed wires: on run s4e two nets that this
+# repair had passed reached 368 and 392 ps at SS against the kit's 320.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Long-wire buffers from repair can land over a macro, where the legaliser's
