@@ -760,22 +760,305 @@ Routing layers
 --------------
 
 Signals use M2 to M7. Every third M7 track is kept free over the whole block for the top's
-channel feeds to the CXL controller. Of the roughly 2,980 M7 tracks across the 191 um width,
-about 990 are kept. The kept tracks are the M7 tracks with index 0 modulo 3, counted from the
+channel feeds to the CXL controller. Of the 3,375 M7 tracks across the 216 um die, 1,125
+are kept. The kept tracks are the M7 tracks with index 0 modulo 3, counted from the
 block's origin on the kit's M7 grid (offset 0.016 um, pitch 0.064 um), so at
 x = 0.016 + 0.192 k um. M8 and M9 carry power only.
 
 Power grid
 ==========
 
-The standard-cell rows have M1 and M2 rails. Straps on M5 run over the macros and connect to
-their M4 supply pins. The mesh on M8 and M9 carries the supply across the block, and its M9
-straps are the block's power pins. Via stacks from M8 down to the rails pass M7 only between
-the kept tracks.
+The block is fed only at its M9 pins, where the top connects its supply. From there the
+current runs down an M9 and M8 mesh, one-track M7 straps and single-cut via stacks to the M1
+and M2 rails of the rows and to the M4 supply pins of the macros. M8 and M9 carry no signals.
 
-Static IR drop must stay within 3% per rail, about 19 mV at the 0.63 V SS supply, with 3 mW in
-each SRAM macro (36 mW for the twelve). The standard cells' share comes from the activity of
-the workload run. The macro power is an assumed figure, so the IR result is an estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 22 38
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Connection to the layer below
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - 21.6
+     - V8 array of 14 x 14 cuts at 0.114 um on each M8 strap
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - V7 array of 21 cuts at 0.078 um on each M7 strap
+   * - M7, everywhere
+     - vertical
+     - 0.032
+     - 5.76 (90 tracks), VSS 2.88 from VDD
+     - stack of V2 to V6 at every rail that the strap crosses
+   * - M7, tracker cluster
+     - vertical
+     - 0.032
+     - 1.92 (30 tracks), VSS 0.96 from VDD
+     - stack of V4 to V6 at every M4 supply pin of TRK0, TRK1, TS0 and TS1
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (a rail on each 0.27 um row edge)
+     - V1 along the rails
+
+Every M7 strap is one wire wide on a track with index 1 modulo 3, so it never covers a kept
+track. A wider strap does not fit. The next M7 width that the kit allows is 0.16 um and needs
+0.072 um of spacing, while two kept tracks leave 0.16 um between them. The grid therefore gets
+its strength from the number of M7 straps and from M8, which has no signals to displace. The
+cluster straps repeat on the phase of the core straps, so where the two meet they carry the
+same net. Over the other macros the core straps alone drop stacks to the M4 pins.
+
+Load and limit
+--------------
+
+The sign-off IR check loads every instance with its power at the typical corner from the
+workload run, adds the assumed 3 mW to each SRAM, and feeds each net over its M9 pins at
+0.7 V with the kit's resistances. The 3% limit is then 21 mV. The top's drop from its bumps to
+these pins adds to the block's, so we design the block for half of the limit, 10.5 mV (1.5%).
+The macro power is an assumed figure, so every IR result here is an estimate.
+
+.. list-table:: Loads at the typical corner (run s4e)
+   :header-rows: 1
+   :widths: 30 16 16 16 22
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Density (uA/um2)
+   * - block
+     - 108.7
+     - 155
+     - 53,950
+     - 2.9
+   * - standard cells
+     - 42.5
+     - 60.7
+     - 38,000
+     - 1.6, and 4.9 in the densest 10 um square
+   * - one 64x256 macro
+     - 5.5 to 5.7
+     - 7.8 to 8.2
+     - 1,556
+     - 5.0 to 5.3
+   * - TRK0 or TRK1
+     - 5.4
+     - 7.8
+     - 1,405
+     - 5.5
+   * - TS0 or TS1
+     - 5.4
+     - 7.75
+     - 351
+     - 22
+
+A timestamp macro draws fourteen times the cell average through an 8.4 um wide footprint, so
+the tracker cluster sets the grid over the macros and the densest cells set it elsewhere.
+
+The resistances are 0.401 ohm per square on M7 to M9, which gives 12.5 ohm/um for a one-track
+M7 strap and 0.25 ohm/um for a 1.6 um M8 strap, and 28 ohm/um for the M1 and M2 rails in
+parallel. A cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8. A
+stack from M7 to a rail is therefore 66 ohm, and one to a macro pin 31.8 ohm.
+
+Path to the timestamp macros
+----------------------------
+
+TS0 was the worst point of the old grid. Its current reaches it from the VDD pin at x = 16 um
+along the M8 straps that cross it, then down the M7 straps into its M4 pins, which lie 0.768 um
+apart. Each M7 strap over the macro is a ladder of 9.6 ohm of M7 between stacks of 31.8 ohm.
+Seen from the point where an M8 strap crosses it, such a ladder is about 13 ohm in each
+direction, or about 6 ohm for both. The current falls to about 0.6 of its value at each stack,
+so the few stacks next to each crossing carry most of it, and only more crossings (M7 straps
+times M8 straps) lower that part of the drop. The macro sees a crossing at its top edge from
+one side only, which counts as half.
+
+.. list-table:: Drop on VDD at TS0, 7.75 mA
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Segment
+     - Resistance
+     - Old grid (run s4e)
+     - New grid
+   * - V8 at the pin
+     - 0.03 ohm an array
+     - under 0.1 mV
+     - under 0.1 mV
+   * - M8 from the pin to the macro, about 9 um
+     - about 1.8 ohm, with the path from the next pin east in parallel
+     - 2 straps of 3.9 mA, 7.2 mV
+     - 3.5 straps of 2.2 mA, 3.8 mV
+   * - V7 at each crossing
+     - 0.39 ohm
+     - 3.9 mA, 1.5 mV
+     - 0.55 mA, 0.2 mV
+   * - M7 and stacks into the pins
+     - 6 ohm a crossing
+     - 1 strap x 2 crossings, 23 mV
+     - 4 straps x 3.5 crossings, 3.3 mV
+   * - total
+     -
+     - 32 mV (4.5%)
+     - 7.3 mV (1.0%)
+
+Standard cells
+--------------
+
+Away from the macros each M7 strap collects the cells of a 5.76 um column and each M8 strap
+those of a 10.8 um band. At the average density the segments of one net add up as follows,
+and the densest cells draw about three times as much.
+
+.. list-table:: Drop in the standard-cell area at 1.6 uA/um2
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Segment
+     - Old grid (run s4e)
+     - New grid
+   * - M8 between pins 21.6 um apart
+     - 0.75 mA, 0.5 mV
+     - 0.37 mA, 0.25 mV
+   * - M7 between M8 straps
+     - 21.6 um, 0.2 mA, 6.7 mV
+     - 10.8 um, 0.1 mA, 1.7 mV
+   * - stack to a rail, 5 uA
+     - 0.3 mV
+     - 0.3 mV
+   * - rails between stacks 5.76 um apart
+     - 0.1 mV
+     - 0.1 mV
+   * - total, average cells
+     - 7.6 mV
+     - 2.4 mV
+   * - total, densest cells
+     - about 23 mV
+     - about 7.3 mV
+
+The M7 run between M8 straps was the largest part of the old grid's drop over the cells, which
+is why M8 now has twice as many straps. Halving its pitch quarters that drop and costs no
+signal track.
+
+Check against the drop map
+--------------------------
+
+Run s4g is the s4e database with its grid removed and rebuilt by the power grid stage. It was
+analysed with analyze_power_grid, loaded with s4e's power per instance plus 3 mW per SRAM, fed
+at the M9 pins and given the check's resistances. The same analysis of the old grid gives the
+sign-off figures of s4e exactly, so the two runs compare directly. The figures below are the
+worst instance drop in mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Point
+     - s4e VDD
+     - s4e VSS
+     - s4g VDD
+     - s4g VSS
+   * - worst of the rail
+     - 30.8 (4.40%)
+     - 27.4 (3.92%)
+     - 8.2 (1.17%)
+     - 8.7 (1.25%)
+   * - TS0
+     - 30.8
+     - 16.0
+     - 8.0
+     - 4.1
+   * - TS1
+     - 15.8
+     - 27.4
+     - 5.8
+     - 5.6
+   * - TRK0, TRK1
+     - 7.4
+     - 6.7
+     - 2.2
+     - 1.8
+   * - write and read buffer macros
+     - 10.1
+     - 10.1
+     - 5.2
+     - 4.7
+   * - standard cells
+     - 18.9
+     - 20.8
+     - 8.2
+     - 8.7
+
+The derivation gives 32 and 7.3 mV at TS0 against 30.8 and 8.0 mV on the map, and 23 and
+7.3 mV for the densest cells against 20.8 and 8.7 mV. On the new grid the worst points are
+standard cells in the write-buffer pair channels (VDD in the top row of the east pair's
+channel, VSS in the west pair's), and TS0 comes next. Both rails stay within the 10.5 mV that
+the block keeps for itself.
+
+Routing cost
+------------
+
+Below M8 the new grid changes only the tracker cluster, and there it adds nothing below M5.
+The cluster straps take 8 of the 87 free M7 tracks over a timestamp macro and 17 of the 174
+over a tracker macro (3 and 6 before), 2,234 um of M7 in all. Their 2,762 stacks put pads on
+M5 under the straps and on M6 at the rows of the macros' supply pins, where the core straps'
+stacks already cut the M6 tracks. M8 has twice as many straps but carries no signals. A global
+route of the s4e netlist with the flow's layer settings on each grid (run s4g, on the same
+database with its detailed wires dropped) shows the cost per layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 12 16 16
+
+   * - Layer
+     - Resources, old grid
+     - Resources, new grid
+     - Change
+     - Usage, old grid
+     - Usage, new grid
+   * - M2
+     - 1,007,678
+     - 1,007,678
+     - 0
+     - 40.2%
+     - 40.2%
+   * - M3
+     - 1,422,304
+     - 1,422,307
+     - 0
+     - 39.2%
+     - 39.2%
+   * - M4
+     - 1,179,641
+     - 1,179,565
+     - -0.01%
+     - 27.7%
+     - 27.6%
+   * - M5
+     - 1,414,056
+     - 1,411,038
+     - -0.21%
+     - 12.4%
+     - 12.4%
+   * - M6
+     - 1,152,324
+     - 1,149,288
+     - -0.26%
+     - 18.7%
+     - 18.8%
+   * - M7
+     - 788,186
+     - 784,100
+     - -0.52%
+     - 3.2%
+     - 3.2%
+
+Resources are the router's derated track counts over its tiles. Neither grid leaves an
+overflow.
 
 Clock tree
 ==========
