@@ -1,6 +1,4 @@
-# Clock insertion delay and skew of a routed database at one corner
-# Usage: CLOCK_DB=... CLOCK_SPEF=... CLOCK_CORNER=ss|ff CLOCK_REPORT=... FUNC_SDC=...
-#        openroad -no_init -exit scripts/clock_report.tcl
+# Clock insertion delay, skew within each domain and skew at the crossing registers, func at one corner
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "MISS no $name given"
@@ -13,11 +11,12 @@ set spef [need CLOCK_SPEF]
 set corner [need CLOCK_CORNER]
 set report_file [need CLOCK_REPORT]
 set sdc [need FUNC_SDC]
+set specification [need CLOCK_SPEC]
 set flow_dir [need FLOW_DIR]
 foreach variable {FLOW_HOME VT_LIST MACROS} {
   need $variable
 }
-foreach file [list $database $spef $sdc $flow_dir/corner.tcl $flow_dir/clock_latency.tcl] {
+foreach file [list $database $spef $sdc $specification $flow_dir/corner.tcl $flow_dir/clock_latency.tcl] {
   if {![file readable $file]} {
     puts "MISS cannot read $file"
     exit 1
@@ -34,10 +33,55 @@ proc fail {message} {
   puts "MISS $message"
 }
 
-# Targets in ps
-set insertion_limits {clk_core 350 clk_div2 420 clk_div4 420}
-set skew_limit 80
+# Limits from the specification's clock tree table
+# Each row is a target, its limit and where it is measured from.
+set handle [open $specification]
+set lines [split [read $handle] "\n"]
+close $handle
+set start [lsearch -exact $lines "Clock tree"]
+if {$start < 0 || ![string match "===*" [lindex $lines $start+1]]} {
+  puts "MISS no Clock tree section in $specification"
+  exit 1
+}
+set rows {}
+for {set i [expr {$start + 2}]} {$i < [llength $lines]} {incr i} {
+  set line [lindex $lines $i]
+  if {[string match "===*" [lindex $lines $i+1]] && $line ne ""} {
+    break
+  }
+  if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+    lappend rows [list [string trim $cell]]
+  } elseif {[regexp {^\s+- (.*)$} $line -> cell] && $rows ne {}} {
+    lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+  }
+}
+proc limit_of {target} {
+  foreach row $::rows {
+    if {[lindex $row 0] eq $target && [regexp {^(\d+(?:\.\d+)?) ps$} [lindex $row 1] -> value]} {
+      return $value
+    }
+  }
+  puts "MISS no limit for '$target' in the Clock tree section of $::specification"
+  exit 1
+}
+set core_insertion [limit_of "clk_core insertion"]
+set divided_insertion [limit_of "clk_div2 and clk_div4 insertion"]
+set domain_skew_limit [limit_of "skew within each domain"]
+set crossing_skew_limit [limit_of "skew between clk_core and each divided clock at crossing registers"]
+set insertion_limits [dict create clk_core $core_insertion clk_div2 $divided_insertion clk_div4 $divided_insertion]
 set clocks [dict keys $insertion_limits]
+
+# CLOCK_SKEW_LIMIT may tighten both skew limits, to see the report fail, but never
+# relax them.
+if {[info exists env(CLOCK_SKEW_LIMIT)] && $env(CLOCK_SKEW_LIMIT) ne ""} {
+  set tighter $env(CLOCK_SKEW_LIMIT)
+  if {![string is double -strict $tighter] || $tighter < 0} {
+    puts "MISS CLOCK_SKEW_LIMIT '$tighter' is not a skew in ps"
+    exit 1
+  }
+  set domain_skew_limit [expr {min($domain_skew_limit, $tighter)}]
+  set crossing_skew_limit [expr {min($crossing_skew_limit, $tighter)}]
+}
 
 # Design at one corner
 # Divided clocks are judged with one corner loaded, since with several the
@@ -56,11 +100,23 @@ foreach clock $clocks {
 }
 report_worst_slack -max
 
+# Parasitics must belong to this database. Only a few constant and port drivers stay
+# unannotated with the right SPEF, against nearly all of them with a wrong one.
+set block [ord::get_db_block]
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "MISS cannot read the parasitic annotation report"
+  exit 1
+}
+set net_count [llength [$block getNets]]
+if {$unannotated > 0.01 * $net_count} {
+  fail "$unannotated of $net_count drivers have no parasitics from $spef"
+}
+
 source $flow_dir/clock_latency.tcl
 
 # Clock pins of every register and macro
 # The divider flops generate the divided clocks and are no sinks of a tree.
-set block [ord::get_db_block]
 set registers [dict create]
 foreach cell [all_registers] {
   dict set registers [get_full_name $cell] 1
@@ -80,50 +136,65 @@ if {[llength $dividers] != 2} {
   fail "[llength $dividers] divider flops found ahead of the divided clocks, 2 wanted: $dividers"
 }
 set sinks [dict create]
+set clock_of [dict create]
 foreach clock $clocks {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [get_full_name [get_cells -of_objects $pin]]
-    if {$inst ni $dividers} {
-      dict set sinks $clock $inst $pin
+    if {$inst in $dividers} {
+      continue
     }
+    if {[dict exists $clock_of $inst]} {
+      fail "$inst is clocked by both [dict get $clock_of $inst] and $clock"
+    }
+    dict set clock_of $inst $clock
+    dict set sinks $clock $inst $pin
   }
 }
-set macro_count 0
 set macro_names {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach macro $env(MACROS) {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
+    set name [get_full_name $cell]
+    set pin [get_pins -quiet -of_objects $cell -filter "name == clk"]
+    if {$pin eq ""} {
+      fail "macro $name has no clk pin"
+      continue
+    }
+    set macro_clocks [get_name [get_property $pin clocks]]
+    if {[llength $macro_clocks] != 1} {
+      fail "macro $name is clocked by '$macro_clocks'"
+      continue
+    }
+    dict set sinks $macro_clocks $name $pin
+    lappend macro_names $name
   }
-  set pin [get_pins -quiet [$inst getName]/clk]
-  if {$pin eq ""} {
-    fail "macro [$inst getName] has no clk pin"
-    continue
-  }
-  set macro_clocks [get_name [get_property $pin clocks]]
-  if {[llength $macro_clocks] != 1} {
-    fail "macro [$inst getName] is clocked by '$macro_clocks'"
-    continue
-  }
-  dict set sinks $macro_clocks [$inst getName] $pin
-  lappend macro_names [$inst getName]
-  incr macro_count
 }
-if {$macro_count != 12} {
-  fail "$macro_count clocked macros found, 12 wanted"
+if {[llength $macro_names] != 12} {
+  fail "[llength $macro_names] clocked macros found, 12 wanted"
 }
 
 # Insertion and skew within each domain
 set report [open $report_file w]
-puts $report "Clock tree at $corner from $database"
+puts $report "Clock tree of brotula_vma, mode func at $corner"
+puts $report ""
+puts $report "Database     $database"
+puts $report "Parasitics   $spef ($unannotated of $net_count drivers unannotated)"
+puts $report "Constraints  $sdc"
+puts $report [format "Limits       insertion %s ps (clk_core) and %s ps (divided clocks), skew %s ps in each domain and %s ps at crossings" \
+                $core_insertion $divided_insertion $domain_skew_limit $crossing_skew_limit]
+puts $report ""
+puts $report "Latency of each sink from the clk_core pin, midway between early and late"
 puts $report ""
 puts $report [format "%-10s %7s %9s %9s %9s %9s %7s %7s" clock sinks "min ps" "mean ps" "max ps" "skew ps" limit result]
 set latencies [dict create]
+set extremes [dict create]
 foreach clock $clocks {
   if {![dict exists $sinks $clock]} {
     fail "$clock reaches no register"
     continue
   }
   set values {}
+  set earliest {}
+  set latest {}
   dict for {inst pin} [dict get $sinks $clock] {
     set value [latency $pin $clock]
     if {$value eq ""} {
@@ -132,20 +203,36 @@ foreach clock $clocks {
     }
     dict set latencies $inst $value
     lappend values $value
+    if {$earliest eq {} || $value < [lindex $earliest 0]} {
+      set earliest [list $value $inst]
+    }
+    if {$latest eq {} || $value > [lindex $latest 0]} {
+      set latest [list $value $inst]
+    }
   }
+  dict set extremes $clock [list $earliest $latest]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set skew [expr {$high - $low}]
   set limit [dict get $insertion_limits $clock]
-  set result [expr {$high <= $limit && $skew <= $skew_limit ? "met" : "MISSED"}]
-  puts $report [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f %7s %7s" $clock [llength $values] $low $mean $high $skew "$limit/$skew_limit" $result]
+  set result [expr {$high <= $limit && $skew <= $domain_skew_limit ? "met" : "MISSED"}]
+  puts $report [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f %7s %7s" $clock [llength $values] $low $mean $high $skew "$limit/$domain_skew_limit" $result]
   if {$high > $limit} {
-    fail [format "%s insertion %.1f ps at %s, %d ps allowed" $clock $high $corner $limit]
+    fail [format "%s insertion %.1f ps at %s, %s ps allowed" $clock $high $corner $limit]
   }
-  if {$skew > $skew_limit} {
-    fail [format "%s skew %.1f ps at %s, %d ps allowed" $clock $skew $corner $skew_limit]
+  if {$skew > $domain_skew_limit} {
+    fail [format "%s skew %.1f ps at %s, %s ps allowed" $clock $skew $corner $domain_skew_limit]
   }
+}
+
+# Earliest and latest sink of each domain
+puts $report ""
+puts $report [format "%-10s %-8s %9s  %s" clock sink "ps" register]
+dict for {clock pair} $extremes {
+  lassign $pair earliest latest
+  puts $report [format "%-10s %-8s %9.1f  %s" $clock earliest {*}$earliest]
+  puts $report [format "%-10s %-8s %9.1f  %s" $clock latest {*}$latest]
 }
 
 # Macro clock pins
@@ -169,10 +256,14 @@ proc register_of {pin} {
   return ""
 }
 puts $report ""
+puts $report "Skew at the crossing registers, capture latency less launch latency"
+puts $report ""
 puts $report [format "%-20s %6s %10s %10s %10s %7s" crossing paths "min ps" "max ps" "worst ps" result]
+set worst_paths {}
 foreach divided {clk_div2 clk_div4} {
   foreach {from to} [list clk_core $divided $divided clk_core] {
     set skews {}
+    set worst_path {}
     foreach side {max min} {
       foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
                           -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
@@ -188,7 +279,11 @@ foreach divided {clk_div2 clk_div4} {
         if {$launch eq "" || $capture eq ""} {
           continue
         }
-        lappend skews [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+        set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+        lappend skews $skew
+        if {$worst_path eq {} || abs($skew) > abs([lindex $worst_path 0])} {
+          set worst_path [list $skew $launch $capture]
+        }
       }
     }
     if {$skews eq {}} {
@@ -198,22 +293,36 @@ foreach divided {clk_div2 clk_div4} {
     set low [tcl::mathfunc::min {*}$skews]
     set high [tcl::mathfunc::max {*}$skews]
     set worst [expr {max(abs($low), abs($high))}]
-    set result [expr {$worst <= $skew_limit ? "met" : "MISSED"}]
+    set result [expr {$worst <= $crossing_skew_limit ? "met" : "MISSED"}]
     puts $report [format "%-20s %6d %10.1f %10.1f %10.1f %7s" "$from to $to" [llength $skews] $low $high $worst $result]
-    if {$worst > $skew_limit} {
-      fail [format "skew from %s to %s %.1f ps at crossing registers at %s, %d ps allowed" $from $to $worst $corner $skew_limit]
+    lappend worst_paths "$from to $to" $worst_path
+    if {$worst > $crossing_skew_limit} {
+      fail [format "skew from %s to %s %.1f ps at crossing registers at %s, %s ps allowed" $from $to $worst $corner $crossing_skew_limit]
     }
   }
 }
 
+# Worst crossing path of each direction
 puts $report ""
-if {$failures eq {}} {
-  puts $report "All clock targets met at $corner."
-} else {
+puts $report "Worst path of each crossing, with the latency of its launch and capture registers"
+foreach {crossing path} $worst_paths {
+  lassign $path skew launch capture
+  puts $report ""
+  puts $report [format "  %s, skew %.1f ps" $crossing $skew]
+  puts $report [format "    launch  %9.1f ps  %s" [dict get $latencies $launch] $launch]
+  puts $report [format "    capture %9.1f ps  %s" [dict get $latencies $capture] $capture]
+}
+
+puts $report ""
+if {$failures ne {}} {
   puts $report "[llength $failures] clock targets missed at $corner:"
   foreach failure $failures {
     puts $report "  $failure"
   }
+  puts $report "missed"
+} else {
+  puts $report "Every clock target met at $corner."
+  puts $report "met"
 }
 close $report
 if {$failures ne {}} {
