@@ -124,65 +124,120 @@ $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/stream_gds.py
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
 
 # Hand-off views
-# Each Liberty view comes from a session with one corner loaded.
+# They are made from the final stage's files alone, so a folder that holds only
+# final/ can build them. The stamp fails on a missing file instead of letting
+# make rebuild the stages. Each Liberty view comes from a session with one
+# corner loaded, and two such sessions fit in memory at once (make -j2).
 VIEW_DIR ?= $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
+VIEW_INPUTS := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).gds
+VIEW_STAMP := $(VIEW_DIR)/inputs.stamp
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_LIBS) \
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_lvs.v $(VIEW_LIBS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SESSION = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEW_FILES)
 
-$(VIEW_DIR)/$(TOP).gds: $(FINAL).gds
+$(VIEW_STAMP): FORCE
 	@mkdir -p $(@D)
-	cp $< $@
-$(VIEW_DIR)/$(TOP).v: $(FINAL).v
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEW_DIR)/$(TOP)_%.spef: $(FINAL).spef
-	@mkdir -p $(@D)
-	cp $< $@
+	@for file in $(VIEW_INPUTS); do [ -s $$file ] || { echo "views: missing $$file"; exit 1; }; done
+	@stat -L -c '%n %s %Y' $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GDS with the fill stage's filler cells. The kit has no metal fill rules.
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_STAMP)
+	@grep -q -m 1 FILLER_ASAP7 $(FINAL).def || { echo "views: no filler cells in $(FINAL).def"; exit 1; }
+	cp $(FINAL).gds $@
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_STAMP) $(FLOW_DIR)/views_lef.tcl
+	@echo "view abstract: $(@D)/lef.log"
+	@VIEW_DB=$(FINAL).odb VIEW_LEF=$@ $(VIEW_SESSION) -log $(@D)/lef.log $(FLOW_DIR)/views_lef.tcl > $(@D)/lef.out \
+	  || { tail -n 20 $(@D)/lef.out; exit 1; }
+
+# Timing netlist without the physical-only cells, from the final stage
+$(VIEW_DIR)/$(TOP).v: $(VIEW_STAMP)
+	@grep -q -m 1 -E 'FILLER|TAPCELL' $(FINAL).v && { echo "views: physical-only cells in $(FINAL).v"; exit 1; } || true
+	cp $(FINAL).v $@
+
+$(VIEW_DIR)/$(TOP)_lvs.v: $(VIEW_STAMP) $(FLOW_DIR)/views_netlist.tcl
+	@echo "view netlist for LVS: $(@D)/netlist.log"
+	@VIEW_DB=$(FINAL).odb VIEW_NETLIST=$@ $(VIEW_SESSION) -log $(@D)/netlist.log $(FLOW_DIR)/views_netlist.tcl > $(@D)/netlist.out \
+	  || { tail -n 20 $(@D)/netlist.out; exit 1; }
+
+# The kit's extraction rules hold one model, so both corners get the same
+# extraction. A second model in the rules stops the build here.
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_STAMP)
+	@models=$$(grep -c '^DensityModel' $(KIT)/rcx_patterns.rules); [ "$$models" -eq 1 ] \
+	  || { echo "views: $$models extraction models in the kit's rules, extract each corner"; exit 1; }
+	cp $(FINAL).spef $@
 
 define view_lib
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL).spef $(FINAL).odb $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
-	@mkdir -p $$(@D)
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_STAMP) $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
 	@echo "view $(1) $(2): $$(@D)/$(1)_$(2).log"
 	@VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
-	  openroad -no_init -no_splash -exit -log $$(@D)/$(1)_$(2).log $(FLOW_DIR)/views.tcl > /dev/null \
-	  || { tail -n 20 $$(@D)/$(1)_$(2).log; exit 1; }
+	  $(VIEW_SESSION) -log $$(@D)/$(1)_$(2).log $(FLOW_DIR)/views.tcl > $$(@D)/$(1)_$(2).out \
+	  || { tail -n 20 $$(@D)/$(1)_$(2).out; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_func.sdc
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL).spef $(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/views_sdc.tcl
-	@mkdir -p $(@D)
+# The constraints take the insertion delay that the mode's Liberty sessions
+# measure at the reference registers, so model and constraints agree.
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_ss.lib $(VIEW_DIR)/$(TOP)_%_ff.lib $(FLOW_DIR)/views_sdc.tcl
 	@echo "view $* constraints: $(@D)/$*_sdc.log"
-	@VIEW_MODE=$* VIEW_DIR=$(@D) VIEW_SPEF=$(FINAL).spef STAGE_INPUT=$(FINAL).odb \
-	  openroad -no_init -no_splash -exit -log $(@D)/$*_sdc.log $(FLOW_DIR)/views_sdc.tcl > /dev/null \
-	  || { tail -n 20 $(@D)/$*_sdc.log; exit 1; }
+	@VIEW_MODE=$* VIEW_SDC=$@ $(VIEW_SESSION) -log $(@D)/$*_sdc.log $(FLOW_DIR)/views_sdc.tcl > $(@D)/$*_sdc.out \
+	  || { tail -n 20 $(@D)/$*_sdc.out; exit 1; }
+
+# QA of the views in a small top with the block as a macro: pins and kept
+# tracks against the DEF, feed nets routed over the block, and each Liberty
+# model with its SDC against the flat block's port slacks. It reads the views
+# in VIEW_DIR as they are and builds none of them.
+VIEW_TOLERANCE ?= 10
+CHECK_VIEWS_DIR ?= $(BUILD)/check_views
+check-views: $(VIEW_STAMP)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@for file in $(VIEW_FILES); do [ -s $$file ] || { echo "check-views: missing $$file"; exit 1; }; done
+	@status=0; \
+	CHECK_PART=layout VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_DEF=$(FINAL).def \
+	  $(VIEW_SESSION) -log $(CHECK_VIEWS_DIR)/layout.log tests/views/check_views.tcl > $(CHECK_VIEWS_DIR)/layout.out || status=1; \
+	grep -m 40 '^MISS' $(CHECK_VIEWS_DIR)/layout.out || true; grep -E '^(check_views|Error)' $(CHECK_VIEWS_DIR)/layout.out || true; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  ports=$(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.ports; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_PORTS=$$ports \
+	    $(VIEW_SESSION) -log $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.log tests/views/flat_ports.tcl > $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.out \
+	    || { tail -n 5 $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.out; echo "check-views: flat timing $$mode $$corner failed"; status=1; continue; }; \
+	  CHECK_PART=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PORTS=$$ports CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
+	    VIEW_DIR=$(VIEW_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) \
+	    $(VIEW_SESSION) -log $(CHECK_VIEWS_DIR)/timing_$${mode}_$$corner.log tests/views/check_views.tcl > $(CHECK_VIEWS_DIR)/timing_$${mode}_$$corner.out || status=1; \
+	  grep -m 20 '^MISS' $(CHECK_VIEWS_DIR)/timing_$${mode}_$$corner.out || true; \
+	  grep -E '^(check_views|Error)' $(CHECK_VIEWS_DIR)/timing_$${mode}_$$corner.out || true; \
+	done; done; exit $$status
 
 # Targets that the sign-off command does not measure, on the routed design
 REPORT_DIR := $(BUILD)/reports
 .PHONY: clock-report crossing-report cell-mix check-routed reports
 reports: clock-report crossing-report cell-mix check-routed
 
-clock-report: $(FINAL).odb $(FINAL).spef
+# The database and SPEF are named, not made, so that a report never starts a rebuild and
+# a missing input fails the script.
+clock-report:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for corner in $(VIEW_CORNERS); do \
-	  CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$$corner CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.rpt \
-	    openroad -no_init -no_splash -exit -log $(REPORT_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
+	  CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$$corner CLOCK_SPEC=doc/specification.rst \
+	    CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.rpt \
+	    openroad -no_init -no_splash -threads 4 -exit -log $(REPORT_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null \
 	    && rc=0 || rc=$$?; grep -E '^(MISS|clock_report)' $(REPORT_DIR)/clock_$$corner.log || true; \
 	  [ $$rc -eq 0 ] || status=1; done; exit $$status
 
-crossing-report: $(FINAL).odb $(FINAL).spef
+crossing-report:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  sdc=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ); \
 	  CROSS_DB=$(FINAL).odb CROSS_SPEF=$(FINAL).spef CROSS_MODE=$$mode CROSS_CORNER=$$corner CROSS_SDC=$$sdc \
 	    CROSS_REPORT=$(REPORT_DIR)/crossing_$${mode}_$$corner.rpt \
-	    openroad -no_init -no_splash -exit -log $(REPORT_DIR)/crossing_$${mode}_$$corner.log scripts/crossing_report.tcl > /dev/null \
+	    openroad -no_init -no_splash -threads 4 -exit -log $(REPORT_DIR)/crossing_$${mode}_$$corner.log scripts/crossing_report.tcl > /dev/null \
 	    && rc=0 || rc=$$?; grep -E '^(MISS|crossing_report)' $(REPORT_DIR)/crossing_$${mode}_$$corner.log || true; \
 	  [ $$rc -eq 0 ] || status=1; done; done; exit $$status
 
@@ -195,16 +250,25 @@ check-routed: $(FINAL).odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Layout pictures
+# The kept M7 tracks are 0.192 um apart, too close to draw over the whole
+# block, so the layout picture adds a magnified inset of M7 in one window
+# (x0 y0 x1 y1 in um), on busy M7 just above the read buffer macros.
 PICTURE_DIR := $(BUILD)/pictures
+PICTURE_WINDOW ?= 80.8 49.6 82.72 52.16
+PICTURE_SESSION = openroad -no_init -no_splash -threads 1 -exit
 .PHONY: pictures
-pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
+pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/layout.png
+
 $(PICTURE_DIR)/placed.png: $(BUILD)/place_detail/$(TOP).odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR)/picture.py
 	@mkdir -p $(@D)
-	STAGE_INPUT=$< PICTURE_BOXES=$(@D)/placed.boxes openroad -no_init -no_splash -exit $(FLOW_DIR)/picture_boxes.tcl > /dev/null
+	STAGE_INPUT=$< PICTURE_BOXES=$(@D)/placed.boxes $(PICTURE_SESSION) $(FLOW_DIR)/picture_boxes.tcl
 	klayout -zz -r $(FLOW_DIR)/picture.py -rd boxes=$(@D)/placed.boxes -rd out=$@
-$(PICTURE_DIR)/routed.png: $(FINAL).gds $(FLOW_DIR)/picture.py
+
+$(PICTURE_DIR)/layout.png: $(FINAL).odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR)/picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r $(FLOW_DIR)/picture.py -rd gds=$< -rd out=$@
+	STAGE_INPUT=$< PICTURE_BOXES=$(@D)/layout.boxes PICTURE_WINDOW="$(PICTURE_WINDOW)" \
+	  $(PICTURE_SESSION) $(FLOW_DIR)/picture_boxes.tcl
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd boxes=$(@D)/layout.boxes -rd out=$@
 
 # Floorplan and scan targets on the placed design
 CHECK_STAGE ?= place_detail
@@ -241,10 +305,18 @@ scan-sim:
 # Whole sign-off: the routed design, its views, the project's own scripts and
 # the sign-off command. Every part runs even when an earlier one misses.
 .PHONY: signoff
+# The sign-off command runs last and alone, since its rtl check alone reached
+# 24 GB on run s4n. SIGNOFF_THREADS bounds how many of its checks run side by
+# side, and the peak memory of each program it starts goes to memory_peak.txt.
+SIGNOFF_THREADS ?= 3
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	for target in reports fourstate scan-sim; do $(MAKE) $$target CHECK_STAGE=final || status=1; done; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out build/signoff/$(TOP) -j $(THREADS) || status=1; \
+	mkdir -p build/signoff; \
+	scripts/mem_peak.sh build/signoff/memory_peak.txt \
+	  signoff run signoff/$(TOP).toml -D build=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	exit $$status
 
 # Protocol models (outside CI)
@@ -254,23 +326,27 @@ model:
 model-check-broken:
 	$(MAKE) -C model check-broken
 
-# Continuous integration: function, reference model, flow through placement
-test: test-function test-reference test-flow
+# Continuous integration: function, reference model, flow through global placement
+# The three parts run side by side, and THREADS is shared out between the
+# sign-off command's jobs and the flow's threads. The gates read the database
+# of scan_stitch, which only stitches the chains on the global placement.
+CI_FUNCTION_JOBS ?= $(shell echo $$(( $(THREADS) / 2 )))
+CI_FLOW_THREADS ?= $(shell echo $$(( $(THREADS) - $(THREADS) / 2 )))
+CI_STAGE := scan_stitch
+
+test:
+	$(MAKE) -k -j 5 test-function test-reference test-flow
 
 test-function:
 	signoff lock
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/function -j $(CI_FUNCTION_JOBS)
 
 test-reference:
 	/usr/bin/python3 -m pytest -q tests
 
-# The gate reads the legalised database: before detailed placement no cell
-# sits on a row, so none reaches the rails.
 test-flow:
-	$(MAKE) place_detail
-	$(MAKE) check-placed CHECK_STAGE=place_detail
-	$(MAKE) check-floorplan CHECK_STAGE=place_detail
-	$(MAKE) early CHECK_STAGE=place_detail
+	$(MAKE) $(CI_STAGE) THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) -k check-placed check-floorplan early CHECK_STAGE=$(CI_STAGE) THREADS=$(CI_FLOW_THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -2,29 +2,74 @@
 Brotula-VMA integration notes
 ===============================
 
-``brotula_vma`` is a hard block of about 191 x 229 um of core, with the CXL controller on its
-west side, the persistent-media controller on its east side, and registers, clocks, resets and
-test on its south side. These notes list what the chip top must provide and keep. Port
-behaviour and timing rules are in the interface specification (``interface.rst``).
+``brotula_vma`` is a hard block of 216 x 259.2 um (die), with the CXL controller on its west
+side, the persistent-media controller on its east side, and registers, clocks, resets and test
+on its south side. These notes list what the chip top must provide and keep. Port behaviour and
+timing rules are in the interface specification (``interface.rst``). Figures come from the
+routed database of run s4e (RTL 07d0170, the ECO'd route of run s4) and name the run or the
+make target that measured them.
 
 Clocks and phase outputs
 ========================
 
-The top supplies clk_core at 850 MHz and scan_clk at 200 MHz, both on the south edge.
-scan_clk is used only in shift, with test_mode and scan_enable at 1. In func both are 0, and the
-top ties scan_clk low outside scan test. The func constraints hold it at 0.
+The top supplies clk_core at 850 MHz (1.176 ns) and scan_clk at 200 MHz (5 ns), both on the
+south edge. In func, test_mode, scan_enable and scan_clk are 0. In shift, test_mode and
+scan_enable are 1.
 
-clk_div2 and clk_div4 are made inside the block and are not brought out. The media controller
-and the AXI master run on the top's clk_core and take their divided edges from div2_phase and
-div4_phase. Each phase output is high in the clk_core cycle that ends in a rising edge of its
-divided clock, and is used as the clock enable of the neighbour's flops at the next clk_core
-edge. The neighbour's flops on media_wr, media_rd and AXI then move every second core edge, and
-those on media_cmd and media_cpl every fourth, exactly at the block's divided edges.
+clk_div2 and clk_div4 are made inside the block by divider flops on the core tree and are not
+brought out. Each is taken from a kit clock buffer behind its divider flop and passes a
+test-mode mux before its tree. The three clocks are edge-aligned, and every path among them is
+timed inside the block for setup and hold.
 
-At the top these paths run between the block's divided clocks and enabled clk_core flops. The
-top times them with a multicycle of 2 (clk_div2 ports) or 4 (clk_div4 ports) on clk_core,
-since the enable from the phase output allows a capture only at the divided edges. The port
-budgets below assume that relation.
+The top balances its clock to the block's registers with the insertion delay below, which is
+the clk_core latency from the block's clk_core pin to the register that the constraints take as
+each domain's reference (the one nearest the mean arrival), without on-chip variation. Each
+figure is measured in a session with one corner loaded and runs from the early to the late
+latency of the rising edge, because OpenSTA times early and late paths through different arcs
+of the kit's state-dependent cells even without derates. The same figures are in the hand-off
+SDC, and the clk_core row is in the clock tree arcs of the func Liberty models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - From the clk_core pin to
+     - SS
+     - FF
+     - Run
+   * - clk_core registers
+     - 306.6 to 320.2 ps
+     - 212.1 to 219.6 ps
+     - s4e, ``make views``
+   * - clk_div2 registers
+     - 358.4 to 378.4 ps
+     - 243.7 to 254.5 ps
+     - s4e, ``make views``
+   * - clk_div4 registers
+     - 306.2 to 320.4 ps
+     - 201.4 to 208.8 ps
+     - s4e, ``make views``
+
+The spread of the clk_core sinks was 302 to 338 ps at SS on run s4n (``scripts/clock_report.tcl``).
+
+The media controller and the AXI master run on the top's clk_core and take the divided edges
+from div2_phase and div4_phase. Each phase output is high in the clk_core cycle that ends in a
+rising edge of its divided clock, and the neighbour uses it as the clock enable of its flops at
+the next clk_core edge. The neighbour's flops on media_wr, media_rd and AXI then move every
+second core edge, and those on media_cmd and media_cpl every fourth, exactly at the block's
+divided edges. The top times these paths with a multicycle of 2 (clk_div2 ports) or 4 (clk_div4
+ports) on clk_core, and the hand-off SDC says so.
+
+Test clock
+----------
+
+The specification now routes the test clock through the core mux alone. In test mode the
+divided clocks' muxes take the core mux's output instead of scan_clk, so scan_clk enters the
+block at one mux and reaches each divided tree from the point of the core tree where its
+divider flop is clocked. Each tree then sees scan_clk as it sees its functional clock. The
+database of run s4e was built before this change (RTL 07d0170), with scan_clk at all three
+muxes, so its shift views will change when the block is rebuilt. The top sees no difference at
+the pins.
 
 Resets
 ======
@@ -37,7 +82,10 @@ asserted.
 3. Release rst_core_n, rst_div2_n and rst_div4_n, in any order, at least 16 clk_core cycles
    later.
 
-rst_clkdiv_n is not asserted again after power-on. rst_core_n resets the whole block, and the
+Each pin passes a two-flop synchronizer and a reset flop in every domain that uses it, so a
+release reaches a domain's flops four or five edges of that domain's clock after the pin.
+rst_clkdiv_n is asserted again only in the power-on sequence that follows test mode. Asserted
+alone in func, it stops both divided clocks low and the divided domains hold their state. rst_core_n resets the whole block, and the
 media controller must be reset with it. rst_div2_n and rst_div4_n each reset the media link,
 and the media controller's port must be reset with either of them. A media-link reset pulse
 must last at least 8 clk_core cycles. The register file keeps its contents through a
@@ -95,7 +143,9 @@ output within 2 ns of its scan_clk edge. This budget holds on every pin, functio
 included, and leaves the block 3 ns of the 5 ns period.
 
 In both modes every input, clocks included, is assumed to be driven by a BUFx4_ASAP7_75t_R, and
-every output to see a load of 10 fF. The top must stay within these.
+every output to see a load of 10 fF. The top must stay within these. The reset pins carry no
+budget. Their wire to the synchronizers is bounded by one core period, and they get no hold
+check.
 
 Pins
 ====
@@ -122,25 +172,77 @@ Pins
 West and east pins are on M4 and M6, south pins on M3 and M5. The LEF gives the exact
 positions.
 
-Routing over the block
-======================
+Routing and power
+=================
 
-The block routes signals on M2 to M7 and keeps every third M7 track free over its whole area
-for the top's channel feeds to the CXL controller. The kept tracks are those with index 0
-modulo 3 on the M7 grid counted from the block's origin, at x = 0.016 + 0.192 k um, about 990
-tracks. The LEF leaves them unobstructed. M8 and M9 carry the block's power mesh and are not
-available to the top over the block.
+The block routes signals on M2 to M7. Every third M7 track stays free over its whole area for
+the top's channel feeds to the CXL controller. The M7 tracks of the block run north to south
+with a pitch of 0.064 um from x = 0.016 um, and the kept ones are those of index 0 modulo 3,
+at x = 0.016 + 0.192 k um for k = 0 to 1124 (1,125 of 3,375 tracks). The block's own M7 wires
+and straps lie only on the other tracks, so a top wire of minimum width on a kept track keeps
+the minimum spacing to them. The LEF obstructs M1 to M6 and the cut layers up to V7 over the
+whole block, and on M7 every track that is not kept, one wire wide. The top must not drop vias
+onto the kept tracks over the block.
 
-Power
-=====
+The power pins are the block's M9 straps (1.6 um wide on a 21.6 um pitch, ten of each net,
+VDD from x = 210.36 um and VSS from x = 199.56 um, centres). The LEF also gives the M8 straps
+as shapes of the same pins. The top connects on M9 or from the layer above and puts no signal
+on M8 or M9 over the block.
 
-The block's power pins are its VDD and VSS straps on M9. The top connects to them on M9 or from
-the layer above.
+The specification allows a static IR drop of 3% per rail, with 3 mW in each SRAM macro. The
+drops of the top and the block add, so that figure is shared out between the levels, and the
+top's share is 3% less the block's drop measured from its M9 pins.
 
-The block holds its static IR drop within 3% per rail, measured from its M9 pins with 3 mW in
-each of its 12 SRAM macros. The top's drop from the supply to those pins adds to the block's,
-so the chip's IR budget must be shared out between the two levels, with the block's share
-being that 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Block, from its M9 pins
+     - Left to the top
+     - Run
+   * - VDD
+     - 4.40%
+     - none
+     - s4n and s4e, sign-off ir check (open item)
+   * - VSS
+     - 3.92%
+     - none
+     - s4n and s4e, sign-off ir check (open item)
+
+Both rails are over the whole limit at the tracker's timestamp macros, which one-track M7 straps
+cross. Until the block's grid is widened the top has no share of its own.
+
+Test
+====
+
+There are sixteen scan chains, scan_in[15:0] to scan_out[15:0], each within one functional
+clock domain, so no chain needs a lockup latch. The divider flops and the first stage of every
+synchronizer stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Domain
+     - Flops per chain (run s4)
+   * - 14
+     - clk_core
+     - 1,038 or 1,039
+   * - 1
+     - clk_div2
+     - 1,725
+   * - 1
+     - clk_div4
+     - 293
+
+The longest chain sets the shift length, 1,725 cycles of scan_clk plus the tester's overhead
+(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s4n).
+In shift, test_mode and scan_enable are 1 and the tester drives scan_clk at up to 200 MHz with
+the budgets given above. In capture, scan_enable is 0 with test_mode still 1. test_mode changes
+only while clk_core and scan_clk are both held low, because the test-mode muxes are plain AO22
+cells. Leaving test mode is followed by the power-on reset sequence.
 
 Media controller
 ================
@@ -156,23 +258,182 @@ every other command.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make views`` builds the views from the final stage's files (``build/flow/final``) into
+``build/flow/views``, and fails on a missing input. Run it with ``-j2`` at most, because each
+Liberty session takes about 2.3 GB. ``make check-views`` checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``brotula_vma.gds``
+     - Layout from the final DEF with the kit's cell layouts, filler cells in every row. The
+       kit has no metal fill rules, so there is no metal fill. The fakeram macros have no
+       layout in the kit and are empty cells of their names.
+   * - ``brotula_vma.lef``
+     - Abstract of the die size with every pin on the layer and at the place of the DEF, power
+       pins on M9 and M8, and the obstructions described under routing and power. Written by
+       ``flow/views_lef.tcl``.
+   * - ``brotula_vma_MODE_CORNER.lib``
+     - Timing models of func and shift at SS and FF, each made in a session with one corner
+       loaded, from the routed database and its SPEF, with the mode's SDC less its driving
+       cells. See below.
+   * - ``brotula_vma.v``
+     - Netlist for timing. It leaves out the filler and tap cells and has no supply pins.
+   * - ``brotula_vma_lvs.v``
+     - Netlist for LVS. It keeps every instance, fillers and tap cells included, with VDD and
+       VSS connected.
+   * - ``brotula_vma_ss.spef``, ``brotula_vma_ff.spef``
+     - Parasitics at each corner. The kit's extraction rules hold one model (one corner), so
+       both files carry the same extraction, and the corners differ only in their cell
+       libraries. The build stops if the rules ever hold more than one model.
+   * - ``brotula_vma_func.sdc``, ``brotula_vma_shift.sdc``
+     - Constraints for the top with the block as a macro. The top sets ``vma_corner`` to ss or
+       ff before reading one.
+
+The Liberty models are made by OpenSTA's ``write_timing_model`` from the mode's SDC without its
+driving cells and output loads, and without on-chip variation, so the top applies its own
+drivers, loads and derates to them as to any cell. The clock-to-output tables run over the total
+load on the pin, the pin's own capacitance (given as the pin's capacitance) included. A Liberty
+arc holds one delay, and these arcs carry the late one, so the top's hold check at an output
+sees the late arrival (how much that gains is given below).
+
+``write_timing_model`` only ties an arc to a clock defined on a port and so drops every port of
+clk_div2 and clk_div4. ``flow/views.tcl`` measures those ports (647 inputs and 796 outputs in
+func) and adds their arcs against the rising edge of clk_core, which the divided clocks share,
+timing each point of an output table at its own load.
+
+The clock pin's clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) hold the
+early and late insertion delay of the reference register, as in the table under clocks.
+``write_timing_model`` would put the earliest and the latest clock pin of the whole block there
+(63 and 396 ps for the rising edge at SS on clk_core, a divider flop and the slowest sink).
+OpenSTA subtracts these arcs from every arc of the model when the top's clock is ideal, and the
+top's tree builder takes the late one as the pin's insertion delay, so they must be the figure
+that the top balances to.
+
+The hand-off SDC defines clk_core (and scan_clk in shift) at the block's pins, the test pins'
+values, and one virtual clock for each neighbour's domain. Each virtual clock carries the early
+and late insertion delay of the block's reference register at the corner as its source latency,
+so the port budgets count from the clock edge at the block's registers as the block's own
+constraints do. The clk_div2 and clk_div4 ports get multicycles of 2 and 4 on clk_core, with the
+hold edge counted at clk_core, and their own clock uncertainty. The reset pins are false paths
+in it, because the block bounds their wire to the synchronizers itself and the model's arcs for
+them carry the clock insertion, which that bound ignores.
+
+The top can read the model in two ways, with the same result. Once its tree is built, it
+propagates clk_core to the block's pin, and the model's arcs count from there with the block's
+insertion included. Before that, with ideal clocks, it gives clk_core the block's early and late
+insertion delay as its latency, and OpenSTA takes the clock tree arcs out of each arc.
+
+``make check-views`` reads the LEF and the Liberty models into a small top with the block as a
+macro. It compares every pin's name, layer and shape with the DEF, and the open M7 tracks with
+the kept tracks of the DEF. It routes seven feed nets from the south to the north edge of a top
+exactly as wide as the block and checks that they cross it on kept tracks only, with no DRC
+violation.
+
+For each mode and corner it then times that top with the model and the hand-off SDC in both of
+the ways above, and compares every port but the resets with flat timing of the routed block
+under the block's own SDC (no driving cells, no on-chip variation). We compare like with like
+rather than change the models further, because a Liberty arc holds only one delay and a virtual
+clock only one early and one late latency. An input's worst setup and hold slack must agree with
+the flat figure within 10 ps (``VIEW_TOLERANCE``). An output's late arrival at 10 fF must agree
+within 10 ps, which checks its arcs. Its slacks may also be lower than the flat ones by up to the
+reference register's early to late spread for setup (13.6 ps for clk_core and 20.0 ps for clk_div2
+at SS) and twice that for hold, because the virtual clocks capture at the early edge for setup
+and the late edge for hold, while the block's own budgets take the late edge, or the early edge
+with the common path's pessimism removed, depending on the path. An output's hold slack is compared with the flat block's hold
+slack from the late arrival. A port that is timed flat but has no arc in the model is a miss.
+
+The timing part was seen to fail on a copy of the func model at FF whose setup arc of
+m2s_req_valid was raised by 25 ps: two misses at that port (model slack 553.7 ps against
+573.5 ps flat, in both passes). On the views of run s4e it gave the following, in ps (largest
+differences of the model from the flat block, the same in both passes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 16 16 12
+
+   * - Mode and corner
+     - Inputs
+     - Output arrival
+     - Output setup
+     - Output hold
+     - Late-arrival gain in output hold
+     - Result
+   * - func SS
+     - -8.4
+     - -17.7
+     - -19.1
+     - -33.6
+     - 30.9
+     - 296 misses
+   * - func FF
+     - -4.0
+     - -10.0
+     - -10.1
+     - -19.7
+     - 17.5
+     - passed
+   * - shift SS
+     - 0.0
+     - -3.6
+     - -14.8
+     - -18.1
+     - 29.0
+     - passed
+   * - shift FF
+     - 0.0
+     - -2.9
+     - -8.0
+     - -11.3
+     - 18.6
+     - passed
+
+The misses in func at SS are the late arrivals of 148 outputs launched on clk_div2 and clk_div4,
+11 to 18 ps below the flat block, whose tables ``flow/views.tcl`` adds (func at FF is 10.0 ps at
+worst, at the limit). Each table point is timed with ``set_load`` after the SPEF is read, and in
+that case this OpenSTA times the port's net without its extracted wire (axi_awready at SS: the
+driver sees 10 fF instead of 15.05 fF and the 11.5 ps of wire to the pin is missing). The
+clk_core outputs, whose tables ``write_timing_model`` builds from the driver's own tables, pass. The late-arrival gain is how much the model's late delay overstates the hold slack
+of an output, which the top must cover with its early derate or hold margin.
+
+Estimates and open items
+========================
+
+The SRAM macros have a single typical timing view, used at both corners with a 10% derate, and
+their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
+timing of the paths into and out of the macros, is an estimate.
+
+The block is not signed off. These items stand open in the pending list of its sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout of the block.
-   * - LEF
-     - Abstract with pins, obstructions and the kept M7 tracks.
-   * - Liberty
-     - Timing views at SS and FF.
-   * - Netlist
-     - Verilog netlist after routing.
-   * - SPEF
-     - Extracted parasitics at SS and FF.
-   * - SDC
-     - Constraints for func and shift.
+   * - Item
+     - Figure
+   * - IR drop, VDD and VSS
+     - 4.40% and 3.92% against 3% (runs s4n and s4e), at the tracker's timestamp macros.
+   * - Setup, func at SS
+     - -7.6 ps at one endpoint, a counter path (run s4e).
+   * - Hold, shift at FF
+     - -6.0 ps at one endpoint, clk_div2 tree to clk_core tree (run s4e). The test clock change
+       above removes its cause.
+   * - Clock slew at TT
+     - 80.1 ps against 60 at 73 clock pins (run s4e).
+   * - Electrical slew at SS
+     - 4 pins over 320 ps (run s4e), among them the select pins of the divided clock muxes at
+       329 and 322 ps.
+   * - clk_div2 skew
+     - 85.8 ps against 80 at SS (run s4n, 68.2 at FF).
+   * - Crossing skew
+     - clk_core to clk_div2 94.7 ps and clk_div2 to clk_core 86.5 ps against 80 at SS (run s4n).
+   * - Placed cells
+     - 109,059 against the ceiling of 100,000 (run s4).
+   * - Liberty models against flat timing
+     - ``make check-views`` on run s4e passes in func at FF and in shift at SS and FF, and misses
+       in func at SS at 148 outputs of the divided clocks (late arrival 11 to 18 ps below the flat
+       block), as described under hand-off views. Until their tables are rebuilt, the top budgets
+       those outputs from the port budget table.

@@ -75,6 +75,17 @@ foreach inst [$block getInsts] {
 if {$unconnected > 10} {
   miss "[expr {$unconnected - 10}] more unconnected supply pins"
 }
+
+# Grid connectivity
+# The grid check needs every standard cell on a row, where its rails lie, and
+# fails on a globally placed database (PSM-0069). Such a database is legalised
+# in this session only, so that the check still reaches every cell's pins.
+if {[catch {check_placement} result]} {
+  puts "cells are not on rows ($result), legalised in memory for the grid check"
+  if {[catch {detailed_placement} result]} {
+    miss "legalisation for the grid check failed: $result"
+  }
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} result]} {
     miss "check_power_grid $net: $result"

@@ -2,15 +2,77 @@
 CI gates and their failing inputs
 =====================================
 
-``make test`` (called by ``.ci/run``) runs the sign-off command's lock, design, bench, coverage
-and mutants checks, the reference model's tests, and the flow through detailed placement with
-three gates on the placed database: ``make check-placed``, ``make check-floorplan`` and the
-early sign-off run. A clean clone with an empty build folder took 35 minutes at 8 threads
-(commit cba28aa): 13 minutes of function checks (mutants 694 s), 13 minutes of flow and 9 minutes
-of gates. With the channel blockages of run s3 (commit 14b5303) it took 36 minutes and passed
-again, with a detailed-placement run of the flow sharing the machine.
+``make test`` (called by ``.ci/run``) runs three parts side by side: the sign-off command's
+lock, design, bench, coverage and mutants checks, the reference model's tests, and the flow
+through global placement and scan stitching. The flow is followed by three gates on the
+stitched database, which also run side by side: ``make check-placed``, ``make
+check-floorplan`` and the early sign-off run. ``THREADS`` (8 in CI) is split in half, so the
+sign-off command gets ``-j 4`` and every flow stage and gate gets 4 threads. The gates
+overlap the last two minutes of the mutants check, when CI uses about 9 busy threads.
 
-Each gate was seen to fail once on a bad input:
+Run time
+========
+
+Run c1 was made on a clean clone of commit 0c593f0 with this change applied, by ``env -i
+HOME=... PATH=... .ci/run`` with an empty home folder and a fresh, empty build folder. It
+passed in 14 minutes 3 seconds of wall time.
+
+=============================  ==============================  ==============================
+part                           before (commit cba28aa)         run c1
+=============================  ==============================  ==============================
+function checks                13 min at ``-j 8``              13.2 min at ``-j 4``
+                               (mutants 694 s)                 (mutants 793 s)
+flow                           13 min to detailed placement    11.5 min to scan stitching
+                               at 8 threads                    at 4 threads
+gates                          9 min, one after the other      2.5 min, side by side
+order                          function, then flow, then       function beside flow and
+                               gates                           gates
+wall time                      35 min                          14.0 min
+=============================  ==============================  ==============================
+
+The earlier gate times come from the file times of that run's build folder: check-placed
+took about 2 minutes, check-floorplan about 5 and the early run about 2. In run c1 the flow
+stages took 117 s (synth), 16 s, 91 s, 21 s, 417 s (place_global) and 29 s (scan_stitch),
+and the gates ended 2.2 (check-placed), 0.5 (check-floorplan) and 2.5 minutes (early) after
+the flow.
+
+Most of the mutants check is two single-threaded Yosys sessions that build the proof models
+(7.7 minutes, 12 to 14 GB each), so halving its jobs cost it only 100 s. Those two sessions
+set the memory peak of CI at about 30 GB of the machine's 47 GB. Note that a detailed route
+of the main flow needs about 21 GB, so the two must not meet in the first eight minutes of a
+CI run.
+
+Run c1 shared the machine only with short jobs (mean load 4.7 on 15 cores, most of it CI's
+own). The main flow was not running, so a run beside a flow stage at 8 to 12 threads will be
+slower than this, mostly in global placement and in the mutant simulations. The lock check
+had nothing to compare in the clone and read N/A there; it takes no time.
+
+Gates on the globally placed database
+=====================================
+
+Two parts of the gates need the cells on rows. check_power_grid fails with PSM-0069 on a
+globally placed database, since no cell's supply pins yet touch a rail, and the keep-outs are
+carried by the rows, which tapcell cuts around each macro's halo, so global placement puts
+cells in them (12 keep-outs hit on the stitched database of the earlier CI run). Both scripts
+therefore legalise the database in their own session when check_placement fails, and never
+save it. This takes 2 to 6 seconds. The keep-out check now also holds the rows themselves
+out of every keep-out, and a routed database (``make check-routed``) is taken as it is.
+
+The constraint checks (check_setup and the warnings while the SDC is read), the macro checks,
+the supply pins, the utilisation, pin sides, kept M7 tracks and scan chains need nothing
+legal and read the database as global placement left it. The early sign-off run judges taps
+by the rows and by the cells that lie on one.
+
+check-floorplan spent 4.4 minutes tracing the scan flops' clock pins to their source. Before
+the clock tree every flop of a domain hangs on one net of some 14,000 pins, and the driver was
+looked up again for each flop. The source of each net is now kept once found, and the whole
+check takes 8 seconds.
+
+Failing inputs
+==============
+
+Each gate was seen to fail once on a bad input. The rows for run c1 are on copies of its
+stitched database or its inputs, made outside the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +90,42 @@ Each gate was seen to fail once on a bad input:
    * - check-placed
      - func.sdc with ``scan_enable`` misspelt
      - ``[WARNING STA-0366] port 'scan_enabel' not found.`` and 16,562 misses
+   * - check-placed
+     - run c1's stitched database with func.sdc's ``scan_enable`` misspelt
+     - ``[WARNING STA-0366] port 'scan_enabel' not found.``, ``There are 16565
+       unconstrained endpoints.``, 16,568 misses
+   * - check-placed
+     - run c1's stitched database with the AXI output delays removed from func.sdc
+     - ``There are 39 output ports missing set_output_delay.``, 80 misses
+   * - check-placed
+     - run c1's stitched database with one write buffer macro moved onto its neighbour
+     - ``MISS macro u_core.u_write_buffer.g_macro\[1\].u_wb.u_macro overlaps
+       u_core.u_write_buffer.g_macro\[0\].u_wb.u_macro``
+   * - check-placed
+     - run c1's stitched database with one cell's VDD pin disconnected
+     - ``MISS supply pin _166213_/VDD is unconnected``
+   * - check-placed
+     - run c1's stitched database with the VDD rail at y 139.58 um and its vias removed
+     - ``[WARNING PSM-0039] Unconnected instance _127919_/VDD`` and 253 more after the
+       legalisation in memory, ``MISS check_power_grid VDD: PSM-0069``
    * - check-floorplan
      - a floorplan database with no placed cells and no chains
      - exit 1 with the missing chains and cells listed
+   * - check-floorplan
+     - run c1's stitched database with a 20-site row added one site east of a tracker macro
+     - ``MISS row keep_out_row reaches into the keep-out of
+       u_core.u_tracker.g_trk\[0\].u_trk.u_macro``
+   * - check-floorplan
+     - run c1's chain report with two links of chain 3 swapped
+     - ``MISS chain 3 breaks at u_core.u_read_buffer.e4_data\[242\]$_DFF_P_``
    * - four-state simulation
      - vma_clock_reset with the divider's reset removed
      - fifteen outputs unknown, exit 1
    * - scan shift simulation
      - a netlist with two chain links swapped
      - ``chain 14 FAIL``, 71 of 128 bits wrong, exit 1
+
+The early run is the sign-off command's own check and was not given a bad input. The cell
+part of the keep-out check did not fire on the added row, since the legaliser put no cell on
+it. A legal cell can only reach a keep-out on a row that reaches into it, so on a globally
+placed database the row check is the one that holds the keep-outs.

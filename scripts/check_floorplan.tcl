@@ -162,19 +162,50 @@ foreach inst [concat $write_buffer $read_buffer] {
 }
 
 # Keep-outs
-# No standard cell within 2 um of a macro's side or 1 um of its top or bottom.
+# No row and no standard cell within 2 um of a macro's side or 1 um of its top
+# or bottom. Global placement ignores the keep-outs, which only the rows carry,
+# so a placed database that is not yet legal is legalised in this session
+# first. A routed one is taken as it is.
+set check_routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+if {!$check_routed && [catch {check_placement} result]} {
+  puts "cells are not on rows ($result), legalised in memory for the keep-out check"
+  if {[catch {detailed_placement} result]} {
+    fail "legalisation for the keep-out check failed: $result"
+  }
+}
+set margin [expr {0.001 * $dbu}]
+set keep_outs {}
 foreach inst $macros {
-  lassign [box $inst] x0 y0 x1 y1
-  set x0 [expr {$x0 - 2.0}]
-  set x1 [expr {$x1 + 2.0}]
-  set y0 [expr {$y0 - 1.0}]
-  set y1 [expr {$y1 + 1.0}]
-  foreach cell $cells {
-    lassign [box $cell] cx0 cy0 cx1 cy1
-    if {$cx1 > $x0 + 0.001 && $cx0 < $x1 - 0.001 && $cy1 > $y0 + 0.001 && $cy0 < $y1 - 0.001} {
-      fail "[$cell getName] lies in the keep-out of [$inst getName]"
-      break
+  set b [$inst getBBox]
+  lappend keep_outs [list [$inst getName] \
+    [expr {[$b xMin] - 2.0 * $dbu + $margin}] [expr {[$b yMin] - 1.0 * $dbu + $margin}] \
+    [expr {[$b xMax] + 2.0 * $dbu - $margin}] [expr {[$b yMax] + 1.0 * $dbu - $margin}]]
+}
+proc keep_out_hit {b} {
+  set bx0 [$b xMin]
+  set by0 [$b yMin]
+  set bx1 [$b xMax]
+  set by1 [$b yMax]
+  foreach keep_out $::keep_outs {
+    lassign $keep_out name x0 y0 x1 y1
+    if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+      return $name
     }
+  }
+  return ""
+}
+foreach row [$block getRows] {
+  set macro [keep_out_hit [$row getBBox]]
+  if {$macro ne ""} {
+    fail "row [$row getName] reaches into the keep-out of $macro"
+  }
+}
+set hits [dict create]
+foreach cell $cells {
+  set macro [keep_out_hit [$cell getBBox]]
+  if {$macro ne "" && ![dict exists $hits $macro]} {
+    dict set hits $macro [$cell getName]
+    fail "[$cell getName] lies in the keep-out of $macro"
   }
 }
 
@@ -351,7 +382,18 @@ if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"} {
 # Sixteen chains, each on one clock net, stitched SI from QN, scan_in[k] to
 # scan_out[k], with no synchronizer first stage.
 # Net ahead of any buffers that placement, repair or the clock tree put on a net
+# Answers are kept by net, since before the clock tree every flop of a domain
+# asks for one clock net of some 14,000 pins.
+set source_nets [dict create]
 proc source_net {net} {
+  if {[dict exists $::source_nets $net]} {
+    return [dict get $::source_nets $net]
+  }
+  set source [find_source_net $net]
+  dict set ::source_nets $net $source
+  return $source
+}
+proc find_source_net {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
