@@ -7,6 +7,35 @@ Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's 
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
 ``signoff run ... --record`` (run s4e, on the ECO'd database of s4) and is not edited by hand.
 
+Runs s4 to s4e
+==============
+
+The state that the README gave until run s5, kept here as it stood:
+
+   Not signed off. Run s4 (RTL 07d0170, flow commit 583c462) was rebuilt on a new machine from
+   the committed files through detailed routing with no router violation. Its routed database,
+   filled and written to GDS with no timing ECO (s4n), had a whole ``signoff run``: 23 checks
+   pass, among them drc, lvs, routing, grid, gatesim (24 of 24), bench, equiv, crossings,
+   coverage and mutants; ir, slack, clocks and electrical fail with the figures below, rtl did
+   not finish (killed by memory while other checks ran), and record had no row yet. The timing ECO stage (commit a5a6e8a)
+   then ran on s4's route in three rounds, each rerouted with no violation: signal slew went from
+   139 pins over to 4 at SS, crossing skew from 94.7 to 84.3 ps, func hold at FF from -21.8 to
+   +5.0 ps, shift hold from -44.9 to -6.0 ps, and setup from -6.7 to -8.3 ps at one endpoint (its
+   own reports, runs/s4.rst). The whole sign-off run on that database (s4e, ``--record``, commit a5a6e8a, 2 h at -j 3)
+   ended SIGNOFF FAIL with 23 checks passed. Open with figures in signoff/pending: slack (setup
+   -7.6 ps at SS and shift hold -6.0 ps at FF, one endpoint each; func hold passes), clocks (clock
+   pin slew 80.1 ps at TT on 73 pins), electrical (4 pins over the slew limit at SS only) and ir
+   (unchanged). rtl, slack and record failed only on pending rows that the run itself made stale
+   (rtl passes all its items, func FF hold passes, the record is written); those rows are gone.
+   runs/signoff.csv holds that run's 17 figures.
+   Each figure names the commit and run that produced it; runs are recorded in runs/
+   (s4: runs/s4.rst), and every open item stands in
+   signoff/pending. Antenna repair is not applicable: ASAP7's technology LEF
+   has no antenna rules, and ``signoff`` says the same.
+
+Table
+=====
+
 .. list-table::
    :header-rows: 1
 
