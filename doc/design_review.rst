@@ -263,7 +263,9 @@ it. The reader did not run STA, CTS or layout.
      - The clock tree stage takes the test inputs off the root net before CTS and feeds each
        from its divider's tap through a buffer chain beside the divider, grown until its
        delay at SS matches the divider path. It reports the match at SS and FF.
-     - cts stage log of each run, shift crossing report
+     - cts stage log of run s5 (four stages kept for each chain: clk_div2 within 7.8 ps of
+       the divider path at SS and 2.0 at FF, clk_div4 within 5.6 and 3.0), shift crossing
+       report
    * - C-2
      - The clock tree targets covered func only, and nothing bounded the chain's mismatch.
      - minor
