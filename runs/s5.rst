@@ -1,0 +1,71 @@
+=========================================
+Run s5: every class of issue 9 in one run
+=========================================
+
+Run s5 is the flow of commit 3fb0058 (RTL a43f4d3) from the same build folder as s4. Synthesis
+and floorplan were taken over unchanged, since their inputs' content had not changed after the
+RTL comment edit; every stage from pdn on was rebuilt at 8 threads (detailed route 12). It
+carries, in one run, the fixes of each class that the s4e sign-off left open:
+
+- the clock tree stage of runs/s5_clock_tree.rst (clk_div2 tree, far sinks, balancing, test
+  clock chains),
+- the test clock entry (RTL a43f4d3, design review C-1 to C-9),
+- the counters' registered events (setup at SS),
+- the power grid of commit 52e68ec,
+- test_mode buffered by repair_design and a 20% slew margin at global route,
+- the ECO's setup repair with a 20 ps margin.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - pdn, scan_swap, place_global, scan_stitch, place_detail
+     - 109, 26, 435, 22, 146
+     - as s4
+   * - cts
+     - 612
+     - 101,912 cells, setup +19.4 ps at SS; hold buffers 6,097 func at FF and 637 shift
+       (s4: 5,681 and 1,009)
+   * - route_global
+     - 384
+     - no overflow, 1,196,734 um; 108,841 cells, 57.4%; setup +6.5 ps at SS after repair
+   * - route_detail
+     - 4,033
+     - 0 violations after 12 iterations (50,375 after the first)
+
+ECO
+===
+
+The ECO stage's own reports (build/flow/eco/eco_*.rpt), on SPEF extracted from the routed
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed
+     - After the round
+   * - func at SS: slew
+     - 3 pins over
+     - 3 pins over
+   * - func at SS: crossing skew
+     - 78.0 ps (s4: 94.7)
+     - 75.7 ps, six crossing-skew buffers on 38 clk_core clock pins (s4: 16 groups)
+   * - func at SS: setup
+     - +1.0 ps (s4: -6.7)
+     - +2.2 ps, no repair needed
+   * - func at FF: hold
+     - -15.8 ps, scan-in pins of the counters
+     - +5.0 ps
+   * - shift at SS and FF: hold
+     - -2.5 ps (s4: -44.9)
+     - +4.8 ps (s4: -6.0)
+
+The shift-mode hold before any repair fell from -44.9 to -2.5 ps: the test clock chains put
+scan_clk into each tree in the relation of its functional clock. The routed setup slack at SS
+went from -6.7 to +1.0 ps with the counters' event registered.
