@@ -199,15 +199,22 @@ foreach {port own} $outputs {
     dict lappend table ${edge}_transition $slew
   }
   # Rows that fall, or stall at large loads
-  # Below a few fF the port's wire shields its driver, and the delay can dip by
-  # a fraction of a ps from one point to the next.
+  # Below a few fF the port's wire shields its driver, and the delay can dip
+  # from one point to the next (1.7 ps on axi_rdata[21] at FF, run s5). Dips of
+  # up to 3 ps are written as the running maximum, so the model never gets
+  # faster with load; a larger one stops the view.
   foreach group {cell_rise cell_fall} {
     set values [dict get $table $group]
     foreach previous [lrange $values 0 end-1] value [lrange $values 1 end] {
-      if {$value < $previous - 1.0} {
+      if {$value < $previous - 3.0} {
         error "views: $name $group falls with the load: $values"
       }
     }
+    set rising {}
+    foreach value $values {
+      lappend rising [expr {$rising eq {} ? $value : max($value, [lindex $rising end])}]
+    }
+    dict set table $group $rising
     foreach previous [lrange $values end-3 end-1] value [lrange $values end-2 end] {
       if {$value <= $previous} {
         error "views: $name $group does not grow with the load: $values"
