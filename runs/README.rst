@@ -160,3 +160,14 @@ Table
      - 0
      - 0 router violations after each reroute
      - `s4.rst <s4.rst>`__
+   * - s5
+     - a43f4d3
+     - final (routed, ECO, filled, GDS)
+     - 108,841 after global route
+     - 30,955 (with macros, global route)
+     - +1.0 routed at SS before the ECO, +2.2 after its first round
+     - 0
+     - +5.0 func FF, +4.8 shift, after the ECO
+     - 0
+     - 0 (route_detail)
+     - `s5.rst <s5.rst>`__, `s5_clock_tree.rst <s5_clock_tree.rst>`__

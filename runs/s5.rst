@@ -69,3 +69,37 @@ wires:
 The shift-mode hold before any repair fell from -44.9 to -2.5 ps: the test clock chains put
 scan_clk into each tree in the relation of its functional clock. The routed setup slack at SS
 went from -6.7 to +1.0 ps with the counters' event registered.
+
+Own scripts on the final database
+=================================
+
+``make reports`` (clock report first; it stopped make at its miss, and the crossing report was
+held back so that the sign-off run's rtl check had the memory), ``make fourstate`` and
+``make scan-sim`` on s5's final database and SPEF. From ``clock_ss.rpt``::
+
+    clock        sinks    min ps   mean ps    max ps   skew ps   limit  result
+    clk_core     14561     301.3     319.0     360.8      59.4  350/80  MISSED
+    clk_div2      1728     325.3     362.9     380.9      55.7  420/80     met
+    clk_div4       296     297.3     317.1     335.1      37.7  420/80     met
+
+    crossing              paths     min ps     max ps   worst ps  result
+    clk_core to clk_div2   4946       17.9       75.0       75.0     met
+    clk_div2 to clk_core   7400      -72.0       19.8       72.0     met
+    clk_core to clk_div4    474      -14.7        3.5       14.7     met
+    clk_div4 to clk_core    166        1.5       26.4       26.4     met
+
+    clk_core   latest       360.8  u_core.u_counters.count_late[19]$_SDFFE_PP0P_
+
+At FF every target is met (clk_core 207.0 to 243.5 ps, skews 36.5 / 55.3 / 32.0, crossings
+at most 61.7 ps). Against s4e at SS, clk_div2 skew went from 85.3 to 55.7 ps and the
+clk_core to clk_div2 crossing skew from 84.3 to 75.0 ps.
+
+The one miss comes from the ECO, not the tree. The routed crossing skew was 78.0 ps, inside
+the 80 ps target but over the skew round's 74 ps aim, so the round put six buffers on the
+clock pins of 38 clk_core crossing registers, among them the counters' published copies, and
+u_core.u_counters.count_late[19] now sees clk_core at 360.8 ps. The round does not weigh a
+register's insertion limit. Next step: take the skew round out of the ECO (the tree now meets
+the crossing target by itself) and rerun from the ECO.
+
+The four-state simulation passes (24 control outputs known in 1,676 samples), and the scan
+shift simulation of the final netlist passes on all 16 chains (1,853 shift cycles).

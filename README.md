@@ -18,12 +18,14 @@ every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off.** The last whole sign-off run (s4e, commit a5a6e8a, RTL 07d0170) ended
-SIGNOFF FAIL with 23 checks passed; slack, clocks, electrical and ir stay open, each with its
-figure and cause in [signoff/pending](signoff/pending). Since then the clock tree, the test
-clock entry (an RTL change, reviewed in the design review), the counters (an RTL change for
-setup), the power grid, slew repair and the ECO have changed, and run s5 is being built from
-them. Runs and their records are in [runs/](runs/README.rst).
+**Not signed off.** The last complete sign-off run (s4e, commit a5a6e8a, RTL 07d0170) ended
+SIGNOFF FAIL with 23 checks passed; slack, clocks, electrical and ir stayed open. Run s5
+(commit 3fb0058, RTL a43f4d3) carries the fixes of every open class: clock tree, test clock
+entry, counters, power grid, slew repair and ECO. It is routed with no violation and its own
+reports are in: every skew target is met at SS and FF, and clk_core's insertion misses at SS
+(360.8 ps against 350) behind the ECO's crossing-skew buffers. Its whole sign-off run was
+still running when this was written. Runs and records: [runs/](runs/README.rst),
+[runs/s5.rst](runs/s5.rst).
 
 **RTL freeze: commit a43f4d3.** It moved from 07d0170 for two changes, each with its reason in
 its commit: the divided clocks' test muxes take the core mux's output (the shift hold report of
@@ -41,9 +43,9 @@ of s4e).
 | Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | a5a6e8a, s4e | met |
 | Setup slack, routed, SS | 0 | -7.6 ps, one endpoint | a5a6e8a, s4e | open |
 | Hold slack, routed, func / shift | 0 | func met at SS, TT, FF; shift -6.0 ps at FF, one endpoint | a5a6e8a, s4e | open for shift |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 389.9 / 406.6 / 372.4 ps (the ECO's crossing-skew buffers made clk_core late; 338.3 before the ECO, s4n) | a5a6e8a, s4e, [clock report](runs/reports_s4e.rst) | open |
-| Skew in each domain at SS and FF | 80 ps | clk_core 88.4, clk_div2 85.3, clk_div4 61.9 at SS; all met at FF | a5a6e8a, s4e, [clock report](runs/reports_s4e.rst) | open |
-| Skew at crossing registers, SS and FF | 80 ps | 84.3 ps clk_core to clk_div2 at SS, the others at most 66.3; met at FF | a5a6e8a, s4e, [clock report](runs/reports_s4e.rst) | open |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 360.8 / 380.9 / 335.1 ps; 243.5 / 273.4 / 228.3 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | open for clk_core at SS (the ECO's skew buffers) |
+| Skew in each domain at SS and FF | 80 ps | 59.4 / 55.7 / 37.7 ps at SS; 36.5 / 55.3 / 32.0 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 88.4 / 85.3 at SS) |
+| Skew at crossing registers, SS and FF | 80 ps | 75.0 / 72.0 / 14.7 / 26.4 ps at SS; at most 61.7 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 84.3) |
 | Crossing groups, func and shift, setup and hold, SS and FF | met | all met but shift clk_div2 to clk_core hold at FF, -6.0 ps; no exception between the clocks | a5a6e8a, s4e, [crossing report](runs/reports_s4e.rst) | open for shift |
 | Clock pin slew at TT | 60 ps | 80.1 ps at 73 pins | a5a6e8a, s4e | open |
 | Signal slew | 320 ps | 392 ps at 4 pins at SS | a5a6e8a, s4e | open |
