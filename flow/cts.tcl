@@ -205,9 +205,13 @@ foreach iterm [$root_net getITerms] {
 if {$mux eq ""} {
   error "cts: no driver on the clk_core tree net"
 }
+# Only the buffers on the mux's clock inputs (A1, B1) move. The test_mode
+# buffer on its select also feeds the divided muxes' selects, and moved to the
+# pin on run s5 it left them 346 and 349 ps of slew at SS against the kit's 320.
 set root_cells [list $mux]
 foreach input [$mux getITerms] {
-  if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] ne "clk_core"} {
+  if {[$input isInputSignal] && [[$input getMTerm] getName] in {A1 B1} && [$input getNet] ne "NULL"
+      && [[$input getNet] getName] ne "clk_core"} {
     foreach other [[$input getNet] getITerms] {
       if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
         lappend root_cells [$other getInst]
