@@ -103,3 +103,56 @@ the crossing target by itself) and rerun from the ECO.
 
 The four-state simulation passes (24 control outputs known in 1,676 samples), and the scan
 shift simulation of the final netlist passes on all 16 chains (1,853 shift cycles).
+
+Sign-off run
+============
+
+``signoff run signoff/brotula_vma.toml --record -j 3`` on s5's final database, started by hand
+because ``make signoff`` had stopped in the views (a Liberty table that dipped 1.7 ps at its
+smallest loads; now written non-decreasing, commit 7344b7d). 5,973 s; peak memory of the whole
+run 45.4 GB (build/signoff/memory_peak.txt: the command's own process 30.8 GB, read_slang
+14.8 GB). Its last line::
+
+    SIGNOFF FAIL brotula_vma (not signed off): 23 passed; failed: rtl, ir, slack; open: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s4e
+     - s5
+   * - slack
+     - setup -7.6 ps at SS, shift hold -6.0 ps at FF
+     - setup +6.1 ps at SS (s2m_drs_ready to s2m_drs_tag[10]), hold +4.9 ps; failed only on
+       the two stale pending rows
+   * - ir
+     - 4.40% VDD, 3.92% VSS
+     - 1.14% VDD (7.97 mV at timestamp macro 0), 1.29% VSS (9.03 mV); failed only on the
+       stale pending rows
+   * - clocks
+     - clock pin slew 80.1 ps at TT on 73 pins
+     - 80.6 ps at TT on the two divider flops, every port skew met
+   * - electrical
+     - 4 pins over at SS
+     - 3 pins over at SS: the divided muxes' selects at 349 and 346 ps
+   * - rtl
+     - passed
+     - outputs, registers and macros not matched: 1,566 RTL registers found no partner
+
+The rtl check's own lines::
+
+    fail outputs: 2 of 1101 outputs differ from the RTL: m2s_req_ready, media_wr_id[9]
+    fail registers: 5797 of 15008 registers' next states differ from the RTL
+    note: 1566 registers of the RTL have no partner: u_core.u_tracker.u_state.state[511][0], ...
+    note: 1575 registers of the final netlist have no partner: _166213_, _166214_, ...
+
+equiv (synthesis against the final netlist) and gatesim (the bench on the final netlist, 24
+runs) pass, and s4e's netlist had the same share of Yosys-named tracker registers when rtl
+passed, so the cause is not yet known. The check's advice is to keep register names through
+synthesis; that is the next attempt. The mutants check passed with four survivors that its log
+lists (vma_entry_state.sv:123, vma_core.sv:356 and 479, vma_regs.sv:94); each needs a better
+test.
+
+IR drop map: the drop of every instance on each net is in the run's ir folder
+(build/signoff/brotula_vma/ir/VDD.voltage.csv, VSS.voltage.csv); the map picture was drawn on
+s4e's database with the new grid (1.17% / 1.25%) and has not been redrawn for s5.

@@ -3,16 +3,16 @@ brotula_vma,bench_poison_cycles,505
 brotula_vma,bench_read_cycles_per_line,2
 brotula_vma,bench_read_return_cycles,8
 brotula_vma,bench_write_cycles_per_line,2
-brotula_vma,cell_area_um2,14809.4
+brotula_vma,cell_area_um2,14810.3
 brotula_vma,core_area_um2,53953
 brotula_vma,die_area_um2,55987.2
 brotula_vma,excepted_endpoints,32
-brotula_vma,exceptions,10
-brotula_vma,hold_slack_ns,-0.005955
+brotula_vma,exceptions,11
+brotula_vma,hold_slack_ns,0.004947
 brotula_vma,max_delays_ns,1.176
 brotula_vma,period_ns,1.176
-brotula_vma,power_mw,108.751
-brotula_vma,setup_slack_ns,-0.007637
-brotula_vma,synth_cells,93420
-brotula_vma,timed_endpoints,73160
-brotula_vma,wire_length_um,996534
+brotula_vma,power_mw,108.91
+brotula_vma,setup_slack_ns,0.006075
+brotula_vma,synth_cells,92981
+brotula_vma,timed_endpoints,73176
+brotula_vma,wire_length_um,981609

@@ -18,13 +18,15 @@ every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off.** The last complete sign-off run (s4e, commit a5a6e8a, RTL 07d0170) ended
-SIGNOFF FAIL with 23 checks passed; slack, clocks, electrical and ir stayed open. Run s5
-(commit 3fb0058, RTL a43f4d3) carries the fixes of every open class: clock tree, test clock
-entry, counters, power grid, slew repair and ECO. It is routed with no violation and its own
-reports are in: every skew target is met at SS and FF, and clk_core's insertion misses at SS
-(360.8 ps against 350) behind the ECO's crossing-skew buffers. Its whole sign-off run was
-still running when this was written. Runs and records: [runs/](runs/README.rst),
+**Not signed off.** The whole sign-off run of s5 (commit 3fb0058, RTL a43f4d3, `--record`, 100
+minutes at -j 3) ended SIGNOFF FAIL with 23 checks passed. Setup (+6.1 ps at SS), hold (+4.9
+ps), IR drop (1.14% / 1.29%), drc, lvs, routing, gatesim, equiv, crossings, bench, coverage
+and mutants pass; slack and ir failed only on pending rows of s4e that s5 made stale (they are
+removed). Open: rtl (the RTL-to-netlist proof did not match 1,566 registers; equiv and gatesim
+pass), clock pin slew at the two divider flops (80.6 ps at TT), signal slew at the divided
+muxes' selects (349 ps at SS), and clk_core insertion (360.8 ps at SS, own clock report)
+behind the ECO's skew buffers. Fixes for the last three are committed (2acb138, 76602c1) and
+not yet run. Every figure's cause is in [signoff/pending](signoff/pending); records in
 [runs/s5.rst](runs/s5.rst).
 
 **RTL freeze: commit a43f4d3.** It moved from 07d0170 for two changes, each with its reason in
@@ -36,30 +38,32 @@ of s4e).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | a43f4d3, `signoff --only design,bench`; s4e | met |
-| Write throughput, cycles per line | 2.0 | 2 | a43f4d3, `signoff --only design,bench`; s4e | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | a43f4d3, bench; s4e | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | a43f4d3, bench; s4e | met |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | a5a6e8a, s4e | met |
-| Setup slack, routed, SS | 0 | -7.6 ps, one endpoint | a5a6e8a, s4e | open |
-| Hold slack, routed, func / shift | 0 | func met at SS, TT, FF; shift -6.0 ps at FF, one endpoint | a5a6e8a, s4e | open for shift |
+| Read throughput, cycles per line | 2.0 | 2 | 3fb0058, s5 | met |
+| Write throughput, cycles per line | 2.0 | 2 | 3fb0058, s5 | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 3fb0058, s5 | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | 3fb0058, s5 | met |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 3fb0058, s5 | met |
+| Setup slack, routed, SS | 0 | +6.1 ps | 3fb0058, s5 | met (s4e: -7.6) |
+| Hold slack, routed, func / shift | 0 | +4.9 ps worst over modes and corners | 3fb0058, s5 | met (s4e: shift -6.0) |
 | Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 360.8 / 380.9 / 335.1 ps; 243.5 / 273.4 / 228.3 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | open for clk_core at SS (the ECO's skew buffers) |
 | Skew in each domain at SS and FF | 80 ps | 59.4 / 55.7 / 37.7 ps at SS; 36.5 / 55.3 / 32.0 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 88.4 / 85.3 at SS) |
 | Skew at crossing registers, SS and FF | 80 ps | 75.0 / 72.0 / 14.7 / 26.4 ps at SS; at most 61.7 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 84.3) |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met but shift clk_div2 to clk_core hold at FF, -6.0 ps; no exception between the clocks | a5a6e8a, s4e, [crossing report](runs/reports_s4e.rst) | open for shift |
-| Clock pin slew at TT | 60 ps | 80.1 ps at 73 pins | a5a6e8a, s4e | open |
-| Signal slew | 320 ps | 392 ps at 4 pins at SS | a5a6e8a, s4e | open |
-| Static IR drop per rail, fed at the M9 pins | 3% | 4.40% VDD, 3.92% VSS at the timestamp macros; the new grid estimates 1.17% / 1.25% on s4e's database | a5a6e8a, s4e, `signoff` ir; 52e68ec for the estimate | open |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | a5a6e8a, s4e | met |
-| SLVT share of cells | 32% | 0.9% | a5a6e8a, s4e, scripts/cell_mix.tcl | met |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s4e | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI; mutants pass in s4e | met |
-| Cells at synthesis | 100,000 | 93,420 | a5a6e8a, s4e | met |
-| Power at TT, workload | none set | 108.75 mW | a5a6e8a, s4e | recorded |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | 3fb0058, s5, scripts/crossing_report.tcl | met |
+| Clock pin slew at TT | 60 ps | 80.6 ps at the 2 divider flops; the tree's 16,573 other clock pins met | 3fb0058, s5 | open (s4e: 73 pins) |
+| Signal slew | 320 ps | 349 ps at 3 pins at SS (the divided muxes' selects), TT and FF clean | 3fb0058, s5 | open |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.29% VSS | 3fb0058, s5, `signoff` ir | met (s4e: 4.40 / 3.92) |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 3fb0058, s5 | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes; rtl fails: 1,566 RTL registers found no partner, cause not yet read | 3fb0058, s5 | open |
+| SLVT share of cells | 32% | 1.0% | 3fb0058, s5, scripts/cell_mix.tcl | met |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s5 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI; mutants pass in s5 with four survivors listed in its log | met |
+| Cells at synthesis | 100,000 | 92,981 | 3fb0058, s5 | met |
+| Power at TT, workload | none set | 108.91 mW | 3fb0058, s5 | recorded |
 
-The block is one flat level, so there is no flat-timing step across a hierarchy. The rtl check
-of `signoff` needs its memory: read_slang reached 24 GB on its own, and `make signoff` runs the
-command alone and records each program's peak in build/signoff/memory_peak.txt.
+The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
+command ran alone on s5; the whole run peaked at 45.4 GB of the machine's 47, the command's own
+process at 30.8 GB and the rtl check's read_slang at 14.8 GB (scripts/mem_peak.sh, which
+`make signoff` runs around it).
 
 ## Building
 
