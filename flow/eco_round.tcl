@@ -4,6 +4,7 @@
 # edits: design (slew and capacitance repair), setup, hold. The round's edits
 # share one reroute.
 source $::env(FLOW_DIR)/corner.tcl
+source $::env(FLOW_DIR)/eco_access.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners $::env(ECO_CORNER)
 set corner [join $corners /]
@@ -225,49 +226,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells beside a changed one lose their nets' wires too. On run s6 an untouched
-# flop beside the new cells kept its scan-enable wires, the router found no
-# access point for that pin (DRT-1231) and the session stopped.
-set dbu [$block getDbUnitsPerMicron]
-set margin_x $dbu
-set margin_y [expr {$dbu * 3 / 10}]
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
-puts "eco $::env(ECO_ROUND): $neighbours nets of neighbouring cells rerouted too"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets of changed cells rerouted"
 
 # Rerouting
 # The hold buffers crowd the read buffer macros' data pins, where the
@@ -276,6 +241,25 @@ puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $be
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_congestion.rpt
 set drc_report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt
+
+# Wires that meet a pin away from its access points
+# The router's incremental passes stop the session on these (DRT-1231, see
+# flow/eco_access.tcl); their nets are routed again from their guides.
+set dbu [$block getDbUnitsPerMicron]
+set off_access [off_access_nets $block]
+set handle [open $report a]
+puts $handle "[llength $off_access] routed nets meet a pin in a router worker without its access points; rerouted:"
+foreach entry $off_access {
+  lassign $entry name pin x y offset
+  puts $handle [format "  %s at %s (%.3f, %.3f um), worker grid offset %d" $name $pin \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $offset]
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+close $handle
+puts "eco $::env(ECO_ROUND): [llength $off_access] nets meeting a pin away from its access points rerouted"
 
 detailed_route -output_drc $drc_report -verbose 1
 set violations 0
