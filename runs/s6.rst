@@ -131,15 +131,35 @@ and setup -15.6 ps at SS on the routed wires, at tracker entry states
      - the nets of every cell within 1 um of a changed one are rerouted too (419 nets)
      - DRT-1231 on the same pin, session ended
 
-So the pin's access is lost to the new or moved cells themselves, not to kept wires. Run s6
-therefore has no ECO'd, filled or final database, no sign-off run and no own reports, and the
-release is not made. The round's database just before its reroute was saved outside the repository
-(attempt 3's edits) for reading the flop's neighbourhood. Within 1 um of the flop (SDFHx1, MX, at 14.742,
-212.490 um) that database holds only synthesis cells, scan flops and two hold buffers of the
-clock tree stage, with 0.108 and 0.216 um gaps on its row, and none of the round's new cells, so
-the cause is not yet found. Next steps: run pin_access on that database alone and compare it with the routed
-database of detailed routing, where the same pin was reached; then let legalisation move the
-pin's cell, or route the round with that cell's nets left to the router from the start.
+Attempt 3's conclusion, that the pin's access was lost to the new cells, was wrong. The round's
+database just before its reroute was saved outside the repository and read:
+
+- pin access on it, on the same database with every wire taken away, and on the routed database
+  of detailed routing gives the same access points for the flop's pins, so the pin's access is
+  not lost;
+- the flop's scan-enable pin (SDFHx1, MX, at 14.742, 212.490 um) has an M2 shape from 14.953 to
+  15.971 um; every one of its access points lies left of x = 15.960 um, and its net's wire, kept
+  from detailed routing, ends on the M2 shape at (15.960, 212.715) um;
+- x = 15.960 um is gcell 28, a boundary of the router's offset-0 worker grid (seven gcells of
+  0.570 um). When the database holds wires, the router runs its first three passes in
+  incremental mode on grids offset by 0, -2 and -5 gcells, and a worker takes a pin as a
+  terminal wherever a kept wire end or via lies on it inside its box; it then needs one of the
+  pin's access points in that box and, with none, ends the session with DRT-1231
+  (``FlexDRWorker::initNet_term_helper`` in the router's source). Detailed routing itself never
+  met this, because its first pass routes from guides alone and its later passes at offset 0
+  only visit workers with violations;
+- a fresh session that reads the saved database and runs the same detailed route stops with
+  DRT-1231 on the same pin at the same point, so the cause lies in the database, not in the
+  round's session.
+
+Fix (commit fa9dede, ``flow/eco_access.tcl``): before the reroute, the round lists every routed
+net that has a wire end or via on a pin in a worker of the three incremental grids that holds
+none of the pin's access points, writes the list to its report and takes those wires away, so
+that the router routes them again from their guides. On the saved database this finds 23 nets,
+all at scan-enable or scan-in pins of SDFH flops but one flop data pin, the failing net
+among them. A fresh session on that database with those 23 wires taken away routed the round
+to 0 violations (5,205 after the first pass, 0 after the seventh). The 1 um neighbour reroute
+of attempt 3 was taken out.
 
 Mutants
 =======
