@@ -161,6 +161,40 @@ among them. A fresh session on that database with those 23 wires taken away rout
 to 0 violations (5,205 after the first pass, 0 after the seventh). The 1 um neighbour reroute
 of attempt 3 was taken out.
 
+The ECO stage then ran whole on s6 (flow 2a4439f, 4,043 s at 8 threads), its three rounds each
+on its own extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (routed)
+     - Cells added
+     - Nets rerouted (changed cells / off-access)
+     - Router violations, first pass to last
+     - After (rerouted, extracted)
+   * - func SS: slew, setup
+     - 0 slew, 0 capacitance; setup -15.6 ps
+     - 77
+     - 163 / 23
+     - 3,683 to 0
+     - 0 slew, 0 capacitance; setup +22.7 ps
+   * - func FF: hold
+     - hold -0.9 ps
+     - 1
+     - 2 / 9
+     - 57 to 0
+     - hold +5.3 ps
+   * - shift SS and FF: hold
+     - hold -4.9 ps
+     - 11
+     - 22 / 9
+     - 151 to 0
+     - hold +5.3 ps
+
+Fill took 33 s and the final stage 225 s; the final database has 108,874 cells (57.4%
+utilisation).
+
 Mutants
 =======
 
