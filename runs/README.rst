@@ -5,7 +5,7 @@ Flow runs
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
-``signoff run ... --record`` (run s4e, on the ECO'd database of s4) and is not edited by hand.
+``signoff run ... --record`` (now run s6's, flow 2a4439f) and is not edited by hand.
 
 Runs s4 to s4e
 ==============
@@ -171,3 +171,15 @@ Table
      - 0
      - 0 (route_detail)
      - `s5.rst <s5.rst>`__, `s5_clock_tree.rst <s5_clock_tree.rst>`__
+   * - s6
+     - a43f4d3
+     - clean clone, empty build folder: every stage, ECO, fill, final, views, own scripts,
+       whole sign-off run (flow 2a4439f)
+     - 108,874 final
+     - 30,941 (with macros, global route)
+     - +22.7 (sign-off, SS); -15.6 routed before the ECO
+     - 0
+     - +5.3 func FF; -0.34 shift FF (sign-off, 2 endpoints)
+     - 0
+     - 0 router violations (route_detail and each ECO reroute); sign-off drc passes
+     - `s6.rst <s6.rst>`__

@@ -195,6 +195,105 @@ on its own extracted SPEF:
 Fill took 33 s and the final stage 225 s; the final database has 108,874 cells (57.4%
 utilisation).
 
+Own scripts on the final database
+=================================
+
+``make -j 3 signoff THREADS=4 SIGNOFF_FLAGS=--record`` in the clean clone (flow 2a4439f) built
+the views, then ran ``make reports``, ``make fourstate`` and ``make scan-sim`` on the final
+database and SPEF before the sign-off command. From ``clock_ss.rpt``::
+
+    clock        sinks    min ps   mean ps    max ps   skew ps   limit  result
+    clk_core     14561     310.1     323.8     348.3      38.2  350/80     met
+    clk_div2      1728     349.4     385.2     400.2      50.8  420/80     met
+    clk_div4       296     331.0     338.8     362.2      31.2  420/80     met
+
+    crossing              paths     min ps     max ps   worst ps  result
+    clk_core to clk_div2   4790       30.6       84.3       84.3  MISSED
+    clk_div2 to clk_core   7428      -82.0      -20.7       82.0  MISSED
+    clk_core to clk_div4    474       -0.8       28.9       28.9     met
+    clk_div4 to clk_core    166      -32.2       -1.7       32.2     met
+
+    clk_core to clk_div2, skew 84.3 ps
+      launch      311.6 ps  u_core.u_counters.count_link_resets[22]$_SDFFE_PP0P_
+      capture     395.9 ps  u_regs.axi_rdata[22]$_SDFFCE_PN0P_
+    clk_div2 to clk_core, skew -82.0 ps
+      launch      392.6 ps  u_regs.deadline[26]$_SDFFE_PP0P_
+      capture     310.6 ps  u_core.deadline_q[26]$_DFF_P_
+
+At FF every target is met (clk_core 214.1 to 246.2 ps; skews 32.1 / 43.3 / 27.4 ps; crossings
+58.7 / 56.3 / 17.8 / 14.6 ps). Against s5, clk_core's insertion at SS went from 360.8 to
+348.3 ps (the ECO has no skew round any more) and the clk_core to clk_div2 crossing skew from
+75.0 to 84.3 ps: the clk_div2 tree's latest register moved from 380.9 to 400.2 ps. Both worst
+crossings are between the register file on clk_div2 and early clk_core registers (the counters'
+published copies and the deadline copy) at 310 to 312 ps. This is the trade-off of the clock
+root section above: the dividers' own clock buffer closed their clock pin slew, and the crossing
+gap grew. The item is open in signoff/pending (crossing_skew).
+
+The crossing report met every group in both modes at both corners (worst hold 60.7 ps func SS,
+7.0 ps func FF, 48.7 ps shift SS, 9.4 ps shift FF, between the trees; no exception between the
+trees). Its run printed "(none written)" as the reason of func mode's cut of the two divided
+muxes, although func.sdc gives one: the timer writes the one command that names both cells as a
+command per cell, which the script did not match to the SDC line. The script now matches each
+object of such a command and counts an exception or cut without a written reason as a miss
+(commit below; seen to fail on a copy of func.sdc without that comment).
+
+``check_floorplan`` on the routed database: all targets met. The four-state simulation passes
+(24 control outputs known in 1,676 samples); the scan shift simulation of the final netlist
+passes on all 16 chains (1,853 shift cycles). Cell mix: 16,575 flops, 81,450 logic cells,
+7,401 hold buffers, 2,162 port buffers, 792 clock tree cells, 494 other repair buffers;
+utilisation 57.4%; SLVT 0.9% (1,024 of 108,874 cells).
+
+Sign-off run
+============
+
+``signoff run signoff/brotula_vma.toml --record -j 3`` (from ``make signoff``), 6,625 s for its
+longest check (rtl); peak memory of the whole run 42.4 GB (the command's own process 30.4 GB,
+read_slang 14.9 GB). The clone lay outside the folder that holds the specification's lock, so
+the lock check said N/A ("there is no ../shared/lock"); the release run has to be made from a
+checkout beside the lock. Its last line::
+
+    SIGNOFF FAIL brotula_vma (not signed off): 23 passed; failed: rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s5
+     - s6
+   * - rtl
+     - 1,566 RTL registers found no partner
+     - every item proved: 1,101 of 1,101 outputs, 16,643 of 16,643 registers' next states,
+       clocks and resets, 2,484 of 2,484 macro inputs; failed only on the three pending rows
+       that this closes
+   * - clocks
+     - 80.6 ps at TT on the two divider flops
+     - every clock pin within 55.3 ps at TT (16,575 pins), every port skew met; failed only on
+       the two stale pending rows
+   * - electrical
+     - 3 pins over at SS
+     - 0 pins over in every mode and corner (worst 306.2 ps at the div4 mux's A2 at SS);
+       failed only on the two stale pending rows
+   * - slack
+     - setup +6.1 ps, hold +4.9 ps
+     - setup +22.7 ps at SS (u_core.u_watchdog.queue_read[1] to the tracker entry state
+       state[480][2]); func hold +5.3 ps at FF; shift hold at FF -0.34 ps, 2 of 35,472
+       endpoints by 0.59 ps in all, both input ports to clk_div2-tree registers
+       (axi_araddr[6] to u_regs.ar_addr_q[6]); the ECO's shift round read +5.45 ps on that
+       path after its reroute
+   * - ir
+     - 1.14% VDD, 1.29% VSS
+     - 1.14% VDD (7.97 mV at timestamp macro 0), 1.26% VSS (8.81 mV);
+       `drop map <ir_drop_s6.png>`__ (scripts/ir_map.py on the check's own files)
+   * - goals
+     - 5 of 5
+     - 5 of 5 (die 55,987 um2, read return 8 cycles, poison 505 cycles)
+
+drc, lvs, routing, grid, equiv, gatesim (24 of 24), bench (15 of 15), coverage, mutants,
+crossings, exceptions, sdc, constrained, corners, macros, placement, parasitics, power
+(108.95 mW), design, structure and size pass. runs/signoff.csv holds this run's 17 figures.
+So the pending rows that this run made stale are gone, and two items stay open: shift hold at
+FF by 0.34 ps and the crossing skew at SS (84.3 ps).
+
 Mutants
 =======
 

@@ -380,8 +380,17 @@ set reasons [dict create]
 foreach entry [commands_of $sdc] {
   lassign $entry line comment
   if {[lindex [split $line] 0] in $exception_commands} {
-    set key [signature {*}[evaluate $line]]
-    dict set reasons $key [list $line $comment]
+    lassign [evaluate $line] command arguments
+    dict set reasons [signature $command $arguments] [list $line $comment]
+    # The timer writes a command that names several objects as one command per
+    # object (func mode's cut of both divided muxes), so each of them is matched
+    # to the same line and reason too.
+    set objects [lindex $arguments end]
+    if {[llength $objects] > 1 && [regexp {^_[0-9a-f]+_p_\w+$} [lindex $objects 0]]} {
+      foreach object $objects {
+        dict set reasons [signature $command [lreplace $arguments end end [list $object]]] [list $line $comment]
+      }
+    }
   }
 }
 
@@ -492,6 +501,12 @@ foreach entry $between {
 }
 list_exceptions $report "Other exceptions (port paths and paths within one tree)" $other
 list_exceptions $report "Timing arcs cut in the clock network (no path exceptions)" $cuts
+# Every exception and cut carries its written reason in the SDC
+foreach entry [concat $other $cuts] {
+  if {[lindex $entry 1] eq ""} {
+    fail "no written reason in $mode for: [lindex $entry 0]"
+  }
+}
 
 puts $report ""
 if {$failures ne {}} {

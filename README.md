@@ -9,57 +9,59 @@ deadline. The block is one flat level, `brotula_vma`, taken from SystemVerilog t
 at 850 MHz with twelve SRAM macros and three synchronous clocks (clk_core, clk_div2, clk_div4)
 plus scan_clk.
 
-![Layout of run s4e](runs/layout_s4e.png)
+![Layout of run s6](runs/layout_s6.png)
 
-Run s4e, final database (216 x 259.2 um). The twelve SRAM macros are dark boxes and the
+Run s6, final database (216 x 259.2 um). The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off; release 1.0 not made.** The last whole sign-off run (s5, commit 3fb0058,
-RTL a43f4d3) ended SIGNOFF FAIL with 23 checks passed; the table below gives its figures.
-Run s6 rebuilt everything from a clean clone into an empty build folder with the fixes for what
-s5 left open (register names kept through synthesis for the rtl check, the dividers on a clock
-buffer of their own for the clock pin slew, the test_mode buffer left in place, no
-crossing-skew round in the ECO). It routed with no violation (flow 9202d70), but the ECO's first
-round stopped three times in its reroute on one pin without an access point (DRT-1231), so s6
-has no final database, sign-off run or own reports yet; see [runs/s6.rst](runs/s6.rst). Open
-items and their figures are in [signoff/pending](signoff/pending).
+**Not signed off; release 1.0 not made.** Run s6 (flow 2a4439f, RTL a43f4d3) was built from a
+clean clone into an empty build folder, every stage and the ECO included, and judged by a whole
+sign-off run: SIGNOFF FAIL with 23 checks passed. Two items are open: shift hold at FF misses by
+0.34 ps on two input-port paths, and the project's clock report measures 84.3 ps of skew at the
+clk_core to clk_div2 crossing registers at SS against 80. The rtl, clocks and electrical checks
+failed only on pending rows that this run made stale; those rows are gone. Details:
+[runs/s6.rst](runs/s6.rst); open items with their figures: [signoff/pending](signoff/pending).
 
 **RTL freeze: commit a43f4d3.**
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Commit, run | State |
+Figures from run s6 (flow 2a4439f) unless a row says otherwise.
+
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | 3fb0058, s5 | met |
-| Write throughput, cycles per line | 2.0 | 2 | 3fb0058, s5 | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 3fb0058, s5 | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | 3fb0058, s5 | met |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 3fb0058, s5 | met |
-| Setup slack, routed, SS | 0 | +6.1 ps | 3fb0058, s5 | met (s4e: -7.6) |
-| Hold slack, routed, func / shift | 0 | +4.9 ps worst over modes and corners | 3fb0058, s5 | met (s4e: shift -6.0) |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 360.8 / 380.9 / 335.1 ps; 243.5 / 273.4 / 228.3 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | open for clk_core at SS (the ECO's skew buffers) |
-| Skew in each domain at SS and FF | 80 ps | 59.4 / 55.7 / 37.7 ps at SS; 36.5 / 55.3 / 32.0 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 88.4 / 85.3 at SS) |
-| Skew at crossing registers, SS and FF | 80 ps | 75.0 / 72.0 / 14.7 / 26.4 ps at SS; at most 61.7 at FF | 3fb0058, s5, [clock report](runs/s5.rst) | met (s4e: 84.3) |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | 3fb0058, s5, scripts/crossing_report.tcl | met |
-| Clock pin slew at TT | 60 ps | 80.6 ps at the 2 divider flops; the tree's 16,573 other clock pins met | 3fb0058, s5 | open (s4e: 73 pins) |
-| Signal slew | 320 ps | 349 ps at 3 pins at SS (the divided muxes' selects), TT and FF clean | 3fb0058, s5 | open |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.29% VSS | 3fb0058, s5, `signoff` ir, [drop map](runs/ir_drop_s5.png) | met (s4e: 4.40 / 3.92) |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 3fb0058, s5 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes; rtl fails: 1,566 RTL registers found no partner, cause not yet read | 3fb0058, s5 | open |
-| SLVT share of cells | 32% | 1.0% | 3fb0058, s5, scripts/cell_mix.tcl | met |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s5 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI; mutants pass in s5 with four survivors: two are caught by the bench since d3fee60 (hand-applied), two change only conditions that the RTL never reaches ([runs/s6.rst](runs/s6.rst)) | met |
-| Cells at synthesis | 100,000 | 92,981 | 3fb0058, s5 | met |
-| Power at TT, workload | none set | 108.91 mW | 3fb0058, s5 | recorded |
+| Read throughput, cycles per line | 2.0 | 2 | `signoff` goals, s6 | met |
+| Write throughput, cycles per line | 2.0 | 2 | `signoff` goals, s6 | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | `signoff` goals, s6 | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | `signoff` goals, s6 | met |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | `signoff` goals, s6 | met |
+| Setup slack, routed, SS | 0 | +22.7 ps | `signoff` slack, s6 | met |
+| Hold slack, routed, func / shift | 0 | func +5.3 ps (FF); shift -0.34 ps at FF on 2 of 35,472 endpoints (input ports to clk_div2-tree registers), +20.7 ps at SS | `signoff` slack, s6 | open (shift FF) |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.3 / 400.2 / 362.2 ps; 246.2 / 282.5 / 241.9 at FF | [clock report](runs/s6.rst), s6 | met |
+| Skew in each domain at SS and FF | 80 ps | 38.2 / 50.8 / 31.2 ps at SS; 32.1 / 43.3 / 27.4 at FF | [clock report](runs/s6.rst), s6 | met |
+| Skew at crossing registers, SS and FF | 80 ps | 84.3 / 82.0 / 28.9 / 32.2 ps at SS; at most 58.7 at FF | [clock report](runs/s6.rst), s6 | open at SS (s5: 75.0, with the divider clock pin slew open) |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | [crossing report](runs/s6.rst), s6 | met |
+| Clock pin slew at TT | 60 ps | 55.3 ps worst of 16,575 clock pins | `signoff` clocks, s6 | met (s5: 80.6) |
+| Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s6 | met (s5: 3 pins over) |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s6, [drop map](runs/ir_drop_s6.png) | met |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s6 | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass: 16,643 of 16,643 registers and 1,101 of 1,101 outputs proved | `signoff` rtl and equiv, s6 | met (s5: open) |
+| SLVT share of cells | 32% | 0.9% | scripts/cell_mix.tcl, s6 | met |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s6 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI; mutants pass in s6 | met |
+| Cells at synthesis | 100,000 | 93,259 | `signoff` record, s6 | met |
+| Power at TT, workload | none set | 108.95 mW | `signoff` power, s6 | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
-command ran alone on s5; the whole run peaked at 45.4 GB of the machine's 47, the command's own
-process at 30.8 GB and the rtl check's read_slang at 14.8 GB (scripts/mem_peak.sh, which
-`make signoff` runs around it).
+command ran alone after the views and the project's own scripts; the whole run peaked at 42.4 GB
+of the machine's 47, the command's own process at 30.4 GB and the rtl check's read_slang at
+14.9 GB (scripts/mem_peak.sh, which `make signoff` runs around it). Run s6's lock check said
+N/A, since its clone lay away from the specification's lock; the release run is to be made
+from a checkout beside it.
 
 ## Building
 
