@@ -6,8 +6,8 @@ Brotula-VMA integration notes
 side, the persistent-media controller on its east side, and registers, clocks, resets and test
 on its south side. These notes list what the chip top must provide and keep. Port behaviour and
 timing rules are in the interface specification (``interface.rst``). Figures come from the
-routed database of run s4e (RTL 07d0170, the ECO'd route of run s4) and name the run or the
-make target that measured them.
+final database of run s6 (RTL a43f4d3, flow 2a4439f, built from a clean clone) unless a figure
+names another run, and name the make target or check that measured them.
 
 Clocks and phase outputs
 ========================
@@ -38,19 +38,21 @@ SDC, and the clk_core row is in the clock tree arcs of the func Liberty models.
      - FF
      - Run
    * - clk_core registers
-     - 306.6 to 320.2 ps
-     - 212.1 to 219.6 ps
-     - s4e, ``make views``
+     - 312.9 to 326.6 ps
+     - 219.9 to 227.3 ps
+     - s6, ``make views``
    * - clk_div2 registers
-     - 358.4 to 378.4 ps
-     - 243.7 to 254.5 ps
-     - s4e, ``make views``
+     - 370.7 to 391.4 ps
+     - 256.1 to 268.0 ps
+     - s6, ``make views``
    * - clk_div4 registers
-     - 306.2 to 320.4 ps
-     - 201.4 to 208.8 ps
-     - s4e, ``make views``
+     - 327.0 to 341.9 ps
+     - 214.5 to 222.3 ps
+     - s6, ``make views``
 
-The spread of the clk_core sinks was 302 to 338 ps at SS on run s4n (``scripts/clock_report.tcl``).
+The spread of the sinks on run s6 (``scripts/clock_report.tcl``, midway between early and late):
+clk_core 310.1 to 348.3 ps at SS and 214.1 to 246.2 ps at FF, clk_div2 349.4 to 400.2 and
+239.2 to 282.5 ps, clk_div4 331.0 to 362.2 and 214.5 to 241.9 ps.
 
 The media controller and the AXI master run on the top's clk_core and take the divided edges
 from div2_phase and div4_phase. Each phase output is high in the clk_core cycle that ends in a
@@ -66,10 +68,8 @@ Test clock
 The specification now routes the test clock through the core mux alone. In test mode the
 divided clocks' muxes take the core mux's output instead of scan_clk, so scan_clk enters the
 block at one mux and reaches each divided tree from the point of the core tree where its
-divider flop is clocked. Each tree then sees scan_clk as it sees its functional clock. The
-database of run s4e was built before this change (RTL 07d0170), with scan_clk at all three
-muxes, so its shift views will change when the block is rebuilt. The top sees no difference at
-the pins.
+divider flop is clocked. Each tree then sees scan_clk as it sees its functional clock. Run s6 is built
+with it. The top sees no difference at the pins.
 
 Resets
 ======
@@ -202,16 +202,15 @@ top's share is 3% less the block's drop measured from its M9 pins.
      - Left to the top
      - Run
    * - VDD
-     - 4.40%
-     - none
-     - s4n and s4e, sign-off ir check (open item)
+     - 1.14% (7.97 mV, at timestamp macro 0)
+     - 1.86%
+     - s6, sign-off ir check
    * - VSS
-     - 3.92%
-     - none
-     - s4n and s4e, sign-off ir check (open item)
+     - 1.26% (8.81 mV)
+     - 1.74%
+     - s6, sign-off ir check
 
-Both rails are over the whole limit at the tracker's timestamp macros, which one-track M7 straps
-cross. Until the block's grid is widened the top has no share of its own.
+The drop map of run s6 is runs/ir_drop_s6.png (``scripts/ir_map.py`` on the check's own files).
 
 Test
 ====
@@ -226,10 +225,10 @@ synchronizer stay off the chains.
 
    * - Chains
      - Domain
-     - Flops per chain (run s4)
+     - Flops per chain (run s6)
    * - 14
      - clk_core
-     - 1,038 or 1,039
+     - 1,039 or 1,040
    * - 1
      - clk_div2
      - 1,725
@@ -238,7 +237,7 @@ synchronizer stay off the chains.
      - 293
 
 The longest chain sets the shift length, 1,725 cycles of scan_clk plus the tester's overhead
-(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s4n).
+(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s6).
 In shift, test_mode and scan_enable are 1 and the tester drives scan_clk at up to 200 MHz with
 the budgets given above. In capture, scan_enable is 0 with test_mode still 1. test_mode changes
 only while clk_core and scan_clk are both held low, because the test-mode muxes are plain AO22
@@ -348,8 +347,8 @@ slack from the late arrival. A port that is timed flat but has no arc in the mod
 
 The timing part was seen to fail on a copy of the func model at FF whose setup arc of
 m2s_req_valid was raised by 25 ps: two misses at that port (model slack 553.7 ps against
-573.5 ps flat, in both passes). On the views of run s4e it gave the following, in ps (largest
-differences of the model from the flat block, the same in both passes).
+573.5 ps flat, in both passes). On the views of run s6 it passed in every mode and corner, with the following largest
+differences of the model from the flat block, in ps (the same in both passes).
 
 .. list-table::
    :header-rows: 1
@@ -363,40 +362,40 @@ differences of the model from the flat block, the same in both passes).
      - Late-arrival gain in output hold
      - Result
    * - func SS
-     - -8.4
-     - -17.7
-     - -19.1
-     - -33.6
-     - 30.9
-     - 296 misses
+     - -8.2
+     - -1.8
+     - -20.7
+     - -21.0
+     - 32.7
+     - passed
    * - func FF
-     - -4.0
-     - -10.0
-     - -10.1
-     - -19.7
-     - 17.5
+     - -3.9
+     - -1.6
+     - -11.9
+     - -12.0
+     - 19.2
      - passed
    * - shift SS
      - 0.0
-     - -3.6
-     - -14.8
-     - -18.1
-     - 29.0
+     - -3.8
+     - -13.8
+     - -17.6
+     - 30.7
      - passed
    * - shift FF
      - 0.0
      - -2.9
-     - -8.0
-     - -11.3
-     - 18.6
+     - -7.7
+     - -11.1
+     - 17.9
      - passed
 
-The misses in func at SS are the late arrivals of 148 outputs launched on clk_div2 and clk_div4,
-11 to 18 ps below the flat block, whose tables ``flow/views.tcl`` adds (func at FF is 10.0 ps at
-worst, at the limit). Each table point is timed with ``set_load`` after the SPEF is read, and in
-that case this OpenSTA times the port's net without its extracted wire (axi_awready at SS: the
-driver sees 10 fF instead of 15.05 fF and the 11.5 ps of wire to the pin is missing). The
-clk_core outputs, whose tables ``write_timing_model`` builds from the driver's own tables, pass. The late-arrival gain is how much the model's late delay overstates the hold slack
+On run s4e's views func at SS had missed at the late arrivals of 148 outputs launched on
+clk_div2 and clk_div4, 11 to 18 ps below the flat block: each table point was timed with
+``set_load`` after the SPEF was read, and this OpenSTA then times the port's net without its
+extracted wire. ``flow/views.tcl`` now reads the SPEF again at each table point (commit
+69ee4bb), and the worst output arrival difference is -1.8 ps on s6. The late-arrival gain is how
+much the model's late delay overstates the hold slack
 of an output, which the top must cover with its early derate or hold margin.
 
 Estimates and open items
@@ -406,8 +405,8 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The block is not signed off. The last whole sign-off run (s5) left these items open; run s6,
-which carries their fixes, had not finished its sign-off when this was written.
+The block is not signed off. The last whole sign-off run (s6, flow 2a4439f, SIGNOFF FAIL with
+23 checks passed) left these items open (signoff/pending):
 
 .. list-table::
    :header-rows: 1
@@ -415,23 +414,16 @@ which carries their fixes, had not finished its sign-off when this was written.
 
    * - Item
      - Figure
-   * - Register-by-register proof against the RTL
-     - 1,566 RTL registers without a partner (run s5), 1,536 of them tracker entry states whose
-       names synthesis had folded; names are kept since commit 6102958.
-   * - Clock slew at TT
-     - 80.6 ps against 60 at the two divider flops (run s5); on s6 they hang on a clock buffer of
-       their own.
-   * - Electrical slew at SS
-     - 3 pins over 320 ps (run s5), the divided clock muxes' selects at 349 and 346 ps.
-   * - clk_core insertion at SS
-     - 360.8 ps against 350 (run s5, behind the ECO's crossing-skew buffers, a round since
-       taken out).
-   * - Liberty models against flat timing
-     - ``make check-views`` on run s4e missed in func at SS at 148 outputs of the divided clocks
-       (late arrival 11 to 18 ps below the flat block), as described under hand-off views. With
-       the SPEF read at each table point (commit 69ee4bb) the func SS model of run s5's database
-       passes, worst output arrival -2.5 ps. Until s6's views are built, the top budgets those
-       outputs from the port budget table.
+   * - Shift hold at FF
+     - -0.34 ps on 2 of 35,472 endpoints, input ports into clk_div2-tree registers
+       (axi_araddr[6] to u_regs.ar_addr_q[6], media_rd_data[135] to
+       u_media_data.rd_in_data[135]); the top sees it as 0.34 ps less hold margin on those
+       scan-mode input paths until it is repaired.
+   * - Skew at the crossing registers, SS
+     - 84.3 ps clk_core to clk_div2 and 82.0 ps back, against 80 (``scripts/clock_report.tcl``);
+       met at FF (58.7 ps). Every crossing group meets setup and hold in both modes at both
+       corners inside the block, so the top has nothing to add for it.
 
-On s5, IR drop (1.14% VDD, 1.29% VSS), setup (+6.1 ps), hold (+4.9 ps), every skew target and
-the crossing groups were met.
+On s6 the proof against the RTL, clock and signal slew, setup (+22.7 ps at SS), func hold
+(+5.3 ps at FF), insertion delay, skew in each domain, IR drop and the crossing groups were met,
+and ``make check-views`` passed on its views in every mode and corner.

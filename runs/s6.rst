@@ -235,7 +235,7 @@ trees). Its run printed "(none written)" as the reason of func mode's cut of the
 muxes, although func.sdc gives one: the timer writes the one command that names both cells as a
 command per cell, which the script did not match to the SDC line. The script now matches each
 object of such a command and counts an exception or cut without a written reason as a miss
-(commit below; seen to fail on a copy of func.sdc without that comment).
+(commit 964f59a; seen to fail on a copy of func.sdc without that comment).
 
 ``check_floorplan`` on the routed database: all targets met. The four-state simulation passes
 (24 control outputs known in 1,676 samples); the scan shift simulation of the final netlist
@@ -291,6 +291,15 @@ checkout beside the lock. Its last line::
 drc, lvs, routing, grid, equiv, gatesim (24 of 24), bench (15 of 15), coverage, mutants,
 crossings, exceptions, sdc, constrained, corners, macros, placement, parasitics, power
 (108.95 mW), design, structure and size pass. runs/signoff.csv holds this run's 17 figures.
+The shift hold miss was read again outside sign-off: a session at FF alone with the shift SDC
+gives -0.34 ps on this path on the final database and on the ECO stage's output database, with
+the final SPEF and with an extraction of its own (the data arrives at 307.69 ps, the clk_div2
+capture register at 296.7 ps plus 11.4 ps of uncertainty and hold time); with SS and FF loaded
+together, as the shift round loads them, it gives -0.15 ps. The round itself had read +5.45 ps
+after its reroute, on parasitics extracted in the session that had just routed. Its judgement
+therefore reads about 5.6 ps high, more than its 5 ps hold margin; the row in signoff/pending
+gives the next step.
+
 So the pending rows that this run made stale are gone, and two items stay open: shift hold at
 FF by 0.34 ps and the crossing skew at SS (84.3 ps).
 
