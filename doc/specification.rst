@@ -12,7 +12,8 @@ deadline gets a poisoned DRS from the watchdog, and its late media answer is dro
 arrives.
 
 The block is one flat level, ``brotula_vma``, built from RTL to GDS in ASAP7 at 850 MHz. It
-has about 50,000 placed cells and 12 SRAM macros. What is seen at the ports and registers,
+has about 109,000 placed standard cells (the first plan's 50,000 is corrected under Size) and
+12 SRAM macros. What is seen at the ports and registers,
 and every figure that a testbench checks, is given in the interface specification
 (``interface.rst``). This document covers how the block is built.
 
@@ -1132,9 +1133,10 @@ Size
 ====
 
 The first plan estimated 50,000 placed cells. That estimate is corrected: at TRACKER_DEPTH
-512 the block is about 93,000 cells at synthesis and about 109,000 placed standard cells after
-the clock tree, timing repair and hold fixing, without taps and fill. The breakdown below is
-from the final database of run s4e (scripts/cell_mix.tcl groups the cells by role).
+512 the block is about 93,000 cells at synthesis (93,259 on run s6) and about 109,000 placed
+standard cells after the clock tree, timing repair and hold fixing, without taps and fill. The
+breakdown below is from the final database of run s6 (scripts/cell_mix.tcl groups the cells by
+role).
 
 .. list-table::
    :header-rows: 1
@@ -1144,28 +1146,28 @@ from the final database of run s4e (scripts/cell_mix.tcl groups the cells by rol
      - Count
      - Notes
    * - Flops
-     - 16,571
+     - 16,575
      - About 13,000 have an enable, which ASAP7 builds as a flop and a mux cell, so the
        enables add about as many cells again to the logic below. The port registers and the
        512-bit media data registers that cross between clk_core and clk_div2 in both
        directions are among them.
    * - Logic
-     - 81,518
+     - 81,450
      - Everything else from synthesis, enable muxes included, after resizing.
    * - Hold buffers
-     - 7,849
+     - 7,401
      - From the clock tree stage's hold repair and the ECO.
    * - Port buffers
      - 2,162
      - One on each port.
    * - Clock tree
-     - 785
+     - 792
      - Tree, SRAM clock and delay buffers.
    * - Other repair buffers
-     - 456
+     - 494
      - Slew, capacitance and long-wire buffers.
    * - Total
-     - 109,341
+     - 108,874
      - Also 7,049 tap cells and the 12 SRAMs.
 
 The design is neither padded nor cut to a size. Clock gating of the wide registers would remove
