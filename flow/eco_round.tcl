@@ -21,6 +21,19 @@ if {[llength $corners] > 1} {
   read_db $::env(ECO_INPUT)
   read_corner $corners
 }
+# The routed wires are read before the constraints. The constraints take each
+# clock's input and output reference at the register nearest its mean arrival
+# (at_mean_arrival), found when the SDC is read; with no wires loaded the shift
+# round of run s6 took u_clock_reset.div4_rst, 4.4 ps later than the
+# d1_data[26] that sign-off takes on the same database, and so read the port
+# hold paths 4.4 ps better than sign-off (+4.0 against -0.34 ps at FF).
+if {[llength $corners] > 1} {
+  foreach scene $corners {
+    read_spef -corner $scene $::env(ECO_SPEF)
+  }
+} else {
+  read_spef $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
@@ -98,7 +111,6 @@ proc start_edits {} {
   }
 }
 
-read_parasitics $::env(ECO_SPEF)
 foreach check $checks {
  switch -- $check {
  design {
