@@ -306,7 +306,7 @@ is read (sign-off's ``at_mean_arrival``), so with no wires loaded the round took
 u_clock_reset.div4_rst as scan_clk's reference, whose routed arrival at FF is 226.0 ps, where
 sign-off (which reads the SPEF first) takes u_core.u_read_buffer.d1_data[26] at 221.6 ps. A
 session that reads them in the round's order gives +4.04 ps on the path (and the round alone
-at FF on the ECO's output, +4.0 ps). The rounds now read the SPEF first (commit below). Tried on
+at FF on the ECO's output, +4.0 ps). The rounds now read the SPEF first (commit 23c2217). Tried on
 the ECO stage's output database as a shift round at FF alone (outside the flow, a trial only),
 the round then reads -0.3 ps, as sign-off does, before its repair.
 
