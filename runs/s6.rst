@@ -308,7 +308,12 @@ sign-off (which reads the SPEF first) takes u_core.u_read_buffer.d1_data[26] at 
 session that reads them in the round's order gives +4.04 ps on the path (and the round alone
 at FF on the ECO's output, +4.0 ps). The rounds now read the SPEF first (commit 23c2217). Tried on
 the ECO stage's output database as a shift round at FF alone (outside the flow, a trial only),
-the round then reads -0.3 ps, as sign-off does, before its repair.
+the round then reads -0.3 ps, as sign-off does, before its repair. It added 36 cells,
+rerouted to 0 violations (315 after the first pass) and read +5.0 ps after. A session of its
+own on that trial database, with a fresh extraction read before the SDC as sign-off reads them,
+takes d1_data[26] as the reference and gives shift hold +5.03 ps at FF (worst
+u_media_data.rd_in_data[434]). The flow's ECO stage with this fix has not yet been rerun, and no
+sign-off run has judged it.
 
 So the pending rows that this run made stale are gone, and two items stay open: shift hold at
 FF by 0.34 ps and the crossing skew at SS (84.3 ps).
