@@ -63,7 +63,7 @@ inputs_place_detail := $(BUILD)/scan_stitch/$(TOP).odb $(FUNC_SDC) $(FLOW_DIR)/s
 inputs_cts := $(BUILD)/place_detail/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl cts.tcl hold_repair.tcl corner.tcl)
 inputs_route_global := $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl route_global.tcl)
 inputs_route_detail := $(BUILD)/route_global/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_detail.tcl
-inputs_eco := $(BUILD)/route_detail/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl corner.tcl eco.tcl eco_round.tcl eco_access.tcl eco_extract.tcl)
+inputs_eco := $(BUILD)/route_detail/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl corner.tcl clock_latency.tcl eco.tcl eco_round.tcl eco_access.tcl eco_extract.tcl)
 inputs_fill := $(BUILD)/eco/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
 inputs_final := $(BUILD)/fill/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl final.tcl)
 

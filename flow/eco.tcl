@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 # Three rounds, each in a session of its own, on parasitics extracted from the
 # routed wires, each with one reroute for all its edits:
-# - func at SS alone: slew and capacitance, then setup;
+# - func at SS alone: slew and capacitance, crossing skew, then setup;
 # - func at FF alone: hold. With both corners in one session a divided clock
 #   takes the other corner's latency up to its divider, which reads its paths
 #   wrongly by 30 to 100 ps;
@@ -9,14 +9,16 @@
 #   mode, so the corners do not mix.
 # A round that finds nothing to mend passes the database on unchanged. Each
 # round reads a SPEF extracted from its input in a session of its own.
-# A crossing-skew round, which clocked clk_core crossing registers later, was
-# taken out after run s5: the tree met the crossing target routed (78.0 ps
-# against 80), and its buffers took clk_core's insertion to 360.8 ps at SS
-# against 350.
+# The crossing-skew edit clocks early clk_core crossing registers later. It was
+# taken out after run s5, where the tree met the crossing target routed and the
+# edit's buffers took clk_core's insertion to 360.8 ps at SS against 350. It is
+# back, bounded by that limit, since run s6's tree (the dividers on a clock
+# buffer of their own) left 84.3 ps at the clk_core to clk_div2 crossings with
+# the early clk_core crossing registers at 310 ps and clk_core's latest at 348.3.
 set input $::env(STAGE_INPUT)
 set outputs {}
 foreach {mode corners checks} {
-  func ss {design setup}
+  func ss {design skew setup}
   func ff {hold}
   shift {ss ff} {hold}
 } {

@@ -1,9 +1,10 @@
 # One ECO round: one mode, its corners, and one or more edits in order
 # ECO_CORNER is a corner or a list of corners; several are loaded together
 # only where no generated clock mixes them (shift mode). ECO_CHECK lists the
-# edits: design (slew and capacitance repair), setup, hold. The round's edits
-# share one reroute.
+# edits: design (slew and capacitance repair), skew (crossing registers),
+# setup, hold. The round's edits share one reroute.
 source $::env(FLOW_DIR)/corner.tcl
+source $::env(FLOW_DIR)/clock_latency.tcl
 source $::env(FLOW_DIR)/eco_access.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners $::env(ECO_CORNER)
@@ -97,6 +98,72 @@ proc save_round {} {
   write_db $::env(ECO_OUTPUT)
 }
 
+# Crossing skew, capture latency less launch latency, of every register path
+# between clk_core and a divided clock, as a list of launch, capture, from,
+# to and skew
+proc crossing_skews {} {
+  sta::worst_slack_cmd max
+  set latencies [dict create]
+  foreach clock {clk_core clk_div2 clk_div4} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set value [latency $pin $clock]
+      if {$value ne ""} {
+        dict set latencies [get_full_name [get_cells -of_objects $pin]] $value
+      }
+    }
+  }
+  # The macros' clock pins are crossing ends too, as in scripts/clock_report.tcl;
+  # all_registers leaves them out, since their views have no flop group. On
+  # run s3 the round read 60.3 ps without them where the report read 81.8.
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set clocks [get_name [get_property $pin clocks]]
+    if {[llength $clocks] == 1} {
+      set value [latency $pin $clocks]
+      if {$value ne ""} {
+        dict set latencies [$inst getName] $value
+      }
+    }
+  }
+  set ::crossing_latencies $latencies
+  set skews {}
+  foreach divided {clk_div2 clk_div4} {
+    foreach {from to} [list clk_core $divided $divided clk_core] {
+      foreach path_side {max min} {
+        foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_side \
+                            -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+          set capture [get_full_name [get_cells -of_objects [$path_end pin]]]
+          set launch ""
+          foreach pin [[$path_end path] pins] {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $latencies $inst] && $inst ne $capture} {
+              set launch $inst
+              break
+            }
+          }
+          if {$launch eq "" || ![dict exists $latencies $capture]} {
+            continue
+          }
+          set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+          lappend skews [list $launch $capture $from $to $skew]
+        }
+      }
+    }
+  }
+  return $skews
+}
+
+proc worst_crossing_skew {skews} {
+  set worst 0.0
+  foreach entry $skews {
+    set worst [expr {max($worst, abs([lindex $entry 4]))}]
+  }
+  return $worst
+}
+
 # Cells as they stand before an edit
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -177,6 +244,100 @@ foreach check $checks {
     close $handle
     incr far_index
   }
+ }
+ skew {
+    # Crossing registers
+    # A clk_core register that sees a divided clock more than the aim after it
+    # at a crossing is clocked later by a buffer on its clock pin, one buffer for
+    # the registers of each leaf net. The move is kept within what the
+    # register's other crossings allow. The aim leaves 6 ps of the 80 ps target
+    # for the new wires, and the move is taken as the buffer's delay at SS with
+    # a light load.
+    # The move is also bounded by clk_core's insertion limit of 350 ps at SS
+    # (the specification's clock tree table), less 10 ps for the new wires: on
+    # run s5 this round had no such bound, and its buffers took clk_core's
+    # latest register to 360.8 ps. On run s6 the early crossing registers sat
+    # at 310 to 312 ps and the latest clk_core register at 348.3 ps.
+    set aim 74.0
+    set delay_cell BUFx2_ASAP7_75t_R
+    set cell_delay 20.0
+    set insertion_bound 340.0
+    set skews [crossing_skews]
+    set handle [open $::report a]
+    puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+    close $handle
+    set wanted [dict create]
+    set room [dict create]
+    foreach entry $skews {
+      lassign $entry launch capture from to skew
+      if {$from eq "clk_core"} {
+        set core $launch
+        dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $skew + $aim)}]
+        if {$skew > $aim} {
+          dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], $skew - $aim)}]
+        }
+      } else {
+        set core $capture
+        dict set room $core [expr {min([expr {[dict exists $room $core] ? [dict get $room $core] : 1e9}], $aim - $skew)}]
+        if {$skew < -$aim} {
+          dict set wanted $core [expr {max([expr {[dict exists $wanted $core] ? [dict get $wanted $core] : 0.0}], -$aim - $skew)}]
+        }
+      }
+    }
+    set groups [dict create]
+    dict for {core amount} $wanted {
+      if {[dict get $room $core] < max($amount, $cell_delay)} {
+        puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
+        continue
+      }
+      set latency [dict get $::crossing_latencies $core]
+      if {$latency + $cell_delay > $insertion_bound} {
+        puts [format "eco skew: %s wants %.1f ps later but sits at %.1f ps, bound %.1f" $core $amount $latency $insertion_bound]
+        set handle [open $report a]
+        puts $handle [format "not moved: %s at %.1f ps wants %.1f ps, over the %.1f ps bound" $core $latency $amount $insertion_bound]
+        close $handle
+        continue
+      }
+      # Brackets in a register's name are a character class to get_pins, so
+      # they are escaped; on run s4 the unescaped lookup found only the one
+      # register without a bus index.
+      set escaped [string map {[ \\[ ] \\]} $core]
+      set pin [get_pins -quiet $escaped/CLK]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet $escaped/clk]
+      }
+      if {[llength $pin] != 1} {
+        error "eco skew: no single clock pin on $core"
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend groups $net $pin
+    }
+    if {[dict size $groups] == 0} {
+      puts "eco skew: no crossing register to move"
+    } else {
+      start_edits
+    }
+    set index 0
+    dict for {net pins} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+        -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
+      # insert_buffer numbers the new net's name, so it is found from a load.
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      set handle [open $report a]
+      puts $handle "crossing_skew_buffer_$index on $net: [llength $pins] clock pins"
+      close $handle
+      incr index
+    }
  }
  setup -
  hold {
@@ -290,6 +451,12 @@ foreach check $checks {
   switch -- $check {
     design {
       report_slew "repaired"
+    }
+    skew {
+      set skews [crossing_skews]
+      set handle [open $report a]
+      puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+      close $handle
     }
     setup - hold {
       judge "repaired" [dict get {setup max hold min} $check]
