@@ -254,14 +254,16 @@ foreach check $checks {
     # for the new wires, and the move is taken as the buffer's delay at SS with
     # a light load.
     # The move is also bounded by clk_core's insertion limit of 350 ps at SS
-    # (the specification's clock tree table), less 10 ps for the new wires: on
+    # (the specification's clock tree table), less 5 ps for the new wires: on
     # run s5 this round had no such bound, and its buffers took clk_core's
     # latest register to 360.8 ps. On run s6 the early crossing registers sat
-    # at 310 to 312 ps and the latest clk_core register at 348.3 ps.
+    # at 310 to 312 ps and the latest clk_core register at 348.3 ps. A bound
+    # of 340 ps left 103 registers at 320 to 323 ps unmoved on run s7's route,
+    # each at most 5.5 ps past the aim, so 79.5 ps before any wire.
     set aim 74.0
     set delay_cell BUFx2_ASAP7_75t_R
     set cell_delay 20.0
-    set insertion_bound 340.0
+    set insertion_bound 345.0
     set skews [crossing_skews]
     set handle [open $::report a]
     puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
@@ -454,8 +456,16 @@ foreach check $checks {
     }
     skew {
       set skews [crossing_skews]
+      set latest 0.0
+      foreach pin [all_registers -clock clk_core -clock_pins] {
+        set value [latency $pin clk_core]
+        if {$value ne "" && $value > $latest} {
+          set latest $value
+        }
+      }
       set handle [open $report a]
-      puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
+      puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths; latest clk_core register %.1f ps" \
+                      [worst_crossing_skew $skews] $corner [llength $skews] $latest]
       close $handle
     }
     setup - hold {
