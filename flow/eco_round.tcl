@@ -248,22 +248,42 @@ foreach check $checks {
  skew {
     # Crossing registers
     # A clk_core register that sees a divided clock more than the aim after it
-    # at a crossing is clocked later by a buffer on its clock pin, one buffer for
-    # the registers of each leaf net. The move is kept within what the
-    # register's other crossings allow. The aim leaves 6 ps of the 80 ps target
-    # for the new wires, and the move is taken as the buffer's delay at SS with
-    # a light load.
-    # The move is also bounded by clk_core's insertion limit of 350 ps at SS
-    # (the specification's clock tree table), less 5 ps for the new wires: on
-    # run s5 this round had no such bound, and its buffers took clk_core's
-    # latest register to 360.8 ps. On run s6 the early crossing registers sat
-    # at 310 to 312 ps and the latest clk_core register at 348.3 ps. A bound
-    # of 340 ps left 103 registers at 320 to 323 ps unmoved on run s7's route,
-    # each at most 5.5 ps past the aim, so 79.5 ps before any wire.
+    # at a crossing is clocked later by a buffer on its clock pin, one buffer
+    # for the registers of each leaf net (at most 16 clock pins a buffer). The
+    # move is kept within what the register's other crossings allow, and
+    # within clk_core's insertion limit of 350 ps at SS (the specification's
+    # clock tree table) less 5 ps. The aim leaves 6 ps of the 80 ps target for
+    # the new wires.
+    # Run s5 had no insertion bound, and its buffers took clk_core's latest
+    # register to 360.8 ps. A first try on run s7's route took each move as a
+    # fixed 20 ps of a BUFx2_R: the routed moves were 28 ps for one clock pin,
+    # 40 to 50 for 12 and 65 to 85 for 22 to 30, so the latest clk_core
+    # register reached 395.7 ps. The buffer is now a BUFx6f_SL, whose delay
+    # depends little on its load, and its move is estimated from its load:
+    # 16 ps plus 0.75 ps per fF at SS (the kit's table for a 10 to 20 ps input
+    # slew), the load being 0.6 fF a clock pin and 0.15 fF per um of the
+    # group's half perimeter plus the distance to its centre.
     set aim 74.0
-    set delay_cell BUFx2_ASAP7_75t_R
-    set cell_delay 20.0
+    set delay_cell BUFx6f_ASAP7_75t_SL
     set insertion_bound 345.0
+    set group_limit 16
+    set dbu [$block getDbUnitsPerMicron]
+    proc pin_xy {pin} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+    proc group_delay {pins} {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set load [expr {0.6 * [llength $pins] + 0.15 * 1.5 * $perimeter}]
+      return [expr {16.0 + 0.75 * $load}]
+    }
     set skews [crossing_skews]
     set handle [open $::report a]
     puts $handle [format "routed: worst crossing skew %.1f ps at %s over %d paths" [worst_crossing_skew $skews] $corner [llength $skews]]
@@ -286,20 +306,9 @@ foreach check $checks {
         }
       }
     }
-    set groups [dict create]
+    # Registers wanted later, by leaf net
+    set by_net [dict create]
     dict for {core amount} $wanted {
-      if {[dict get $room $core] < max($amount, $cell_delay)} {
-        puts [format "eco skew: %s wants %.1f ps later but its other crossings allow %.1f" $core $amount [dict get $room $core]]
-        continue
-      }
-      set latency [dict get $::crossing_latencies $core]
-      if {$latency + $cell_delay > $insertion_bound} {
-        puts [format "eco skew: %s wants %.1f ps later but sits at %.1f ps, bound %.1f" $core $amount $latency $insertion_bound]
-        set handle [open $report a]
-        puts $handle [format "not moved: %s at %.1f ps wants %.1f ps, over the %.1f ps bound" $core $latency $amount $insertion_bound]
-        close $handle
-        continue
-      }
       # Brackets in a register's name are a character class to get_pins, so
       # they are escaped; on run s4 the unescaped lookup found only the one
       # register without a bus index.
@@ -311,32 +320,82 @@ foreach check $checks {
       if {[llength $pin] != 1} {
         error "eco skew: no single clock pin on $core"
       }
-      set net [get_full_name [get_nets -of_objects $pin]]
-      dict lappend groups $net $pin
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [list $core $pin]
     }
-    if {[dict size $groups] == 0} {
+    # Groups of at most group_limit pins, split along x; a register whose
+    # move would break its bound or its room leaves its group
+    set groups {}
+    dict for {net members} $by_net {
+      set members [lsort -real -index 0 [lmap member $members {
+        list [lindex [pin_xy [lindex $member 1]] 0] {*}$member
+      }]]
+      set count [expr {int(ceil([llength $members] / double($group_limit)))}]
+      set size [expr {int(ceil([llength $members] / double($count)))}]
+      for {set start 0} {$start < [llength $members]} {incr start $size} {
+        set part [lrange $members $start [expr {$start + $size - 1}]]
+        for {set pass 0} {$pass < 3 && $part ne {}} {incr pass} {
+          set delay [group_delay [lmap member $part {lindex $member 2}]]
+          set kept {}
+          foreach member $part {
+            lassign $member x core pin
+            set latency [dict get $::crossing_latencies $core]
+            if {$latency + $delay > $insertion_bound || [dict get $room $core] < max([dict get $wanted $core], $delay)} {
+              continue
+            }
+            lappend kept $member
+          }
+          if {[llength $kept] == [llength $part]} {
+            break
+          }
+          set part $kept
+        }
+        if {$part eq {}} {
+          continue
+        }
+        lappend groups [list $net $delay [lmap member $part {lindex $member 2}]]
+      }
+    }
+    # What stays where it is, with its reason
+    set moved [dict create]
+    foreach group $groups {
+      foreach pin [lindex $group 2] {
+        dict set moved [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set handle [open $report a]
+    dict for {core amount} $wanted {
+      if {![dict exists $moved $core]} {
+        puts $handle [format "not moved: %s at %.1f ps wants %.1f ps, room %.1f ps, bound %.1f ps" $core \
+                        [dict get $::crossing_latencies $core] $amount [dict get $room $core] $insertion_bound]
+      }
+    }
+    close $handle
+    if {$groups eq {}} {
       puts "eco skew: no crossing register to move"
     } else {
       start_edits
     }
     set index 0
-    dict for {net pins} $groups {
+    foreach group $groups {
+      lassign $group net delay pins
       set x 0.0
       set y 0.0
       foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        lassign [pin_xy $pin] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
       }
-      set dbu [$block getDbUnitsPerMicron]
-      set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+      set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+      set before_latency [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin clk_core}]]
       insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
         -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
       # insert_buffer numbers the new net's name, so it is found from a load.
       [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      # The new net has no wire yet, so the timer's move is a floor
+      set after_latency [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin clk_core}]]
       set handle [open $report a]
-      puts $handle "crossing_skew_buffer_$index on $net: [llength $pins] clock pins"
+      puts $handle [format "crossing_skew_buffer_%d on %s: %d clock pins, estimated move %.1f ps, timed without wire %.1f ps, latest %.1f ps" \
+                      $index $net [llength $pins] $delay [expr {$after_latency - $before_latency}] $after_latency]
       close $handle
       incr index
     }
