@@ -129,27 +129,55 @@ proc crossing_skews {} {
     }
   }
   set ::crossing_latencies $latencies
+  # The timer finds the crossing endpoints; the launch registers of each are
+  # its whole fan-in cone's start registers in the other clock, as in
+  # scripts/clock_report.tcl. With the four worst paths of each endpoint,
+  # taken until run s7, the round never saw the counters that feed the
+  # register file's read data, and the worst pair stayed at 85.4 ps after it.
+  set domain_of [dict create]
+  foreach clock {clk_core clk_div2 clk_div4} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set domain_of [get_full_name [get_cells -of_objects $pin]] $clock
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins [$inst getName]/clk]
+      set clocks [get_name [get_property $pin clocks]]
+      if {[llength $clocks] == 1} {
+        dict set domain_of [$inst getName] $clocks
+      }
+    }
+  }
   set skews {}
   foreach divided {clk_div2 clk_div4} {
     foreach {from to} [list clk_core $divided $divided clk_core] {
+      set endpoints [dict create]
       foreach path_side {max min} {
         foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_side \
-                            -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+                            -group_path_count 100000 -endpoint_path_count 1] {
           set capture [get_full_name [get_cells -of_objects [$path_end pin]]]
-          set launch ""
-          foreach pin [[$path_end path] pins] {
-            set inst [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $latencies $inst] && $inst ne $capture} {
-              set launch $inst
-              break
-            }
+          if {[dict exists $latencies $capture]} {
+            dict set endpoints [get_full_name [$path_end pin]] [list [$path_end pin] $capture]
           }
-          if {$launch eq "" || ![dict exists $latencies $capture]} {
+        }
+      }
+      set pairs [dict create]
+      dict for {name entry} $endpoints {
+        lassign $entry pin capture
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          set launch [get_full_name [get_cells -of_objects $start]]
+          if {$launch eq $capture || ![dict exists $latencies $launch]
+              || ![dict exists $domain_of $launch] || [dict get $domain_of $launch] ne $from} {
             continue
           }
-          set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
-          lappend skews [list $launch $capture $from $to $skew]
+          dict set pairs "$launch $capture" 1
         }
+      }
+      foreach key [dict keys $pairs] {
+        lassign $key launch capture
+        set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+        lappend skews [list $launch $capture $from $to $skew]
       }
     }
   }
@@ -376,6 +404,7 @@ foreach check $checks {
       start_edits
     }
     set index 0
+    set inserted {}
     foreach group $groups {
       lassign $group net delay pins
       set x 0.0
@@ -386,19 +415,31 @@ foreach check $checks {
         set y [expr {$y + $py}]
       }
       set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-      set before_latency [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin clk_core}]]
       insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
         -buffer_name crossing_skew_buffer_$index -net_name crossing_skew_clock_$index
       # insert_buffer numbers the new net's name, so it is found from a load.
       [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      # The new net has no wire yet, so the timer's move is a floor
-      set after_latency [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin clk_core}]]
-      set handle [open $report a]
-      puts $handle [format "crossing_skew_buffer_%d on %s: %d clock pins, estimated move %.1f ps, timed without wire %.1f ps, latest %.1f ps" \
-                      $index $net [llength $pins] $delay [expr {$after_latency - $before_latency}] $after_latency]
-      close $handle
+      lappend inserted [list $index $net $pins $delay]
       incr index
     }
+    # The new nets have no wire yet, so the timer's moves are a floor
+    if {$index > 0} {
+      sta::worst_slack_cmd max
+    }
+    set handle [open $report a]
+    foreach entry $inserted {
+      lassign $entry number net pins delay
+      set before_latency 0.0
+      set after_latency 0.0
+      foreach pin $pins {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set before_latency [expr {max($before_latency, [dict get $::crossing_latencies $name])}]
+        set after_latency [expr {max($after_latency, [latency $pin clk_core])}]
+      }
+      puts $handle [format "crossing_skew_buffer_%d on %s: %d clock pins, estimated move %.1f ps, timed without wire %.1f ps, latest %.1f ps" \
+                      $number $net [llength $pins] $delay [expr {$after_latency - $before_latency}] $after_latency]
+    }
+    close $handle
  }
  setup -
  hold {

@@ -247,7 +247,13 @@ foreach inst [lsort $macro_names] {
 # Skew at crossing registers
 # Every register-to-register path between clk_core and a divided clock, in
 # either direction, is taken with its launch and capture registers. Its skew
-# is the capture latency less the launch latency.
+# is the capture latency less the launch latency. The timer finds the
+# crossing endpoints; the launch registers of each are its whole fan-in
+# cone's start registers in the other clock. On run s7 the four worst paths
+# of each endpoint, taken until then, left out the launch register of the
+# worst pair: a read-data register of the register file fans in from every
+# counter, and the paths the timer ranks first by slack are not the ones
+# with the earliest launch clock.
 proc register_of {pin} {
   set inst [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $::latencies $inst]} {
@@ -255,35 +261,48 @@ proc register_of {pin} {
   }
   return ""
 }
+set domain_of [dict create]
+dict for {clock members} $sinks {
+  dict for {inst pin} $members {
+    dict set domain_of $inst $clock
+  }
+}
 puts $report ""
 puts $report "Skew at the crossing registers, capture latency less launch latency"
 puts $report ""
-puts $report [format "%-20s %6s %10s %10s %10s %7s" crossing paths "min ps" "max ps" "worst ps" result]
+puts $report [format "%-20s %6s %10s %10s %10s %7s" crossing pairs "min ps" "max ps" "worst ps" result]
 set worst_paths {}
 foreach divided {clk_div2 clk_div4} {
   foreach {from to} [list clk_core $divided $divided clk_core] {
     set skews {}
     set worst_path {}
+    set endpoints [dict create]
     foreach side {max min} {
       foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-                          -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+                          -group_path_count 100000 -endpoint_path_count 1] {
         set capture [register_of [$path_end pin]]
-        set launch ""
-        foreach pin [[$path_end path] pins] {
-          set inst [register_of $pin]
-          if {$inst ne "" && $inst ne $capture} {
-            set launch $inst
-            break
-          }
+        if {$capture ne ""} {
+          dict set endpoints [get_full_name [$path_end pin]] [list [$path_end pin] $capture]
         }
-        if {$launch eq "" || $capture eq ""} {
+      }
+    }
+    set pairs [dict create]
+    dict for {name entry} $endpoints {
+      lassign $entry pin capture
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        set launch [register_of $start]
+        if {$launch eq "" || $launch eq $capture || [dict get $domain_of $launch] ne $from} {
           continue
         }
-        set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
-        lappend skews $skew
-        if {$worst_path eq {} || abs($skew) > abs([lindex $worst_path 0])} {
-          set worst_path [list $skew $launch $capture]
-        }
+        dict set pairs "$launch $capture" [list $launch $capture]
+      }
+    }
+    dict for {key pair} $pairs {
+      lassign $pair launch capture
+      set skew [expr {[dict get $latencies $capture] - [dict get $latencies $launch]}]
+      lappend skews $skew
+      if {$worst_path eq {} || abs($skew) > abs([lindex $worst_path 0])} {
+        set worst_path [list $skew $launch $capture]
       }
     }
     if {$skews eq {}} {
