@@ -183,3 +183,16 @@ Table
      - 0
      - 0 router violations (route_detail and each ECO reroute); sign-off drc passes
      - `s6.rst <s6.rst>`__
+   * - s7
+     - a43f4d3
+     - clean clone of 75cb390 on a new machine, empty build folder, every stage through detailed
+       routing at 8 threads (each figure as s6's); then the ECO from a copy of that build
+       folder with the bounded crossing-skew edit (b4af9e4); no fill, final or sign-off run
+     - 102,104 after the tree stage
+     - as s6
+     - +22.9 (ECO func SS round, extracted); -15.6 routed before the ECO
+     - 0
+     - +1.5 func FF (ECO round, routed); shift: see s7.rst
+     - 0
+     - 0 router violations (route_detail and each ECO reroute)
+     - `s7.rst <s7.rst>`__

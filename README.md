@@ -18,13 +18,15 @@ every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off; release 1.0 not made.** Run s6 (flow 2a4439f, RTL a43f4d3) was built from a
-clean clone into an empty build folder, every stage and the ECO included, and judged by a whole
-sign-off run: SIGNOFF FAIL with 23 checks passed. Two items are open: shift hold at FF misses by
-0.34 ps on two input-port paths, and the project's clock report measures 84.3 ps of skew at the
-clk_core to clk_div2 crossing registers at SS against 80. The rtl, clocks and electrical checks
-failed only on pending rows that this run made stale; those rows are gone. Details:
-[runs/s6.rst](runs/s6.rst); open items with their figures: [signoff/pending](signoff/pending).
+**Not signed off; release 1.0 not made.** The last whole sign-off run is run s6 (flow 2a4439f,
+RTL a43f4d3), built from a clean clone into an empty build folder: SIGNOFF FAIL with 23 checks
+passed, and two items open: shift hold at FF misses by 0.34 ps on two input-port paths, and the
+project's clock report measures 84.3 ps of skew at the clk_core to clk_div2 crossing registers at
+SS against 80. Run s7 rebuilt the flow on a new machine and reproduced s6 through detailed
+routing; its ECO carries the fixes for both items, which are not yet judged by a sign-off run
+(the flow and sign-off together take about 9 hours on this machine). Details:
+[runs/s6.rst](runs/s6.rst), [runs/s7.rst](runs/s7.rst); open items with their figures:
+[signoff/pending](signoff/pending).
 
 **RTL freeze: commit a43f4d3.**
 
@@ -43,7 +45,7 @@ Figures from run s6 (flow 2a4439f) unless a row says otherwise.
 | Hold slack, routed, func / shift | 0 | func +5.3 ps (FF); shift -0.34 ps at FF on 2 of 35,472 endpoints (input ports to clk_div2-tree registers), +20.7 ps at SS | `signoff` slack, s6 | open (shift FF) |
 | Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.3 / 400.2 / 362.2 ps; 246.2 / 282.5 / 241.9 at FF | [clock report](runs/s6.rst), s6 | met |
 | Skew in each domain at SS and FF | 80 ps | 38.2 / 50.8 / 31.2 ps at SS; 32.1 / 43.3 / 27.4 at FF | [clock report](runs/s6.rst), s6 | met |
-| Skew at crossing registers, SS and FF | 80 ps | 84.3 / 82.0 / 28.9 / 32.2 ps at SS; at most 58.7 at FF | [clock report](runs/s6.rst), s6 | open at SS (s5: 75.0, with the divider clock pin slew open) |
+| Skew at crossing registers, SS and FF | 80 ps | 84.3 / 82.0 / 28.9 / 32.2 ps at SS; at most 58.7 at FF | [clock report](runs/s6.rst), s6 | open at SS (s5: 75.0, with the divider clock pin slew open). These figures take four paths an endpoint; with every launch register of each endpoint the report reads 86.4 ps at SS on s7's first ECO round ([runs/s7.rst](runs/s7.rst)) |
 | Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | [crossing report](runs/s6.rst), s6 | met |
 | Clock pin slew at TT | 60 ps | 55.3 ps worst of 16,575 clock pins | `signoff` clocks, s6 | met (s5: 80.6) |
 | Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s6 | met (s5: 3 pins over) |
@@ -75,7 +77,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (about 14 minutes at 8 threads): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (14 to 20 minutes at 8 threads; CI's runs at the last two landings took 767 and 1,194 s): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command |
