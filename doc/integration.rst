@@ -421,7 +421,9 @@ The block is not signed off. The last whole sign-off run (s6, flow 2a4439f, SIGN
        scan-mode input paths until it is repaired.
    * - Skew at the crossing registers, SS
      - 84.3 ps clk_core to clk_div2 and 82.0 ps back, against 80 (``scripts/clock_report.tcl``);
-       met at FF (58.7 ps). Every crossing group meets setup and hold in both modes at both
+       met at FF (58.7 ps). These s6 figures take the four worst paths of each crossing
+       endpoint; with every launch register the report reads 86.4 ps at SS on run s7's first
+       ECO round (runs/s7.rst). Every crossing group meets setup and hold in both modes at both
        corners inside the block, so the top has nothing to add for it.
 
 On s6 the proof against the RTL, clock and signal slew, setup (+22.7 ps at SS), func hold
