@@ -148,3 +148,27 @@ The func FF round read hold +1.5 ps on the routed wires and had nothing to mend.
 registers of the register file (``axi_araddr[5]`` to ``u_regs.ar_addr_q[5]``), the paths that
 sign-off failed on s6 and that s6's round, with its constraints read before its wires, had
 judged 4.4 ps too well. It added 62 cells.
+After its reroute (6 router violations after the first pass, 0 at the end) and a fresh
+extraction the round read hold +5.1 ps at SS and FF:
+
+::
+
+    routed: hold WNS -10.0 ps at ss/ff
+    repaired: hold WNS 5.1 ps at ss/ff
+
+The fix of the reference register (commit 23c2217) is thus in force in the round; whether
+sign-off reads the same is not yet known.
+
+Open
+====
+
+- No fill, final or sign-off run was made from s7's ECO: the whole run of issue 9 (flow about
+  5.3 hours and the sign-off command about 3.7 hours at this machine's speed) does not fit in one
+  working session here. The release run needs a faster path: more threads for detailed routing
+  and the ECO's reroutes, pinned for every later run, and fewer reroutes in the ECO (its three
+  rounds each rerun the router's first passes over the whole die).
+- The crossing-skew edit with complete pairs (commit 128680c) is not yet run. With it the
+  counters feeding the register file's read data (309.5 to 315 ps) are to move by about 16 to
+  24 ps, within the 345 ps bound.
+- The clock tree stage's crossing estimate (``flow/cts.tcl``) takes one path an endpoint; it
+  only reports, and was left as it is.
