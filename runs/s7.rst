@@ -159,8 +159,17 @@ extraction the round read hold +5.1 ps at SS and FF:
 The fix of the reference register (commit 23c2217) is thus in force in the round; whether
 sign-off reads the same is not yet known.
 
+The ECO stage itself then ended with an error (make: Error 1) after its third round had written
+its database, its report and its last log line (the judgement above): the stage's own log is
+empty and nothing was printed on the terminal, so the stage's script did not get to move the
+round's database into place. A session that loads the shift round's corners and SPEF and exits
+returns 0, and no memory kill was logged. The cause is not found; s6's ECO stage ran the same
+rounds through to the end.
+
 Open
 ====
+
+- The ECO stage's end error above, which would stop a release run at that point.
 
 - No fill, final or sign-off run was made from s7's ECO: the whole run of issue 9 (flow about
   5.3 hours and the sign-off command about 3.7 hours at this machine's speed) does not fit in one
