@@ -102,8 +102,8 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha
 	@echo "$*: $(@D)/$*.log"
 	@start=$$SECONDS; STAGE_INPUT=$(stage_input_$*) STAGE_OUTPUT=$@ REPORT_DIR=$(@D) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(@D)/$*.log $(FLOW_DIR)/$*.tcl > /dev/null \
-	  || { tail -n 20 $(@D)/$*.log; exit 1; }; \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(@D)/$*.log $(FLOW_DIR)/$*.tcl > $(@D)/$*.console 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; tail -n 5 $(@D)/$*.console; exit 1; }; \
 	  echo "$* $$((SECONDS - start)) s" > $(@D)/runtime.txt
 
 # GDS by KLayout from the final DEF and the kit's cell layouts

@@ -15,6 +15,46 @@
 # back, bounded by that limit, since run s6's tree (the dividers on a clock
 # buffer of their own) left 84.3 ps at the clk_core to clk_div2 crossings with
 # the early clk_core crossing registers at 310 ps and clk_core's latest at 348.3.
+# Each session's console goes to a file of its own: openroad prints a Tcl
+# error of its script on the console, not in its log. On run s7 the stage
+# ended with an error after the shift round's last log line, and the cause
+# was lost with the console. A session that ends with an error or a signal
+# stops the stage, and the stage log names the session, its exit status and
+# the last lines of its console.
+# A round session that fails after its report's last line reads "round
+# complete" has written its database and report; the failure came in the
+# tool's teardown. The stage then goes on with a warning that names the exit
+# status, and the run's record lists it.
+proc round_completed {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set lines [split [string trimright [read $handle]] "\n"]
+  close $handle
+  return [string match "round complete: *" [lindex $lines end]]
+}
+
+proc run_session {name command {report {}}} {
+  set console $::env(REPORT_DIR)/eco_${name}.console
+  if {[catch {exec {*}$command > $console 2>@1} message options]} {
+    set status [lrange [dict get $options -errorcode] 0 end]
+    set tail {}
+    if {[file exists $console]} {
+      set handle [open $console]
+      set tail [join [lrange [split [string trimright [read $handle]] "\n"] end-19 end] "\n"]
+      close $handle
+    }
+    puts "eco: last lines of $console:\n$tail"
+    if {$report ne {} && [round_completed $report]} {
+      puts "WARNING eco: session $name ended with $status after its last statement: $message"
+      return
+    }
+    puts "eco: session $name ended with $status: $message"
+    error "eco: session $name failed ($status)"
+  }
+}
+
 set input $::env(STAGE_INPUT)
 set outputs {}
 foreach {mode corners checks} {
@@ -26,11 +66,12 @@ foreach {mode corners checks} {
   set round ${mode}_[join $corners _]
   set output $::env(REPORT_DIR)/eco_$round.odb
   set spef $::env(REPORT_DIR)/eco_$round.spef
-  exec env ECO_INPUT=$input ECO_SPEF=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $::env(REPORT_DIR)/eco_${round}_extract.log $::env(FLOW_DIR)/eco_extract.tcl > /dev/null 2>@1
-  exec env ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output ECO_CORNER=$corners ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round \
-    openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $::env(REPORT_DIR)/eco_$round.log $::env(FLOW_DIR)/eco_round.tcl > /dev/null 2>@1
+  run_session ${round}_extract [list env ECO_INPUT=$input ECO_SPEF=$spef openroad -no_init -no_splash \
+    -threads $::env(THREADS) -exit -log $::env(REPORT_DIR)/eco_${round}_extract.log $::env(FLOW_DIR)/eco_extract.tcl]
+  file delete $::env(REPORT_DIR)/eco_$round.rpt
+  run_session $round [list env ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output ECO_CORNER=$corners \
+    ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    -log $::env(REPORT_DIR)/eco_$round.log $::env(FLOW_DIR)/eco_round.tcl] $::env(REPORT_DIR)/eco_$round.rpt
   lappend outputs $output $spef
   set input $output
 }

@@ -91,6 +91,14 @@ proc report_slew {title} {
   close $handle
 }
 
+# The round's last statement: eco.tcl reads this line to tell a session
+# that failed after all its work was written from one that failed in it.
+proc round_complete {} {
+  set handle [open $::report a]
+  puts $handle "round complete: $::env(ECO_ROUND)"
+  close $handle
+}
+
 proc save_round {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -465,6 +473,7 @@ foreach check $checks {
 }
 if {!$editing} {
   save_round
+  round_complete
   exit
 }
 
@@ -573,3 +582,4 @@ foreach check $checks {
     }
   }
 }
+round_complete
