@@ -77,7 +77,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (14 to 20 minutes at 8 threads; CI's runs at the last two landings took 767 and 1,194 s): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; at 8 threads its runs took 767 and 1,194 s on the earlier machine and 1,632 s on the present one, whose cores are about twice as slow): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command |
