@@ -1,0 +1,164 @@
+===========================================================================
+Run s8: run s7's clean build carried on through the ECO, fill and sign-off
+===========================================================================
+
+Run s7 began as the release run of issue 9: a clean clone beside the specification's lock, with
+``build/`` linked to an empty folder, and every stage through detailed routing built there once,
+in order, at 8 threads, from commit 75cb390 (runs/s7.rst). Run s8 is the same clone and the same
+build folder, brought to commit 70bff35 and carried on with::
+
+    make final THREADS=8 && make -j 3 signoff THREADS=4 SIGNOFF_FLAGS=--record
+
+Between 75cb390 and 70bff35 only the ECO stage's inputs changed (``flow/eco.tcl``,
+``flow/eco_round.tcl`` and, newly listed, ``flow/clock_latency.tcl``). ``make route_detail
+THREADS=8`` at 70bff35 rebuilt nothing: every earlier stage's input hash was the same, so each
+stage of the database that s8 ends on was built once, in this folder, from files that are the
+same at 70bff35. The make invocation ran from the ECO on.
+
+ECO
+===
+
+The ECO stage took 5,263 s at 8 threads (s6: 4,043 s on the earlier machine). It ran the three
+rounds of ``flow/eco.tcl``, each in a session of its own and on a SPEF that a session of its own
+extracted from the round's input:
+
+- func at SS: slew and capacitance repair, the crossing-skew edit with complete pairs (commit
+  128680c), then setup repair. Before its edits it read::
+
+      routed: 0 slew and 0 capacitance violations at ss
+      routed: worst crossing skew 86.1 ps at ss over 4259 paths
+      routed: setup WNS -15.6 ps at ss
+
+  The skew edit put 64 BUFx6f_ASAP7_75t_SL on the clock pins of 472 clk_core crossing
+  registers, among them the counters that feed the register file's read data, which the
+  four-path edit of s7 had not seen. 32 registers of the read buffer (``e1_data``, 319.2 to
+  324.2 ps) stayed where they were, each wanting at most 5.7 ps past the 74 ps aim, since their
+  group's move would have passed the 345 ps bound. Setup repair added 77 cells (141 in all).
+  After the reroute (0 violations) and a fresh extraction::
+
+      repaired: 0 slew and 0 capacitance violations at ss
+      repaired: worst crossing skew 78.2 ps at ss over 4259 paths; latest clk_core register 348.2 ps
+      repaired: setup WNS 22.6 ps at ss
+
+  The crossing skew fell from 86.1 to 78.2 ps and clk_core's latest register stayed at 348.2 ps,
+  the register that was latest before the edit.
+
+- func at FF: hold +1.8 ps on the routed wires; nothing to mend, the database passed on.
+
+- shift at SS and FF: hold -10.2 ps before repair, on the input-port paths into clk_div2-tree
+  registers; 70 cells added, reroute with 0 violations, then +5.0 ps after a fresh extraction::
+
+      routed: hold WNS -10.2 ps at ss/ff
+      repaired: hold WNS 5.0 ps at ss/ff
+
+The stage ended cleanly. On s7 the same stage had ended with an error after its third round,
+with nothing in its log. Since 70bff35 each round session writes its console to a file and the
+stage log names a failed session with its exit status (openroad prints a script's error on its
+console and not in its log, which is how s7's cause was lost); a round that fails after its
+report's closing ``round complete`` line goes on with a warning. On s8 no session failed and the
+stage log is empty, so s7's error was not met again and its cause stays unknown.
+
+Fill, final and views
+=====================
+
+Fill took 49 s and the final stage 420 s; the final database holds 108,996 cells at 57.4%
+utilisation (s6: 108,874). The final stage's own two-corner timing summary is not a judgement
+of hold (its divided clocks mix the corners' latencies); the rounds above and sign-off's slack
+check are. ``make views`` built every view, each Liberty model in a session with one corner.
+
+The project's own scripts on the final database
+===============================================
+
+Run by ``make signoff`` (its ``reports``, ``fourstate`` and ``scan-sim`` targets) ahead of the
+sign-off command, on ``build/flow/final/brotula_vma.odb`` with the final SPEF.
+
+Cell mix (``scripts/cell_mix.tcl``): 16,575 flops, 81,450 logic cells, 7,459 hold buffers, 2,162
+port buffers, 856 clock tree cells (792 on s6; the 64 crossing-skew buffers), 494 other repair
+buffers; LVT 91.3%, RVT 7.7%, SLVT 1.0% of 108,996 cells; utilisation 57.4%.
+
+``check_floorplan`` on the routed database: all targets met (1,125 of 3,375 M7 tracks kept,
+2,792 M7 signal segments on the others; 16 chains, 14,547 flops on clk_core, 1,725 on clk_div2,
+293 on clk_div4).
+
+Clock report (``scripts/clock_report.tcl``), latency from the clk_core pin, midway between
+early and late, every launch register of each crossing endpoint:
+
+::
+
+    ss
+    clock        sinks    min ps   mean ps    max ps   skew ps   limit  result
+    clk_core     14561     308.4     324.3     348.2      39.8  350/80     met
+    clk_div2      1728     349.4     385.2     400.2      50.8  420/80     met
+    clk_div4       296     331.0     338.8     362.2      31.2  420/80     met
+
+    crossing              pairs     min ps     max ps   worst ps  result
+    clk_core to clk_div2   1775       17.0       75.9       75.9     met
+    clk_div2 to clk_core   2165      -78.2      -20.7       78.2     met
+    clk_core to clk_div4    237       -0.8       28.9       28.9     met
+    clk_div4 to clk_core     82      -32.4       -1.7       32.4     met
+
+    ff
+    clock        sinks    min ps   mean ps    max ps   skew ps   limit  result
+    clk_core     14561     213.2     225.6     246.2      33.1  350/80     met
+    clk_div2      1728     239.2     263.8     282.5      43.3  420/80     met
+    clk_div4       296     214.5     220.1     241.9      27.4  420/80     met
+
+    crossing              pairs     min ps     max ps   worst ps  result
+    clk_core to clk_div2   1775        9.2       51.3       51.3     met
+    clk_div2 to clk_core   2165      -52.5       -3.4       52.5     met
+    clk_core to clk_div4    237      -17.8        5.4       17.8     met
+    clk_div4 to clk_core     82      -10.6       14.6       14.6     met
+
+    clock_report: all targets met at ss
+    clock_report: all targets met at ff
+
+The worst crossing at SS is now clk_div2 to clk_core, 78.2 ps (``u_media_data.rd_in_data[274]``
+at 398.6 ps to ``u_core.u_read_buffer.e1_data[274]`` at 320.4 ps), one of the 32 read-buffer
+registers that the edit left unmoved; clk_core to clk_div2 is 75.9 ps. Each of the 12 macros'
+clock pins lies between 319.7 and 340.5 ps at SS.
+
+Crossing report (``scripts/crossing_report.tcl``), worst slack in ps of each group, func by
+clock and shift by the tree of the launching and the capturing register (all three trees run on
+scan_clk in shift); no group between clk_div2 and clk_div4 has a path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - clk_core to clk_div2
+     - 266.4 / 64.0
+     - 472.7 / 13.5
+     - 4,002.1 / 79.7
+     - 4,370.5 / 18.0
+   * - clk_core to clk_div4
+     - 297.8 / 24.9
+     - 390.5 / 17.4
+     - 4,477.8 / 32.2
+     - 4,650.5 / 15.8
+   * - clk_div2 to clk_core
+     - 206.0 / 60.7
+     - 392.0 / 12.0
+     - 4,077.3 / 48.8
+     - 4,325.4 / 9.5
+   * - clk_div4 to clk_core
+     - 284.4 / 72.5
+     - 448.0 / 11.2
+     - 4,153.4 / 68.0
+     - 4,491.6 / 13.7
+
+Every group met in both modes at both corners, with no exception between the trees
+("Every crossing group met in func at ss, with no exception between the trees.", and the same
+for func at FF and shift at SS and FF).
+
+The four-state reset simulation passed (``FOURSTATE PASS: 24 control outputs known in 1676
+samples``, 0 assertion failures, 0 SRAM warnings).
+
+Sign-off run
+============
+
+The sign-off command began at 05:51 (UTC) after the scan shift simulation; its result is
+recorded below once it has ended.
