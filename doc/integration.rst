@@ -38,21 +38,23 @@ SDC, and the clk_core row is in the clock tree arcs of the func Liberty models.
      - FF
      - Run
    * - clk_core registers
-     - 312.9 to 326.6 ps
-     - 219.9 to 227.3 ps
-     - s6, ``make views``
+     - 313.6 to 326.9 ps
+     - 220.1 to 227.6 ps
+     - s8, ``make views``
    * - clk_div2 registers
-     - 370.7 to 391.4 ps
+     - 370.5 to 391.6 ps
      - 256.1 to 268.0 ps
-     - s6, ``make views``
+     - s8, ``make views``
    * - clk_div4 registers
      - 327.0 to 341.9 ps
      - 214.5 to 222.3 ps
-     - s6, ``make views``
+     - s8, ``make views``
 
-The spread of the sinks on run s6 (``scripts/clock_report.tcl``, midway between early and late):
-clk_core 310.1 to 348.3 ps at SS and 214.1 to 246.2 ps at FF, clk_div2 349.4 to 400.2 and
-239.2 to 282.5 ps, clk_div4 331.0 to 362.2 and 214.5 to 241.9 ps.
+The spread of the sinks on run s8 (``scripts/clock_report.tcl``, midway between early and late):
+clk_core 308.4 to 348.2 ps at SS and 213.2 to 246.2 ps at FF, clk_div2 349.4 to 400.2 and
+239.2 to 282.5 ps, clk_div4 331.0 to 362.2 and 214.5 to 241.9 ps. The ECO's crossing-skew edit
+clocks 472 clk_core crossing registers later through 64 buffers on their leaf nets, within the
+350 ps insertion limit (runs/s8.rst).
 
 The media controller and the AXI master run on the top's clk_core and take the divided edges
 from div2_phase and div4_phase. Each phase output is high in the clk_core cycle that ends in a
@@ -237,7 +239,8 @@ synchronizer stay off the chains.
      - 293
 
 The longest chain sets the shift length, 1,725 cycles of scan_clk plus the tester's overhead
-(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s6).
+(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlists of runs s6 and
+s8).
 In shift, test_mode and scan_enable are 1 and the tester drives scan_clk at up to 200 MHz with
 the budgets given above. In capture, scan_enable is 0 with test_mode still 1. test_mode changes
 only while clk_core and scan_clk are both held low, because the test-mode muxes are plain AO22

@@ -155,10 +155,21 @@ Every group met in both modes at both corners, with no exception between the tre
 for func at FF and shift at SS and FF).
 
 The four-state reset simulation passed (``FOURSTATE PASS: 24 control outputs known in 1676
-samples``, 0 assertion failures, 0 SRAM warnings).
+samples``, 0 assertion failures, 0 SRAM warnings), and so did the scan shift simulation of the
+final netlist (``SCAN PASS: 16 chains, 1853 shift cycles``; fourteen chains of 1,039 or 1,040
+flops on clk_core, 1,725 on clk_div2, 293 on clk_div4).
+
+The layout picture of the final database (``make pictures``) is runs/layout_s8.png.
 
 Sign-off run
 ============
 
-The sign-off command began at 05:51 (UTC) after the scan shift simulation; its result is
-recorded below once it has ended.
+The sign-off command first began at 05:51 (UTC) with signoff/pending as s7 left it. Both of
+its rows were then stale by the figures above: the ECO's rounds read shift hold +5.0 ps and
+func hold +1.8 ps with the fix of the rows' cause in force, and the project's clock report
+meets the crossing-skew target at SS and FF. The sign-off command fails a check that has a row
+under which nothing fails, so that start could at best have given SIGNOFF FAIL on stale rows.
+It was stopped after three minutes (lock and size had passed), both rows were removed (commit
+below), and ``make -j 3 signoff THREADS=4 SIGNOFF_FLAGS=--record`` was run again in the same
+clone at that commit; make redid the project's scripts and then the sign-off command. Its
+result is recorded below once it has ended.
