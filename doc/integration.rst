@@ -6,7 +6,7 @@ Brotula-VMA integration notes
 side, the persistent-media controller on its east side, and registers, clocks, resets and test
 on its south side. These notes list what the chip top must provide and keep. Port behaviour and
 timing rules are in the interface specification (``interface.rst``). Figures come from the
-final database of run s6 (RTL a43f4d3, flow 2a4439f, built from a clean clone) unless a figure
+final database of run s8 (RTL a43f4d3, flow 70bff35, built from a clean clone) unless a figure
 names another run, and name the make target or check that measured them.
 
 Clocks and phase outputs
@@ -206,11 +206,11 @@ top's share is 3% less the block's drop measured from its M9 pins.
    * - VDD
      - 1.14% (7.97 mV, at timestamp macro 0)
      - 1.86%
-     - s6, sign-off ir check
+     - s8, sign-off ir check (s6 the same)
    * - VSS
      - 1.26% (8.81 mV)
      - 1.74%
-     - s6, sign-off ir check
+     - s8, sign-off ir check (s6 the same)
 
 The drop map of run s6 is runs/ir_drop_s6.png (``scripts/ir_map.py`` on the check's own files).
 
@@ -227,7 +227,7 @@ synchronizer stay off the chains.
 
    * - Chains
      - Domain
-     - Flops per chain (run s6)
+     - Flops per chain (runs s6 and s8)
    * - 14
      - clk_core
      - 1,039 or 1,040
@@ -350,7 +350,7 @@ slack from the late arrival. A port that is timed flat but has no arc in the mod
 
 The timing part was seen to fail on a copy of the func model at FF whose setup arc of
 m2s_req_valid was raised by 25 ps: two misses at that port (model slack 553.7 ps against
-573.5 ps flat, in both passes). On the views of run s6 it passed in every mode and corner, with the following largest
+573.5 ps flat, in both passes). On the views of run s8 it passed in every mode and corner, with the following largest
 differences of the model from the flat block, in ps (the same in both passes).
 
 .. list-table::
@@ -367,8 +367,8 @@ differences of the model from the flat block, in ps (the same in both passes).
    * - func SS
      - -8.2
      - -1.8
-     - -20.7
-     - -21.0
+     - -21.1
+     - -21.3
      - 32.7
      - passed
    * - func FF
@@ -380,7 +380,7 @@ differences of the model from the flat block, in ps (the same in both passes).
      - passed
    * - shift SS
      - 0.0
-     - -3.8
+     - -3.7
      - -13.8
      - -17.6
      - 30.7
@@ -388,8 +388,8 @@ differences of the model from the flat block, in ps (the same in both passes).
    * - shift FF
      - 0.0
      - -2.9
-     - -7.7
-     - -11.1
+     - -7.1
+     - -10.6
      - 17.9
      - passed
 
@@ -397,7 +397,7 @@ On run s4e's views func at SS had missed at the late arrivals of 148 outputs lau
 clk_div2 and clk_div4, 11 to 18 ps below the flat block: each table point was timed with
 ``set_load`` after the SPEF was read, and this OpenSTA then times the port's net without its
 extracted wire. ``flow/views.tcl`` now reads the SPEF again at each table point (commit
-69ee4bb), and the worst output arrival difference is -1.8 ps on s6. The late-arrival gain is how
+69ee4bb), and the worst output arrival difference is -1.8 ps on s6 and s8. The late-arrival gain is how
 much the model's late delay overstates the hold slack
 of an output, which the top must cover with its early derate or hold margin.
 
@@ -408,27 +408,12 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The block is not signed off. The last whole sign-off run (s6, flow 2a4439f, SIGNOFF FAIL with
-23 checks passed) left these items open (signoff/pending):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Figure
-   * - Shift hold at FF
-     - -0.34 ps on 2 of 35,472 endpoints, input ports into clk_div2-tree registers
-       (axi_araddr[6] to u_regs.ar_addr_q[6], media_rd_data[135] to
-       u_media_data.rd_in_data[135]); the top sees it as 0.34 ps less hold margin on those
-       scan-mode input paths until it is repaired.
-   * - Skew at the crossing registers, SS
-     - 84.3 ps clk_core to clk_div2 and 82.0 ps back, against 80 (``scripts/clock_report.tcl``);
-       met at FF (58.7 ps). These s6 figures take the four worst paths of each crossing
-       endpoint; with every launch register the report reads 86.4 ps at SS on run s7's first
-       ECO round (runs/s7.rst). Every crossing group meets setup and hold in both modes at both
-       corners inside the block, so the top has nothing to add for it.
-
-On s6 the proof against the RTL, clock and signal slew, setup (+22.7 ps at SS), func hold
-(+5.3 ps at FF), insertion delay, skew in each domain, IR drop and the crossing groups were met,
-and ``make check-views`` passed on its views in every mode and corner.
+The block is not signed off. The last whole sign-off run (s8, flow 70bff35 with its ECO,
+SIGNOFF FAIL) passed 27 checks: setup +22.5 ps at SS, hold +4.6 ps func and +5.1 ps shift at
+FF, clock pin slew 55.2 ps at TT, signal slew (worst 306.2 ps), IR drop (1.14% VDD, 1.26% VSS)
+and every goal. Its rtl check, the proof of the final netlist against the RTL, did not run: its
+RTL reader was killed when the machine's memory ran out (runs/s8.rst). On s8 the project's clock
+report meets insertion delay, skew in each domain and skew at the crossing registers (78.2 ps
+worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup and hold in both
+modes at both corners, and ``make check-views`` passed on its views in every mode and corner.
+signoff/pending holds no row; the open items are in the README.

@@ -1135,7 +1135,7 @@ Size
 The first plan estimated 50,000 placed cells. That estimate is corrected: at TRACKER_DEPTH
 512 the block is about 93,000 cells at synthesis (93,259 on run s6) and about 109,000 placed
 standard cells after the clock tree, timing repair and hold fixing, without taps and fill. The
-breakdown below is from the final database of run s6 (scripts/cell_mix.tcl groups the cells by
+breakdown below is from the final database of run s8 (scripts/cell_mix.tcl groups the cells by
 role).
 
 .. list-table::
@@ -1155,19 +1155,19 @@ role).
      - 81,450
      - Everything else from synthesis, enable muxes included, after resizing.
    * - Hold buffers
-     - 7,401
+     - 7,459
      - From the clock tree stage's hold repair and the ECO.
    * - Port buffers
      - 2,162
      - One on each port.
    * - Clock tree
-     - 792
-     - Tree, SRAM clock and delay buffers.
+     - 856
+     - Tree, SRAM clock and delay buffers, and the ECO's 64 crossing-skew buffers.
    * - Other repair buffers
      - 494
      - Slew, capacitance and long-wire buffers.
    * - Total
-     - 108,874
+     - 108,996
      - Also 7,049 tap cells and the 12 SRAMs.
 
 The design is neither padded nor cut to a size. Clock gating of the wide registers would remove

@@ -5,7 +5,7 @@ Flow runs
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
-``signoff run ... --record`` (now run s6's, flow 2a4439f) and is not edited by hand.
+``signoff run ... --record`` (now run s8's, flow 70bff35) and is not edited by hand.
 
 Runs s4 to s4e
 ==============
@@ -196,3 +196,15 @@ Table
      - 0
      - 0 router violations (route_detail and each ECO reroute)
      - `s7.rst <s7.rst>`__
+   * - s8
+     - a43f4d3
+     - s7's clean build folder carried on at 70bff35: ECO with the complete-pairs skew edit,
+       fill, final, views, project scripts, whole sign-off (27 passed, rtl killed by memory)
+     - 108,996 final
+     - 14,799 cells (sign-off)
+     - +22.5 (sign-off, SS)
+     - 0
+     - +4.6 func FF, +5.1 shift FF (sign-off)
+     - 0
+     - drc, lvs, routing pass
+     - `s8.rst <s8.rst>`__

@@ -172,4 +172,91 @@ under which nothing fails, so that start could at best have given SIGNOFF FAIL o
 It was stopped after three minutes (lock and size had passed), both rows were removed (commit
 below), and ``make -j 3 signoff THREADS=4 SIGNOFF_FLAGS=--record`` was run again in the same
 clone at that commit; make redid the project's scripts and then the sign-off command. Its
-result is recorded below once it has ended.
+result follows.
+
+``signoff run signoff/brotula_vma.toml --record -j 3`` (from ``make signoff``) ran 8,419 s to
+its last check (routing). Its last line::
+
+    SIGNOFF FAIL brotula_vma (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but rtl passed, lock among them (the clone lies beside the specification's lock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s6
+     - s8
+   * - slack
+     - setup +22.7 ps; func hold +5.3 ps at FF; shift hold -0.34 ps at FF (failed)
+     - 36 of 36: setup +22.5 ps at SS (s2m_drs_ready to u_host_out's DRS FIFO); hold
+       +11.6 / +8.2 / +4.6 ps func at SS / TT / FF, +13.8 / +10.3 / +5.1 ps shift
+       (worst at FF: u_read_buffer.e4_data[118] to e1_data[432]/SI); output hold +32.5 ps
+       func FF
+   * - clocks
+     - 55.3 ps clock pin slew at TT
+     - 16 of 16: clock pin slew 55.2 ps at TT (0 of 16,575 over 60), every port skew met
+       (worst 57.0 ps of 250 for scan_clk in shift at SS; clk_core 15.1 of 58.8 ps)
+   * - electrical
+     - 0 pins over, worst 306.2 ps
+     - 13 of 13: 0 pins over in every mode and corner, worst slew 306.2 ps at the div4
+       mux's A2 at SS (limit 320), worst load 16.6 of 23.0 fF
+   * - ir
+     - 1.14% VDD, 1.26% VSS
+     - 1.14% VDD (7.97 mV at timestamp macro 0), 1.26% VSS (8.81 mV), against 3%
+   * - power
+     - 108.95 mW
+     - 109.2 mW at TT on the workload (macros 66.1, clock 10.1, leakage 1.7)
+   * - goals
+     - 5 of 5
+     - 5 of 5: die 55,987 um2, read and write 2 cycles a line, read return 8 cycles,
+       poison 505 cycles
+   * - mutants
+     - 28 of 30, 19 of 20 control
+     - 28 of 30, 20 of 20 control; survivors 26 (rtl/vma_entry_state.sv:123, bit 2 of the
+       read-expired state code stuck at 1) and 29 (rtl/vma_core.sv:356, ``~walk_push_write``
+       stuck at 1); neither has a better test yet, and both are listed as open
+   * - rtl
+     - passed, 6,625 s
+     - **error**: ``read_slang: yosys exited with -9: no output`` after 965 s
+
+drc, lvs, routing, grid, equiv, gatesim (24 of 24), bench (15 of 15), coverage, crossings,
+exceptions, sdc, constrained, corners, macros, placement, parasitics, design, structure, size
+and lock pass. runs/signoff.csv holds this run's 17 figures (written by the command's
+``--record``).
+
+Why rtl failed: memory
+======================
+
+read_slang was killed by the kernel (signal 9) while it read the RTL; the check never reached
+its proof. ``scripts/mem_peak.sh``, which ``make signoff`` runs around the command, gives the
+whole run's peak as 46.4 GB of the machine's 47, and the programs that were resident together at
+about 06:25 (UTC) were read_slang (14.7 GB), two Yosys sessions of the mutants check's
+equivalence proofs (13.4 and 12.9 GB), the command's own process (12.6 GB) and openroad
+sessions (9.2 and 4.0 GB). A one-minute sample of the machine's used memory read 46.0 to
+46.6 GB from 06:25 to 06:28 and fell to 33 GB at 06:29. On run s6 the same run at ``-j 3``
+peaked at 42.4 GB and rtl passed: whether read_slang meets the mutants check's proofs depends on
+the order in which the command's checks start and end, which the project does not set. The
+``-j 3`` of ``make signoff`` therefore does not give rtl the machine's memory to itself, as
+issue 9 asked; this is the project's ordering, not a fault of the command.
+
+What was done in the session after the run: the rtl check alone on s8's final database
+(``signoff run ... --only rtl --out build/signoff/rtl_s8 -j 1``, wrapped in
+``scripts/mem_peak.sh``) was started at 08:46; its result is given below if it ended within the
+session. ``make check-views`` was run on s8's views beside it.
+
+``make check-views`` on s8's views passed (08:46 to 08:57): 2,182 pins compared with the DEF,
+1,125 open M7 tracks equal to the 1,125 kept tracks of the DEF, 7 feed nets routed over the
+block with 0 DRC violations, and in each mode and corner 4,310 port slacks of the Liberty
+model within 10 ps of flat timing of the routed block (largest differences: func SS inputs
+-8.2 ps, output arrival -1.8 ps; func FF -3.9 and -1.6 ps; shift SS 0.0 and -3.7 ps; shift FF
+0.0 and -2.9 ps).
+
+Open after s8
+=============
+
+- rtl: not judged on s8 (read_slang killed by memory in the whole run). The whole run needs an
+  order in which read_slang does not meet the mutants check's proofs; then one more whole run
+  on this database, which is the one the release is to stand on.
+- Mutants 26 and 29 survive (see the table); each needs a better test.
+- Release 1.0 and the second clean run of issue 10 are not made.

@@ -9,61 +9,58 @@ deadline. The block is one flat level, `brotula_vma`, taken from SystemVerilog t
 at 850 MHz with twelve SRAM macros and three synchronous clocks (clk_core, clk_div2, clk_div4)
 plus scan_clk.
 
-![Layout of run s6](runs/layout_s6.png)
+![Layout of run s8](runs/layout_s8.png)
 
-Run s6, final database (216 x 259.2 um). The twelve SRAM macros are dark boxes and the
+Run s8, final database (216 x 259.2 um). The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off; release 1.0 not made.** The last whole sign-off run is run s6 (flow 2a4439f,
-RTL a43f4d3), built from a clean clone into an empty build folder: SIGNOFF FAIL with 23 checks
-passed, and two items open: shift hold at FF misses by 0.34 ps on two input-port paths, and the
-project's clock report measures 84.3 ps of skew at the clk_core to clk_div2 crossing registers at
-SS against 80. Run s7 rebuilt the flow on a new machine and reproduced s6 through detailed
-routing; its ECO carries the fixes for both items, which are not yet judged by a sign-off run
-(the flow and sign-off together take about 9 hours on this machine). Details:
-[runs/s6.rst](runs/s6.rst), [runs/s7.rst](runs/s7.rst); open items with their figures:
-[signoff/pending](signoff/pending).
+**Not signed off; release 1.0 not made.** The last whole sign-off run is run s8 (flow 70bff35,
+RTL a43f4d3), one clean build folder carried from synthesis through the ECO: SIGNOFF FAIL with
+27 checks passed and one failed, rtl, whose RTL reader was killed when the machine's memory ran
+out (46.4 GB of 47 with the mutants check's proofs beside it); the proof itself did not run.
+Every target below is met on s8, and signoff/pending has no row. Open: the rtl check on s8
+(run order of `make signoff`), mutants 26 and 29 without a better test, release 1.0.
+Details: [runs/s8.rst](runs/s8.rst).
 
 **RTL freeze: commit a43f4d3.**
 
 ## Targets and measured results
 
-Figures from run s6 (flow 2a4439f) unless a row says otherwise.
+Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | `signoff` goals, s6 | met |
-| Write throughput, cycles per line | 2.0 | 2 | `signoff` goals, s6 | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | `signoff` goals, s6 | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | `signoff` goals, s6 | met |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | `signoff` goals, s6 | met |
-| Setup slack, routed, SS | 0 | +22.7 ps | `signoff` slack, s6 | met |
-| Hold slack, routed, func / shift | 0 | func +5.3 ps (FF); shift -0.34 ps at FF on 2 of 35,472 endpoints (input ports to clk_div2-tree registers), +20.7 ps at SS | `signoff` slack, s6 | open (shift FF) |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.3 / 400.2 / 362.2 ps; 246.2 / 282.5 / 241.9 at FF | [clock report](runs/s6.rst), s6 | met |
-| Skew in each domain at SS and FF | 80 ps | 38.2 / 50.8 / 31.2 ps at SS; 32.1 / 43.3 / 27.4 at FF | [clock report](runs/s6.rst), s6 | met |
-| Skew at crossing registers, SS and FF | 80 ps | 84.3 / 82.0 / 28.9 / 32.2 ps at SS; at most 58.7 at FF | [clock report](runs/s6.rst), s6 | open at SS (s5: 75.0, with the divider clock pin slew open). These figures take four paths an endpoint; with every launch register of each endpoint the report reads 86.4 ps at SS on s7's first ECO round ([runs/s7.rst](runs/s7.rst)) |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | [crossing report](runs/s6.rst), s6 | met |
-| Clock pin slew at TT | 60 ps | 55.3 ps worst of 16,575 clock pins | `signoff` clocks, s6 | met (s5: 80.6) |
-| Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s6 | met (s5: 3 pins over) |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s6, [drop map](runs/ir_drop_s6.png) | met |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s6 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass: 16,643 of 16,643 registers and 1,101 of 1,101 outputs proved | `signoff` rtl and equiv, s6 | met (s5: open) |
-| SLVT share of cells | 32% | 0.9% | scripts/cell_mix.tcl, s6 | met |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s6 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | cba28aa, CI; mutants pass in s6 | met |
-| Cells at synthesis | 100,000 | 93,259 | `signoff` record, s6 | met |
-| Power at TT, workload | none set | 108.95 mW | `signoff` power, s6 | recorded |
+| Read throughput, cycles per line | 2.0 | 2 | `signoff` goals, s8 | met |
+| Write throughput, cycles per line | 2.0 | 2 | `signoff` goals, s8 | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | `signoff` goals, s8 | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | `signoff` goals, s8 | met |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | `signoff` goals, s8 | met |
+| Setup slack, routed, SS | 0 | +22.5 ps | `signoff` slack, s8 | met |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | `signoff` slack, s8 | met (s6: shift -0.34 ps) |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps; 246.2 / 282.5 / 241.9 at FF | [clock report](runs/s8.rst), s8 | met |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | [clock report](runs/s8.rst), s8 | met |
+| Skew at crossing registers, SS and FF | 80 ps | 75.9 / 78.2 / 28.9 / 32.4 ps at SS; at most 52.5 at FF (every launch register of each crossing endpoint) | [clock report](runs/s8.rst), s8 | met (s6: 84.3 ps) |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | [crossing report](runs/s8.rst), s8 | met |
+| Clock pin slew at TT | 60 ps | 55.2 ps worst of 16,575 clock pins | `signoff` clocks, s8 | met |
+| Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s8 | met |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s8; [drop map of s6](runs/ir_drop_s6.png), same figures | met |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s8 | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes on s8; rtl did not run on s8 (reader killed by memory); rtl passed on s6 (16,643 of 16,643 registers) | `signoff` rtl and equiv, s8 and s6 | open on s8 |
+| SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 have no better test yet | `signoff` mutants, s8 | met; two survivors open |
+| Cells at synthesis | 100,000 | 93,259 | `signoff` record, s8 | met |
+| Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
-command ran alone after the views and the project's own scripts; the whole run peaked at 42.4 GB
-of the machine's 47, the command's own process at 30.4 GB and the rtl check's read_slang at
-14.9 GB (scripts/mem_peak.sh, which `make signoff` runs around it). Run s6's lock check said
-N/A, since its clone lay away from the specification's lock; the release run is to be made
-from a checkout beside it.
+command runs alone after the views and the project's own scripts; on s8 the whole run peaked at
+46.4 GB of the machine's 47 (scripts/mem_peak.sh, which `make signoff` runs around it), and
+read_slang (14.7 GB) was killed there. s8's clone lies beside the specification's lock, and its
+lock check passed.
 
 ## Building
 
