@@ -242,8 +242,15 @@ issue 9 asked; this is the project's ordering, not a fault of the command.
 
 What was done in the session after the run: the rtl check alone on s8's final database
 (``signoff run ... --only rtl --out build/signoff/rtl_s8 -j 1``, wrapped in
-``scripts/mem_peak.sh``) was started at 08:46; its result is given below if it ended within the
-session. ``make check-views`` was run on s8's views beside it.
+``scripts/mem_peak.sh``) was started at 08:46. It ended at 10:58 (7,781 s) with every item proved, at a peak of
+24.3 GB (the command's process 24.1 GB, read_slang 14.6 GB)::
+
+    PASS  rtl          6 of 6 items passed, 7781 s
+    SIGNOFF PARTIAL brotula_vma (not signed off): 1 passed; not run: ...
+
+1,101 of 1,101 outputs, 16,643 of 16,643 registers' next states, clocks and resets, and 2,484
+of 2,484 macro inputs proved equal to the RTL. A run with --only is not a sign-off: the whole
+run with rtl in it is still to be made. ``make check-views`` was run on s8's views beside it.
 
 ``make check-views`` on s8's views passed (08:46 to 08:57): 2,182 pins compared with the DEF,
 1,125 open M7 tracks equal to the 1,125 kept tracks of the DEF, 7 feed nets routed over the
@@ -255,7 +262,8 @@ model within 10 ps of flat timing of the routed block (largest differences: func
 Open after s8
 =============
 
-- rtl: not judged on s8 (read_slang killed by memory in the whole run). The whole run needs an
+- rtl: passes alone on s8 (--only, 24.3 GB), but failed in the whole run (read_slang killed by
+  memory). The whole run needs an
   order in which read_slang does not meet the mutants check's proofs; then one more whole run
   on this database, which is the one the release is to stand on.
 - Mutants 26 and 29 survive (see the table); each needs a better test.

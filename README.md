@@ -21,7 +21,7 @@ every third track (green, 0.192 um apart) is kept free for the chip top.
 **Not signed off; release 1.0 not made.** The last whole sign-off run is run s8 (flow 70bff35,
 RTL a43f4d3), one clean build folder carried from synthesis through the ECO: SIGNOFF FAIL with
 27 checks passed and one failed, rtl, whose RTL reader was killed when the machine's memory ran
-out (46.4 GB of 47 with the mutants check's proofs beside it); the proof itself did not run.
+out (46.4 GB of 47 with the mutants check's proofs beside it); the proof did not run there; run alone (`--only rtl`) on s8's database it proves every item.
 Every target below is met on s8, and signoff/pending has no row. Open: the rtl check on s8
 (run order of `make signoff`), mutants 26 and 29 without a better test, release 1.0.
 Details: [runs/s8.rst](runs/s8.rst).
@@ -49,7 +49,7 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says
 | Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s8 | met |
 | Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s8; [drop map of s6](runs/ir_drop_s6.png), same figures | met |
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s8 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes on s8; rtl did not run on s8 (reader killed by memory); rtl passed on s6 (16,643 of 16,643 registers) | `signoff` rtl and equiv, s8 and s6 | open on s8 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes on s8; rtl failed in s8's whole run (reader killed by memory) and passes alone on s8 (`--only rtl`, 16,643 of 16,643 registers, 1,101 of 1,101 outputs, 24.3 GB peak) | `signoff` rtl and equiv, s8 and s6 | open on s8 |
 | SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 have no better test yet | `signoff` mutants, s8 | met; two survivors open |
