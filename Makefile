@@ -305,10 +305,15 @@ scan-sim:
 # Whole sign-off: the routed design, its views, the project's own scripts and
 # the sign-off command. Every part runs even when an earlier one misses.
 .PHONY: signoff
-# The sign-off command runs last and alone, since its rtl check alone reached
-# 24 GB on run s4n. SIGNOFF_THREADS bounds how many of its checks run side by
-# side, and the peak memory of each program it starts goes to memory_peak.txt.
-SIGNOFF_THREADS ?= 3
+# The sign-off command runs last and alone. Its rtl check reached 24.3 GB on
+# its own (run s8, --only rtl), in the command's own process, and at -j 3 it met
+# two 13 GB proof sessions of the mutants check and was killed at a 46.4 GB
+# peak on this 47 GB machine (run s8, whole). At -j 2 at most one other program
+# runs beside it (at most 13.4 GB in s8), which leaves it the rest of the
+# memory; README gives the swap file that stands guard on a 48 GB machine.
+# SIGNOFF_THREADS bounds how many checks run side by side, and the peak memory
+# of each program that the command starts goes to memory_peak.txt.
+SIGNOFF_THREADS ?= 2
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \

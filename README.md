@@ -77,7 +77,7 @@ stage is redone when the content of its inputs changes.
 | `make test` | the CI test command (CI runs it at 14 threads; at 8 threads its runs took 767 and 1,194 s on the earlier machine and 1,632 s on the present one, whose cores are about twice as slow): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
-| `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command |
+| `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
 | `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make pictures` | the layout pictures |
