@@ -297,6 +297,11 @@ SCAN_THREADS ?= 4
 fourstate:
 	tests/fourstate/run.sh
 
+# Proofs that mutation survivors 26 and 29 are equivalent mutants
+.PHONY: formal
+formal:
+	tests/formal/run.sh
+
 # The database is named, not made: a missing one fails the script.
 scan-sim:
 	SCAN_DB=$(BUILD)/$(CHECK_STAGE)/$(TOP).odb SCAN_CHAINS_RPT=$(BUILD)/scan_stitch/scan_chains.rpt \
@@ -340,7 +345,7 @@ CI_FLOW_THREADS ?= $(shell echo $$(( $(THREADS) - $(THREADS) / 2 )))
 CI_STAGE := scan_stitch
 
 test:
-	$(MAKE) -k -j 5 test-function test-reference test-flow
+	$(MAKE) -k -j 5 test-function test-reference test-flow formal
 
 test-function:
 	signoff lock

@@ -320,3 +320,38 @@ it. The reader did not run STA, CTS or layout.
      - note
      - Text corrected.
      - none needed
+
+Mutation survivors
+==================
+
+Two of the 30 mutants that the sign-off mutants check drew in run s8 survived every bench run.
+Its own proofs of both stopped at their time limit without a verdict. We then showed that
+neither can reach an output, so no test can catch them. ``make formal`` (tests/formal/run.sh)
+repeats both proofs, each with a control whose widened assertion must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 40 16
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+     - Covered by
+   * - 26
+     - vma_entry_state.sv:123, entry 170. In RD_TAGREAD, a mark that is not a walk mark
+       together with a read return leads to RD_WAIT in place of FREE.
+     - A non-walk mark is either the poison tag-read mark or a data-accepted mark. A tag read
+       on a TRK macro waits while a read return holds that macro, which is case M-2 above.
+       The proof covers the tracker from any register state in one step. A data-accepted
+       mark hits only WR_HELD entries, which never reach RD_TAGREAD. That half rests on the
+       write ring's room check and the write buffer's assertion that only offered lines are
+       accepted, and is not proved. In the twelve bench runs all 14,005 accepted marks hit
+       WR_HELD entries, and the mutant's cycle occurred on no entry.
+     - make formal (tag-read half); bench counts (accepted-mark half)
+   * - 29
+     - vma_core.sv:356. The select of push_b_id ignores walk_push_write, so a replay write
+       push would rename a host read pushed in the same cycle.
+     - A replay write push comes only in REPLAY_WRITES, and host_open needs LINK_RUN, so no
+       host read is pushed beside it. Proved on vma_replay by k-induction with every input
+       free. The bench runs make 909 replay write pushes, none with host_open high.
+     - make formal
