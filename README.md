@@ -23,7 +23,7 @@ RTL a43f4d3), one clean build folder carried from synthesis through the ECO: SIG
 27 checks passed and one failed, rtl, whose RTL reader was killed when the machine's memory ran
 out (46.4 GB of 47 with the mutants check's proofs beside it); the proof did not run there; run alone (`--only rtl`) on s8's database it proves every item.
 Every target below is met on s8, and signoff/pending has no row. Open: the rtl check on s8
-(run order of `make signoff`), mutants 26 and 29 without a better test, release 1.0.
+(run order of `make signoff`) and release 1.0. Mutants 26 and 29 cannot reach an output (`make formal`).
 Details: [runs/s8.rst](runs/s8.rst).
 
 **RTL freeze: commit a43f4d3.**
@@ -52,7 +52,7 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says
 | Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes on s8; rtl failed in s8's whole run (reader killed by memory) and passes alone on s8 (`--only rtl`, 16,643 of 16,643 registers, 1,101 of 1,101 outputs, 24.3 GB peak) | `signoff` rtl and equiv, s8 and s6 | open on s8 |
 | SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 have no better test yet | `signoff` mutants, s8 | met; two survivors open |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 are equivalent mutants (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants, s8 | met |
 | Cells at synthesis | 100,000 | 93,259 | `signoff` record, s8 | met |
 | Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
 
@@ -80,6 +80,7 @@ stage is redone when the content of its inputs changes.
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
 | `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
+| `make formal` | the proofs that mutation survivors 26 and 29 are equivalent mutants |
 | `make pictures` | the layout pictures |
 | `make model` | both Murphi models of the entry protocol (outside CI) |
 
