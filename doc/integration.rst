@@ -408,12 +408,11 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The block is not signed off. The last whole sign-off run (s8, flow 70bff35 with its ECO,
-SIGNOFF FAIL) passed 27 checks: setup +22.5 ps at SS, hold +4.6 ps func and +5.1 ps shift at
-FF, clock pin slew 55.2 ps at TT, signal slew (worst 306.2 ps), IR drop (1.14% VDD, 1.26% VSS)
-and every goal. Its rtl check, the proof of the final netlist against the RTL, did not run: its
-RTL reader was killed when the machine's memory ran out (runs/s8.rst). On s8 the project's clock
-report meets insertion delay, skew in each domain and skew at the crossing registers (78.2 ps
-worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup and hold in both
-modes at both corners, and ``make check-views`` passed on its views in every mode and corner.
-signoff/pending holds no row; the open items are in the README.
+The block is signed off on s8's final database: the whole sign-off run s8b (commit 8a02763)
+gave SIGNOFF PASS with 28 checks passed, among them setup +22.5 ps at SS, hold +4.6 ps func and
++5.1 ps shift at FF, clock pin slew 55.2 ps at TT, IR drop (1.26% worst rail), the rtl proof of
+the final netlist and every goal (runs/s8b.rst). On that database the project's clock report
+meets insertion delay, skew in each domain and skew at the crossing registers (78.2 ps worst at
+SS, 52.5 ps at FF, against 80), every crossing group meets setup and hold in both modes at both
+corners, and ``make check-views`` passed on its views in every mode and corner. Release 1.0 is
+not yet made. signoff/pending holds no row; the open items are in the README.

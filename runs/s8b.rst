@@ -50,6 +50,33 @@ Both passes gave the same figures as s8:
 Sign-off command
 ================
 
-Started at 15:40. Memory: read_slang (14.2 GB) and the mutants check's two proof sessions
-(12.4 GB each) ran together at 43 GB with 2 GB swapped, and the command's own process then grew
-to 31 GB while its rtl check ran in it. The verdict follows below when the run has ended.
+Started at 15:40 and ended at 19:02 (12,049 s)::
+
+    PASS  rtl          6 of 6 items passed, 9564 s
+    PASS  slack        36 of 36 items passed, 7104 s
+    PASS  clocks       16 of 16 items passed, 11498 s
+    PASS  routing      6 of 6 items passed, 12049 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS brotula_vma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that applies passed. The 17 recorded figures are the same as s8's, so
+runs/signoff.csv did not change (setup +22.5 ps at SS, hold +4.6 ps func and +5.1 ps shift at
+FF, 109.2 mW, 93,259 cells at synthesis, 11 exceptions over 32 endpoints). IR drop read 1.26%,
+clock pin slew 55.2 ps at TT, and the mutants check caught 28 of 30 and 20 of 20 control
+mutants. Its survivors 26 and 29 are equivalent mutants (doc/design_review.rst, ``make
+formal``).
+
+Memory: read_slang (14.2 GB) and the mutants check's two proof sessions (12.4 GB each) ran
+together at 43 GB with 2 GB swapped, and the command's own process then grew to 31.5 GB while its
+rtl check ran in it (24.1 GB with ``--only rtl``). The whole run's peak, read by hand every ten minutes, was 43 GB resident with 2 GB in swap. scripts/mem_peak.sh had not written its file when this record was made, since the command was still freeing its memory after its verdict.
+
+What this run stands on
+=======================
+
+The database was built in one build folder that started empty (run s7), stage by stage with
+``make`` at 8 threads. Stages through detailed routing were built at 75cb390 and the ECO,
+fill, final and views at 70bff35. Each stage's input hash is the same at 8a02763, so ``make
+final`` there rebuilds nothing. The sign-off itself ran as two commands, since the first
+``make signoff`` stopped on the flag error above. A second clean build of one commit is under
+way in another clone (see the README), and the release run with ``--release`` is still to be
+made.

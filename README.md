@@ -18,19 +18,20 @@ every third track (green, 0.192 um apart) is kept free for the chip top.
 
 ## State
 
-**Not signed off; release 1.0 not made.** The last whole sign-off run is run s8 (flow 70bff35,
-RTL a43f4d3), one clean build folder carried from synthesis through the ECO: SIGNOFF FAIL with
-27 checks passed and one failed, rtl, whose RTL reader was killed when the machine's memory ran
-out (46.4 GB of 47 with the mutants check's proofs beside it); the proof did not run there; run alone (`--only rtl`) on s8's database it proves every item.
-Every target below is met on s8, and signoff/pending has no row. Open: the rtl check on s8
-(run order of `make signoff`) and release 1.0. Mutants 26 and 29 cannot reach an output (`make formal`).
-Details: [runs/s8.rst](runs/s8.rst).
+**Signed off: SIGNOFF PASS** in run s8b, the whole `signoff run --record` on the final database
+of one clean build folder (s7 and s8: every stage built once from empty at 8 threads, through
+detailed routing at 75cb390 and from the ECO on at 70bff35, every stage's inputs the same at
+8a02763), with the project's own scripts passing on it.
+Every target below is met, and signoff/pending has no row. Open: release 1.0, which needs a
+`signoff run --release` of its own and a second clean build of the release commit (begun in
+a clone of 8a02763: synthesis to global routing repeat s8's figures exactly). Details:
+[runs/s8b.rst](runs/s8b.rst) and [runs/s8.rst](runs/s8.rst).
 
 **RTL freeze: commit a43f4d3.**
 
 ## Targets and measured results
 
-Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says otherwise.
+Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its whole sign-off run s8b (commit 8a02763, [runs/s8b.rst](runs/s8b.rst)), which repeated s8's figures, unless a row says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says
 | Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s8 | met |
 | Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s8; [drop map of s6](runs/ir_drop_s6.png), same figures | met |
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s8 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | equiv passes on s8; rtl failed in s8's whole run (reader killed by memory) and passes alone on s8 (`--only rtl`, 16,643 of 16,643 registers, 1,101 of 1,101 outputs, 24.3 GB peak) | `signoff` rtl and equiv, s8 and s6 | open on s8 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b's whole run (rtl 6 of 6 items, equiv 6 of 6; the command's process peaked at 31.5 GB) | `signoff` rtl and equiv, s8b | met |
 | SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 are equivalent mutants (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants, s8 | met |
@@ -57,10 +58,10 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) unless a row says
 | Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
-command runs alone after the views and the project's own scripts; on s8 the whole run peaked at
-46.4 GB of the machine's 47 (scripts/mem_peak.sh, which `make signoff` runs around it), and
-read_slang (14.7 GB) was killed there. s8's clone lies beside the specification's lock, and its
-lock check passed.
+command runs after the views and the project's own scripts. In s8b it ran at -j 3 with a 32 GB
+swap file as a guard and peaked at about 43 GB resident with 2 GB swapped (read by hand; the command's own process 31.5 GB); s8's run at -j 3 without swap
+lost its rtl check to memory. s8b's clone lies beside the specification's lock, and its lock
+check passed.
 
 ## Building
 
