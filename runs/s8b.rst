@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run s8b: the whole sign-off again on s8's database, rtl included
-==============================================================
+================================================================
 
 Run s8's whole sign-off lost its rtl check to memory (runs/s8.rst). Run s8b repeats the
 sign-off on the same clone and build folder (``/work/r1``, the final database of s8), brought
