@@ -47,6 +47,45 @@ own). The main flow was not running, so a run beside a flow stage at 8 to 12 thr
 slower than this, mostly in global placement and in the mutant simulations. The lock check
 had nothing to compare in the clone and read N/A there; it takes no time.
 
+Run time on the present machine
+===============================
+
+The CI run of the landing at a939cb0 passed in 2,058 s (34 minutes) at 14 threads, against
+the aim of 20 minutes. Its build folder stayed on this machine, and its file times give each
+part (wall time, seconds):
+
+=============================  =====  ===========================================
+part                           time   note
+=============================  =====  ===========================================
+synth                          293    one Yosys process
+floorplan                      44
+pdn                            260    of which the two check_power_grid calls
+                                      on the bare grid take about 180
+scan_swap                      54
+place_global                   981    7 threads, beside the mutant simulations
+scan_stitch                    62
+gates after the stitch         357    early run 280 (its sdc check 277),
+                                      check-placed 357, check-floorplan under 10
+flow and gates                 2,051  the critical path
+function checks                1,341  mutants 1,341 at -j 7, beside the flow
+formal proofs                  80
+=============================  =====  ===========================================
+
+The flow sets the time, and it hardly uses its threads. place_global alone, on the scan_swap
+database of the second clean build (r2) with no other work but one sign-off run on the
+machine, took 813 s of wall time at 8 threads for 1,697 s of user time: 2.1 cores on
+average. Its two global placements and the timing-driven repairs inside the second are
+mostly one thread, so more threads for the flow, taken from the function checks, would not
+shorten CI. On this machine, whose cores are about half as fast as those of run c1, the same
+stages took 2.4 (place_global), 2.5 (synth) and 2.9 times (pdn) as long.
+
+Branch ci-grid drops the two check_power_grid calls from pdn, since check-placed runs the
+same check on the placed database with every cell's rails and sign-off judges the routed
+grid. It saves about 180 s and leaves the database as it is. It is merged after release 1.0,
+so that the release's stage hashes equal those of the signed-off database. With it, CI is
+expected at about 31 minutes on this machine; the 20-minute aim would need a shorter
+place_global, which changes the database and so waits for a release after 1.0.
+
 Gates on the globally placed database
 =====================================
 
