@@ -408,11 +408,12 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The block is signed off on s8's final database: the whole sign-off run s8b (commit 8a02763)
-gave SIGNOFF PASS with 28 checks passed, among them setup +22.5 ps at SS, hold +4.6 ps func and
-+5.1 ps shift at FF, clock pin slew 55.2 ps at TT, IR drop (1.26% worst rail), the rtl proof of
-the final netlist and every goal (runs/s8b.rst). On that database the project's clock report
-meets insertion delay, skew in each domain and skew at the crossing registers (78.2 ps worst at
-SS, 52.5 ps at FF, against 80), every crossing group meets setup and hold in both modes at both
-corners, and ``make check-views`` passed on its views in every mode and corner. Release 1.0 is
-not yet made. signoff/pending holds no row; the open items are in the README.
+The block is signed off on s8's final database as release 1.0 (tag ``v1.0``): the release run
+s8c (``make signoff SIGNOFF_FLAGS=--release``) gave SIGNOFF PASS with 29 checks passed and every
+recorded figure equal to run s8b's record, among them setup +22.5 ps at SS, hold +4.6 ps func
+and +5.1 ps shift at FF, clock pin slew 55.2 ps at TT, IR drop (1.26% worst rail), the rtl
+proof of the final netlist and every goal (runs/s8c.rst, runs/s8b.rst). On that database the
+project's clock report meets insertion delay, skew in each domain and skew at the crossing
+registers (78.2 ps worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup
+and hold in both modes at both corners, and ``make check-views`` passed on its views in every
+mode and corner. signoff/pending holds no row; the open items are in the README.

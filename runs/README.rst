@@ -5,7 +5,7 @@ Flow runs
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
-``signoff run ... --record`` (now run s8b's, SIGNOFF PASS on s8's database at commit 8a02763, with the same 17 figures as s8's) and is not edited by hand.
+``signoff run ... --record`` (now run s8b's, SIGNOFF PASS on s8's database at commit 8a02763, with the same 17 figures as s8's; the release run s8c compared its figures with it and found them equal) and is not edited by hand.
 
 Runs s4 to s4e
 ==============

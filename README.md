@@ -16,22 +16,28 @@ standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are s
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
 
-## State
+## Release 1.0
 
-**Signed off: SIGNOFF PASS** in run s8b, the whole `signoff run --record` on the final database
-of one clean build folder (s7 and s8: every stage built once from empty at 8 threads, through
-detailed routing at 75cb390 and from the ECO on at 70bff35, every stage's inputs the same at
-8a02763), with the project's own scripts passing on it.
-Every target below is met, and signoff/pending has no row. Open: release 1.0, which needs a
-`signoff run --release` of its own and a second clean build of the release commit (begun in
-a clone of 8a02763: synthesis to global routing repeat s8's figures exactly). Details:
-[runs/s8b.rst](runs/s8b.rst) and [runs/s8.rst](runs/s8.rst).
+**Release 1.0 is tag `v1.0`, signed off: SIGNOFF PASS** in run s8c, one `make signoff
+SIGNOFF_FLAGS=--release` on the final database of one clean build folder (runs s7 and s8:
+every stage built once from empty at 8 threads, through detailed routing at 75cb390 and from
+the ECO on at 70bff35). Every stage's inputs are the same at the release commit, so `make
+final` and `make views` rebuilt nothing. The sign-off command passed 29 checks (5 not
+applicable), and its record check found all 17 figures equal to those that run s8b wrote with
+`--record` (also SIGNOFF PASS, 28 checks). The project's own scripts (clock and crossing
+reports, floorplan check, four-state and scan shift simulations) passed in the same run.
+Details: [runs/s8c.rst](runs/s8c.rst), [runs/s8b.rst](runs/s8b.rst), [runs/s8.rst](runs/s8.rst).
+
+Closed: every target below, with no row in signoff/pending. Open: a second build of the
+release commit from an empty build folder (clone r2: synthesis to global routing repeat s8's
+figures exactly; detailed routing onward and its `make signoff` still to run), and CI time
+(34 minutes against an aim of 20, [runs/ci_checks.rst](runs/ci_checks.rst)).
 
 **RTL freeze: commit a43f4d3.**
 
 ## Targets and measured results
 
-Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its whole sign-off run s8b (commit 8a02763, [runs/s8b.rst](runs/s8b.rst)), which repeated s8's figures, unless a row says otherwise.
+Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures, unless a row says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -50,7 +56,7 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its whole sig
 | Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s8 | met |
 | Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s8; [drop map of s6](runs/ir_drop_s6.png), same figures | met |
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s8 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b's whole run (rtl 6 of 6 items, equiv 6 of 6; the command's process peaked at 31.5 GB) | `signoff` rtl and equiv, s8b | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b's and s8c's whole runs (rtl 6 of 6 items, equiv 6 of 6) | `signoff` rtl and equiv, s8b and s8c | met |
 | SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 are equivalent mutants (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants, s8 | met |
@@ -58,10 +64,11 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its whole sig
 | Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
-command runs after the views and the project's own scripts. In s8b it ran at -j 3 with a 32 GB
-swap file as a guard and peaked at about 43 GB resident with 2 GB swapped (read by hand; the command's own process 31.5 GB); s8's run at -j 3 without swap
-lost its rtl check to memory. s8b's clone lies beside the specification's lock, and its lock
-check passed.
+command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
+swap file as a guard and peaked at 43.6 GB resident (scripts/mem_peak.sh; the command's own
+process 33.3 GB while its rtl check ran in it), with no swap used; s8's run at -j 3 without
+swap lost its rtl check to memory. The clones of s8b and s8c lie beside the specification's
+lock, and the lock check passed in both.
 
 ## Building
 
@@ -75,7 +82,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (CI runs it at 14 threads; at 8 threads its runs took 767 and 1,194 s on the earlier machine and 1,632 s on the present one, whose cores are about twice as slow): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; its last run took 2,058 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
@@ -87,16 +94,17 @@ stage is redone when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` builds them from the final database into build/flow/views; none is committed.
+`make views` builds them from the final database (`make final`) into build/flow/views; none
+is committed.
 
-| View | File |
-|---|---|
-| GDS with fill | brotula_vma.gds |
-| LEF abstract, M1 to M7 obstructed but for the kept M7 tracks, power pins on M8 and M9 | brotula_vma.lef |
-| Liberty models, func and shift at SS and FF | brotula_vma_MODE_CORNER.lib |
-| Netlists for timing and for LVS | brotula_vma.v, brotula_vma_lvs.v |
-| SPEF at SS and FF | brotula_vma_CORNER.spef |
-| SDC for the top, per mode | brotula_vma_MODE.sdc |
+| View | File | Make target |
+|---|---|---|
+| GDS with fill | brotula_vma.gds | `make views` (streamed by `make final`) |
+| LEF abstract, M1 to M7 obstructed but for the kept M7 tracks, power pins on M8 and M9 | brotula_vma.lef | `make views` |
+| Liberty models, func and shift at SS and FF | brotula_vma_MODE_CORNER.lib | `make views` |
+| Netlists for timing and for LVS | brotula_vma.v, brotula_vma_lvs.v | `make views` |
+| SPEF at SS and FF | brotula_vma_CORNER.spef | `make views` |
+| SDC for the top, per mode | brotula_vma_MODE.sdc | `make views` |
 
 `make check-views` reads the LEF and Liberty into a small top with the block as a macro and
 checks them against the routed block (see the integration notes).
