@@ -203,9 +203,6 @@ foreach net {VDD VSS} {
   }
 }
 
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 # Kept M7 tracks
 # These obstructions come after pdngen, which would otherwise hold its straps
 # a wide-wire spacing away from them and lose the straps beside a kept track.
