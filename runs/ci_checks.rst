@@ -81,10 +81,13 @@ stages took 2.4 (place_global), 2.5 (synth) and 2.9 times (pdn) as long.
 
 Branch ci-grid drops the two check_power_grid calls from pdn, since check-placed runs the
 same check on the placed database with every cell's rails and sign-off judges the routed
-grid. It saves about 180 s and leaves the database as it is. It is merged after release 1.0,
-so that the release's stage hashes equal those of the signed-off database. With it, CI is
-expected at about 31 minutes on this machine; the 20-minute aim would need a shorter
-place_global, which changes the database and so waits for a release after 1.0.
+grid. It was merged after release 1.0 (commit 4039fcd), so that the release's stage hashes
+equal those of the signed-off database. The merged pdn stage, run on the floorplan database of
+the second clean build (r2) at 4 threads, wrote a database byte for byte equal to r2's (same
+MD5), so every later stage keeps its input hash and is not rebuilt; the stage took 54 s
+against r2's 170 s at 8 threads. With it, CI is expected at about 31 minutes on this machine;
+the 20-minute aim would need a shorter place_global, which changes the database and so waits
+for a release after 1.0. The CI time of the merged state is read from the next CI run.
 
 Gates on the globally placed database
 =====================================
