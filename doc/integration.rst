@@ -290,7 +290,12 @@ Liberty session takes about 2.3 GB. ``make check-views`` checks them.
    * - ``brotula_vma_ss.spef``, ``brotula_vma_ff.spef``
      - Parasitics at each corner. The kit's extraction rules hold one model (one corner), so
        both files carry the same extraction, and the corners differ only in their cell
-       libraries. The build stops if the rules ever hold more than one model.
+       libraries. The build stops if the rules ever hold more than one model. Read with the
+       final netlist, OpenSTA reports 205 drivers without parasitics, and none of them drives
+       a load (read from s8's final database): the 8 opcode inputs ``m2s_req_opcode`` and
+       ``m2s_rwd_opcode``, which the block ignores, 132 read-data outputs of the tracker
+       macros that nothing reads, and the outputs of 65 clock tree dummy loads
+       (``clkload*``), which have no net.
    * - ``brotula_vma_func.sdc``, ``brotula_vma_shift.sdc``
      - Constraints for the top with the block as a macro. The top sets ``vma_corner`` to ss or
        ff before reading one.
