@@ -89,6 +89,14 @@ against r2's 170 s at 8 threads. With it, CI is expected at about 31 minutes on 
 the 20-minute aim would need a shorter place_global, which changes the database and so waits
 for a release after 1.0. The CI time of the merged state is read from the next CI run.
 
+Its flow part was timed once on a clean clone of aac61c7 (``make test-flow THREADS=7``, so 4
+flow threads, in a fresh build folder) while the second clean build's detailed routing ran at
+8 threads beside it. Synthesis to scan stitching took 1,505 s (synth 319, floorplan 45, pdn
+56, scan_swap 66, place_global 974, scan_stitch 45), against 1,694 s for the same stages in the
+last CI run. The gates then took 681 s (check-placed 329, the early run 681), twice their time
+in that CI run, since the machine held 20 busy threads on 15 cores; the whole part took
+2,188 s. This is not a clean measurement of CI, only of the stages' share.
+
 Gates on the globally placed database
 =====================================
 
