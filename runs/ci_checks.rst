@@ -179,3 +179,60 @@ The early run is the sign-off command's own check and was not given a bad input.
 part of the keep-out check did not fire on the added row, since the legaliser put no cell on
 it. A legal cell can only reach a keep-out on a row that reaches into it, so on a globally
 placed database the row check is the one that holds the keep-outs.
+
+CI run of the landing at c874486 (ci-grid merged)
+=================================================
+
+The CI run of the landing at c874486, the first with ci-grid merged, passed in 1,820 s (30.3
+minutes) at 14 threads, from an empty build folder of its own, against 2,058 s for the landing
+before it. Its build folder stayed on this machine; its file times give each part (wall time
+from the folder's creation, which follows the package install of about 50 s):
+
+=============================  =====  ===========================================
+part                           time   note
+=============================  =====  ===========================================
+synth                          369    abc 198 s of it (the log's pass times)
+floorplan                      50
+pdn                            43     against 260 before ci-grid
+scan_swap                      65
+place_global                   940
+scan_stitch                    48
+flow, to the stitched database 1,519
+gates after the stitch         253    ended by the early run
+flow and gates                 1,772  the critical path
+function checks                1,354  mutants last, beside the flow
+=============================  =====  ===========================================
+
+Whether other work shared the machine during that run is not known; synthesis took 369 s
+against 293 s and 269 s in earlier runs of the same netlist, which suggests it did. Every
+database of this run, from the synthesis netlist to the stitched database, has the same MD5
+as the corresponding file of the release's build folders r1 and r2, although CI gave the flow
+7 threads and r1 and r2 used 8.
+
+Where place_global spends its time
+----------------------------------
+
+place_global was run once more on r2's scan_swap database in a scratch worktree at 4 threads,
+with a time stamp printed between its commands (the stamps are not committed; the log is
+written in blocks, so times inside one command are not resolved). The stage took 984 s:
+
+=====================================================  =====
+step                                                   time
+=====================================================  =====
+reading the database, constraints and layers           27
+first global placement (``-skip_io``, before the pins)  61
+pin placement                                          1
+second global placement (routability and timing        867
+driven)
+estimate_parasitics and save                           28
+=====================================================  =====
+
+Within the second placement, the log shows two timing-driven repair_design rounds (the first
+inserts 7,659 buffers and removes them again, over 95,617 pins) and three routability
+iterations, each a global route of the whole design in which the unbuffered clk_core tree,
+clk_div2 tree and scan_enable nets (14,566, 1,729 and 16,566 terminals) are routed as single
+nets, each ending in a revert to the snapshot. These are the candidates for a shorter stage.
+Every one of them changes the placed database, so none can enter CI without a full flow and
+sign-off of a new release; none was tried. With the flow at zero, the function checks alone
+(1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim also needs the
+mutants check to shorten, and that check belongs to the sign-off command.

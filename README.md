@@ -29,9 +29,10 @@ reports, floorplan check, four-state and scan shift simulations) passed in the s
 Details: [runs/s8c.rst](runs/s8c.rst), [runs/s8b.rst](runs/s8b.rst), [runs/s8.rst](runs/s8.rst).
 
 Closed: every target below, with no row in signoff/pending. Open: a second build of the
-release commit from an empty build folder (clone r2: synthesis to global routing repeat s8's
-figures exactly; detailed routing onward and its `make signoff` still to run), and CI time
-(34 minutes against an aim of 20, [runs/ci_checks.rst](runs/ci_checks.rst)).
+release commit from an empty build folder (clone r2: every database from synthesis to global
+routing has the same MD5 as s8's; detailed routing onward and its `make signoff` still to run), and CI time
+(30 minutes in the last CI run, at c874486, against an aim of 20; the rest needs a shorter global placement,
+which changes the database, and a shorter mutants check; [runs/ci_checks.rst](runs/ci_checks.rst)).
 
 **RTL freeze: commit a43f4d3.**
 
@@ -82,7 +83,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (CI runs it at 14 threads; its last run took 2,058 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; its last run took 1,820 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
