@@ -231,8 +231,26 @@ Within the second placement, the log shows two timing-driven repair_design round
 inserts 7,659 buffers and removes them again, over 95,617 pins) and three routability
 iterations, each a global route of the whole design in which the unbuffered clk_core tree,
 clk_div2 tree and scan_enable nets (14,566, 1,729 and 16,566 terminals) are routed as single
-nets, each ending in a revert to the snapshot. These are the candidates for a shorter stage.
-Every one of them changes the placed database, so none can enter CI without a full flow and
-sign-off of a new release; none was tried. With the flow at zero, the function checks alone
+nets, each ending in a revert to the snapshot. To split the cost, the stage was run twice more
+side by side in scratch folders, at 4 threads each, with one mode left out of the second
+placement (scratch runs, not flow changes):
+
+=================================================  ===================  =============
+second global placement                            its time             stage time
+=================================================  ===================  =============
+routability and timing driven (the flow)           867 s                984 s
+routability driven only                            175 s (4 routability 302 s
+                                                   iterations)
+timing driven only                                 728 s (2 repair      861 s
+                                                   rounds)
+=================================================  ===================  =============
+
+So the two timing-driven repair_design rounds, which run on one thread and keep their
+buffers (``virtual: false``), cost about 700 s of the stage, and routability about 150 s.
+Candidates for a shorter stage are one timing-driven round instead of two, or buffering the
+scan_enable and reset nets before placement, so that each round does not rebuild those trees.
+Every one of them changes the placed database and so the routed result, and would need the
+whole flow and sign-off of a new release; none was tried, and the timing effect of leaving a
+mode out was not measured. With the flow at zero, the function checks alone
 (1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim also needs the
 mutants check to shorten, and that check belongs to the sign-off command.
