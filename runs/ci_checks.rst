@@ -245,7 +245,7 @@ timing driven only                                 728 s (2 repair      861 s
                                                    rounds)
 =================================================  ===================  =============
 
-So the two timing-driven repair_design rounds, which run on one thread and keep their
+So the two timing-driven repair_design rounds, which keep their
 buffers (``virtual: false``), cost about 700 s of the stage, and routability about 150 s.
 Candidates for a shorter stage are one timing-driven round instead of two, or buffering the
 scan_enable and reset nets before placement, so that each round does not rebuild those trees.
