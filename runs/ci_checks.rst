@@ -250,7 +250,32 @@ buffers (``virtual: false``), cost about 700 s of the stage, and routability abo
 Candidates for a shorter stage are one timing-driven round instead of two, or buffering the
 scan_enable and reset nets before placement, so that each round does not rebuild those trees.
 Every one of them changes the placed database and so the routed result, and would need the
-whole flow and sign-off of a new release; none was tried, and the timing effect of leaving a
-mode out was not measured. With the flow at zero, the function checks alone
+whole flow and sign-off of a new release.
+
+Two of them were judged at global routing, in scratch folders from r2's scan_swap database,
+at 3 threads each beside r2's detailed routing (so their run times are slower than alone):
+the placement without the timing-driven mode, and the placement with one timing-driven round
+(``-timing_driven_net_reweight_overflow {64}``, the first of the two default points; the
+second is at overflow 0.193). Figures are the stages' own summaries at SS, release build r1
+for comparison:
+
+=================================  ===============  ===============  ===============
+figure                             release (r1)     no timing mode   one round
+=================================  ===============  ===============  ===============
+place_global stage time            858 s (8 thr.)   302 s (4 thr.)   810 s (3 thr.)
+design area after place_detail     30,046 um2       31,134 um2       30,194 um2
+setup worst slack, place_detail    +20.4 ps         +0.3 ps          +10.8 ps
+setup WNS after cts repair         +36.5 ps         +9.5 ps          +13.8 ps
+route_global before repair,        -34.4 ps,        -194.8 ps,       -92.9 ps,
+setup WNS and TNS                  -2,122 ps        -24,804 ps       -14,806 ps
+route_global before repair,        -6.4 ps          -16.0 ps         -21.2 ps
+hold WNS
+=================================  ===============  ===============  ===============
+
+Both leave global routing with several times the release's setup violation to repair, and
+the release closed its setup at +22.5 ps only after the ECO, so neither was taken further
+(both runs were stopped before route_global's repair). The timing-driven rounds earn their
+time on this design; a shorter CI needs another way, such as buffering the high-fanout nets
+before placement, which was not tried. With the flow at zero, the function checks alone
 (1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim also needs the
 mutants check to shorten, and that check belongs to the sign-off command.
