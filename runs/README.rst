@@ -208,3 +208,16 @@ Table
      - 0
      - drc, lvs, routing pass
      - `s8.rst <s8.rst>`__
+   * - s9
+     - a43f4d3
+     - second clean build of release 1.0 (v1.0) from an empty build folder: every stage,
+       ECO, fill, final and views at 8 threads; all 29 result files equal to s8's; its
+       ``make signoff`` not yet run
+     - 108,996 final
+     - as s8
+     - +22.56 (ECO func SS round, as s8's)
+     - 0
+     - +5.04 shift (ECO round, as s8's)
+     - 0
+     - 0 router violations (as s8)
+     - `s9.rst <s9.rst>`__

@@ -197,7 +197,7 @@ pdn                            43     against 260 before ci-grid
 scan_swap                      65
 place_global                   940
 scan_stitch                    48
-flow, to the stitched database 1,519
+flow to the stitched database  1,519
 gates after the stitch         253    ended by the early run
 flow and gates                 1,772  the critical path
 function checks                1,354  mutants last, beside the flow
@@ -216,16 +216,15 @@ place_global was run once more on r2's scan_swap database in a scratch worktree 
 with a time stamp printed between its commands (the stamps are not committed; the log is
 written in blocks, so times inside one command are not resolved). The stage took 984 s:
 
-=====================================================  =====
-step                                                   time
-=====================================================  =====
-reading the database, constraints and layers           27
-first global placement (``-skip_io``, before the pins)  61
-pin placement                                          1
-second global placement (routability and timing        867
-driven)
-estimate_parasitics and save                           28
-=====================================================  =====
+==================================================  =====
+step                                                time
+==================================================  =====
+reading the database, constraints and layers        27
+first global placement (``-skip_io``, before pins)  61
+pin placement                                       1
+second global placement (routability, timing)       867
+estimate_parasitics and save                        28
+==================================================  =====
 
 Within the second placement, the log shows two timing-driven repair_design rounds (the first
 inserts 7,659 buffers and removes them again, over 95,617 pins) and three routability
@@ -235,15 +234,21 @@ nets, each ending in a revert to the snapshot. To split the cost, the stage was 
 side by side in scratch folders, at 4 threads each, with one mode left out of the second
 placement (scratch runs, not flow changes):
 
-=================================================  ===================  =============
-second global placement                            its time             stage time
-=================================================  ===================  =============
-routability and timing driven (the flow)           867 s                984 s
-routability driven only                            175 s (4 routability 302 s
-                                                   iterations)
-timing driven only                                 728 s (2 repair      861 s
-                                                   rounds)
-=================================================  ===================  =============
+.. list-table::
+   :header-rows: 1
+
+   * - second global placement
+     - its time
+     - stage time
+   * - routability and timing driven (the flow)
+     - 867 s
+     - 984 s
+   * - routability driven only
+     - 175 s (4 routability iterations)
+     - 302 s
+   * - timing driven only
+     - 728 s (2 repair rounds)
+     - 861 s
 
 So the two timing-driven repair_design rounds, which keep their
 buffers (``virtual: false``), cost about 700 s of the stage, and routability about 150 s.
@@ -259,23 +264,42 @@ the placement without the timing-driven mode, and the placement with one timing-
 second is at overflow 0.193). Figures are the stages' own summaries at SS, release build r1
 for comparison:
 
-=================================  ===============  ===============  ===============
-figure                             release (r1)     no timing mode   one round
-=================================  ===============  ===============  ===============
-place_global stage time            858 s (8 thr.)   302 s (4 thr.)   810 s (3 thr.)
-design area after place_detail     30,046 um2       31,134 um2       30,194 um2
-setup worst slack, place_detail    +20.4 ps         +0.3 ps          +10.8 ps
-setup WNS after cts repair         +36.5 ps         +9.5 ps          +13.8 ps
-route_global before repair,        -34.4 ps,        -194.8 ps,       -92.9 ps,
-setup WNS and TNS                  -2,122 ps        -24,804 ps       -14,806 ps
-route_global before repair,        -6.4 ps          -16.0 ps         -21.2 ps
-hold WNS
-=================================  ===============  ===============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (r1)
+     - no timing mode
+     - one round
+   * - place_global stage time
+     - 855 s (8 threads)
+     - 302 s (4 threads)
+     - 810 s (3 threads)
+   * - design area after place_detail
+     - 30,046 um2
+     - 31,134 um2
+     - 30,194 um2
+   * - setup worst slack, place_detail
+     - +20.4 ps
+     - +0.3 ps
+     - +10.8 ps
+   * - setup WNS after cts repair
+     - +36.5 ps
+     - +9.5 ps
+     - +13.8 ps
+   * - route_global before repair, setup WNS and TNS
+     - -34.4 ps, -2,122 ps
+     - -194.8 ps, -24,804 ps
+     - -92.9 ps, -14,806 ps
+   * - route_global before repair, hold WNS
+     - -6.4 ps
+     - -16.0 ps
+     - -21.2 ps
 
 Both leave global routing with several times the release's setup violation to repair, and
 the release closed its setup at +22.5 ps only after the ECO, so neither was taken further
 (both runs were stopped before route_global's repair). The timing-driven rounds earn their
 time on this design; a shorter CI needs another way, such as buffering the high-fanout nets
 before placement, which was not tried. With the flow at zero, the function checks alone
-(1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim also needs the
-mutants check to shorten, and that check belongs to the sign-off command.
+(1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim
+also needs the mutants check to shorten, and that check belongs to the sign-off command.
