@@ -28,11 +28,14 @@ applicable), and its record check found all 17 figures equal to those that run s
 reports, floorplan check, four-state and scan shift simulations) passed in the same run.
 Details: [runs/s8c.rst](runs/s8c.rst), [runs/s8b.rst](runs/s8b.rst), [runs/s8.rst](runs/s8.rst).
 
-Closed: every target below, with no row in signoff/pending. Open: a second build of the
-release commit from an empty build folder (clone r2: every database from synthesis to global
-routing has the same MD5 as s8's; detailed routing onward and its `make signoff` still to run), and CI time
-(30 minutes in the last CI run, at c874486, against an aim of 20; the rest needs a shorter global placement,
-which changes the database, and a shorter mutants check; [runs/ci_checks.rst](runs/ci_checks.rst)).
+Closed: every target below, with no row in signoff/pending. Open:
+
+- `make signoff` on a second build of the release commit from an empty build folder. Run s9
+  built every stage and view again, and all 29 result files equal those that s8c signed off
+  ([runs/s9.rst](runs/s9.rst)); its sign-off run is still to come.
+- CI time: 30 minutes in the last CI run (c874486) against an aim of 20. Two shorter global
+  placements cost too much setup slack at global routing, and the function checks alone take
+  23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
 **RTL freeze: commit a43f4d3.**
 
