@@ -144,7 +144,20 @@ views: $(VIEW_FILES)
 $(VIEW_STAMP): FORCE
 	@mkdir -p $(@D)
 	@for file in $(VIEW_INPUTS); do [ -s $$file ] || { echo "views: missing $$file"; exit 1; }; done
-	@stat -L -c '%n %s %Y' $(VIEW_INPUTS) > $@.new
+	@sha256sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each view that a script of its own makes is redone when the content of the
+# final database or of its scripts changes, not their dates, as the stages are.
+VIEW_SHA := $(VIEW_DIR)/sha
+view_inputs_lef := $(FLOW_DIR)/views_lef.tcl
+view_inputs_lvs := $(FLOW_DIR)/views_netlist.tcl
+view_inputs_func := $(FUNC_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
+view_inputs_shift := $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
+view_inputs_sdc := $(FLOW_DIR)/views_sdc.tcl
+$(VIEW_SHA)/%.sha: $(VIEW_STAMP) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_STAMP) $(view_inputs_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS with the fill stage's filler cells. The kit has no metal fill rules.
@@ -152,7 +165,7 @@ $(VIEW_DIR)/$(TOP).gds: $(VIEW_STAMP)
 	@grep -q -m 1 FILLER_ASAP7 $(FINAL).def || { echo "views: no filler cells in $(FINAL).def"; exit 1; }
 	cp $(FINAL).gds $@
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_STAMP) $(FLOW_DIR)/views_lef.tcl
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_SHA)/lef.sha
 	@echo "view abstract: $(@D)/lef.log"
 	@VIEW_DB=$(FINAL).odb VIEW_LEF=$@ $(VIEW_SESSION) -log $(@D)/lef.log $(FLOW_DIR)/views_lef.tcl > $(@D)/lef.out \
 	  || { tail -n 20 $(@D)/lef.out; exit 1; }
@@ -162,7 +175,7 @@ $(VIEW_DIR)/$(TOP).v: $(VIEW_STAMP)
 	@grep -q -m 1 -E 'FILLER|TAPCELL' $(FINAL).v && { echo "views: physical-only cells in $(FINAL).v"; exit 1; } || true
 	cp $(FINAL).v $@
 
-$(VIEW_DIR)/$(TOP)_lvs.v: $(VIEW_STAMP) $(FLOW_DIR)/views_netlist.tcl
+$(VIEW_DIR)/$(TOP)_lvs.v: $(VIEW_SHA)/lvs.sha
 	@echo "view netlist for LVS: $(@D)/netlist.log"
 	@VIEW_DB=$(FINAL).odb VIEW_NETLIST=$@ $(VIEW_SESSION) -log $(@D)/netlist.log $(FLOW_DIR)/views_netlist.tcl > $(@D)/netlist.out \
 	  || { tail -n 20 $(@D)/netlist.out; exit 1; }
@@ -175,7 +188,7 @@ $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_STAMP)
 	cp $(FINAL).spef $@
 
 define view_lib
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_STAMP) $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/corner.tcl
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_SHA)/$(1).sha
 	@echo "view $(1) $(2): $$(@D)/$(1)_$(2).log"
 	@VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
 	  $(VIEW_SESSION) -log $$(@D)/$(1)_$(2).log $(FLOW_DIR)/views.tcl > $$(@D)/$(1)_$(2).out \
@@ -185,7 +198,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # The constraints take the insertion delay that the mode's Liberty sessions
 # measure at the reference registers, so model and constraints agree.
-$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_ss.lib $(VIEW_DIR)/$(TOP)_%_ff.lib $(FLOW_DIR)/views_sdc.tcl
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_ss.lib $(VIEW_DIR)/$(TOP)_%_ff.lib $(VIEW_SHA)/sdc.sha
 	@echo "view $* constraints: $(@D)/$*_sdc.log"
 	@VIEW_MODE=$* VIEW_SDC=$@ $(VIEW_SESSION) -log $(@D)/$*_sdc.log $(FLOW_DIR)/views_sdc.tcl > $(@D)/$*_sdc.out \
 	  || { tail -n 20 $(@D)/$*_sdc.out; exit 1; }
