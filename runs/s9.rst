@@ -57,8 +57,8 @@ Views redone by content
 
 The views were made when the final database's files changed size or date, and each view when
 its scripts were newer than it. They are now redone, like the stages, only when the content
-of the final database or of their scripts changes (commit after 91b69e6: a hash of the final
-files, and one of each view's scripts). Tested in r1 with that Makefile: the first ``make -j 4
+of the final database or of their scripts changes (commit 8552b43: a hash of the final files,
+and one of each view's scripts). Tested in r1 with that Makefile: the first ``make -j 4
 views`` remade every view (its stamps were new) and the result still equals s9's in all 29
 files; a second ``make views`` did nothing; touching every view script did nothing; a comment
 added to views_sdc.tcl remade the two SDC views and nothing else, and so did taking it out.

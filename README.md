@@ -94,6 +94,7 @@ stage is redone when the content of its inputs changes.
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make formal` | the proofs that mutation survivors 26 and 29 are equivalent mutants |
 | `make pictures` | the layout pictures |
+| `scripts/compare_builds.py A B` | compares two build folders' results file by file (dates of writing aside); run s9 used it |
 | `make model` | both Murphi models of the entry protocol (outside CI) |
 
 ## Hand-off views
