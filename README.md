@@ -100,7 +100,8 @@ stage is redone when the content of its inputs changes.
 ## Hand-off views
 
 `make views` builds them from the final database (`make final`) into build/flow/views; none
-is committed.
+is committed. Its four Liberty sessions take about 24 minutes each; `make -j 4 views` runs them
+side by side, as runs s8 and s9 did.
 
 | View | File | Make target |
 |---|---|---|
