@@ -209,6 +209,13 @@ database of this run, from the synthesis netlist to the stitched database, has t
 as the corresponding file of the release's build folders r1 and r2, although CI gave the flow
 7 threads and r1 and r2 used 8.
 
+The CI run of the next landing, at 40300ca (no flow change), passed in 1,669 s (27.8 minutes),
+measured the same way from its build folder: synth 224, floorplan 33, pdn 36, scan_swap 45,
+place_global 947, scan_stitch 53 (flow to the stitched database 1,340), gates after the stitch
+259 (flow and gates 1,599) and function checks 1,165. Synthesis, the function checks and the
+whole run were faster than at c874486, place_global the same, so the earlier run likely shared
+the machine; place_global is now 59% of the critical path.
+
 Where place_global spends its time
 ----------------------------------
 

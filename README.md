@@ -33,7 +33,7 @@ Closed: every target below, with no row in signoff/pending. Open:
 - `make signoff` on a second build of the release commit from an empty build folder. Run s9
   built every stage and view again, and all 29 result files equal those that s8c signed off
   ([runs/s9.rst](runs/s9.rst)); its sign-off run is still to come.
-- CI time: 30 minutes in the last CI run (c874486) against an aim of 20. Two shorter global
+- CI time: 28 minutes in the last CI run (40300ca, 1,669 s; 30 at c874486) against an aim of 20. Two shorter global
   placements cost too much setup slack at global routing, and the function checks alone take
   23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
@@ -86,7 +86,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (CI runs it at 14 threads; its last run took 1,820 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; its last run, at 40300ca, took 1,669 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
