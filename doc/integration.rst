@@ -421,4 +421,6 @@ proof of the final netlist and every goal (runs/s8c.rst, runs/s8b.rst). On that 
 project's clock report meets insertion delay, skew in each domain and skew at the crossing
 registers (78.2 ps worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup
 and hold in both modes at both corners, and ``make check-views`` passed on its views in every
-mode and corner. signoff/pending holds no row; the open items are in the README.
+mode and corner. A second build of the release commit from an empty build folder (run s9) gave equal result
+files and the same sign-off (runs/s9.rst). signoff/pending holds no row; the open items are in
+the README.

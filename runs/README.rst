@@ -212,12 +212,12 @@ Table
      - a43f4d3
      - second clean build of release 1.0 (v1.0) from an empty build folder: every stage,
        ECO, fill, final and views at 8 threads; all 29 result files equal to s8's; its
-       ``make signoff`` not yet run
+       ``make signoff`` with --release gave SIGNOFF PASS, 29 passed, figures equal to the record
      - 108,996 final
      - as s8
-     - +22.56 (ECO func SS round, as s8's)
+     - +22.5 (sign-off, SS)
      - 0
-     - +5.04 shift (ECO round, as s8's)
+     - +4.6 func FF, +5.1 shift FF (sign-off)
      - 0
-     - 0 router violations (as s8)
+     - drc, lvs, routing pass
      - `s9.rst <s9.rst>`__

@@ -90,11 +90,60 @@ final           420    458
 CI's run at c874486 built the stages from synthesis to scan stitching at 7 threads, and its
 databases are equal to these too, so those stages do not depend on the thread count here.
 
-Not yet run
-===========
+Sign-off
+========
 
-``make signoff SIGNOFF_FLAGS=--release`` on this build folder (about 3.3 h at -j 3, after the
-project's scripts) did not fit in the session after the views; it is the remaining step of
-issue 10. The build's files are equal to those that run s8c signed off, and the release commit differs
-from s8c's commit (a939cb0) only in README.md, doc/integration.rst and runs/, so the same
-figures are expected; that is not a sign-off until it has run.
+On 12-25 the release run was made in r2 on this build folder, one invocation:
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=3
+
+Started at 07:43, the project's scripts ended and the sign-off command started at 08:05, and
+the verdict came at 10:40 (command run time 9,321 s, about 2.6 h, at -j 3; s8c's took 11,777
+s). Nothing else ran on the machine beside it. Before it, ``make final`` and ``make views``
+rebuilt nothing (their hashes were unchanged).
+
+Project scripts: the clock report met every target at SS and FF, the crossing report met in
+func and shift at SS and FF, cell mix SLVT 1.0% of 108,996 cells at 57.4% utilisation,
+check_floorplan (routed) met every target with 1,125 of 3,375 M7 tracks kept and 16 chains
+(14 on clk_core, 1 on clk_div2, 1 on clk_div4), the four-state simulation knew its 24 control
+outputs in 1,676 samples with 0 assertion failures, and the scan shift simulation passed all
+16 chains in 1,853 shift cycles: each as in s8c.
+
+Excerpt of the command's output (the lines left out are PASS lines, and N/A for frozen,
+antenna and rebuilt)::
+
+    signoff 1.6d: brotula_vma (block, asap7)
+    PASS  equiv        6 of 6 items passed, 349 s
+    PASS  lvs          7 of 7 items passed, 2188 s
+    PASS  drc          3 of 3 items passed, 5915 s
+    PASS  mutants      2 of 2 items passed, 6293 s
+    PASS  ir           2 of 2 items passed, 7491 s
+    PASS  rtl          6 of 6 items passed, 8456 s
+    PASS  clocks       16 of 16 items passed, 9066 s
+    PASS  routing      6 of 6 items passed, 9319 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brotula_vma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+report.json gives ``"release": true`` and ``"verdict": "PASS"``. The record check compared the
+run's figures with runs/signoff.csv and found all 17 equal: setup +22.546 ps at SS, hold
++4.602 ps (func FF; +5.118 ps in shift at FF), 109.22 mW, 93,259 cells at synthesis, 73,176
+timed endpoints, 11 exceptions over 32 endpoints, die 55,987 um2. Other figures: IR drop
+1.14% VDD and 1.26% VSS, clock pin slew 55.2 ps at TT with no pin over, signal slew 306.2 ps
+worst at SS with no pin over, mutants 28 of 30 and 20 of 20 control, with the same two
+survivors as before.
+
+Compared with s8c's report.json in r1 (a short Python comparison run by hand, not committed):
+all 279 items of the 29 checks have the same status and the same text once the two build
+folders' paths are taken out, and of the figures only the unrecorded ``rtl_simulation_s`` (a
+run time: 14.0 s in s8c, 9.4 s here) differs.
+
+Memory: scripts/mem_peak.sh read a peak of 44.3 GB resident for the whole run (the command's
+own process 35.2 GB, read_slang 14.6 GB, the mutants check's two proof sessions 13.4 GB each,
+OpenROAD at most 9.2 GB), against 43.6 GB in s8c. The 32 GB swap file was in place; free
+read 0 GB of swap used at each half-hourly look and after the run.
+
+So the release commit, built a second time from an empty build folder, gives the same
+sign-off: SIGNOFF PASS with the same figures. This closes the last step of issue 10.

@@ -28,11 +28,15 @@ applicable), and its record check found all 17 figures equal to those that run s
 reports, floorplan check, four-state and scan shift simulations) passed in the same run.
 Details: [runs/s8c.rst](runs/s8c.rst), [runs/s8b.rst](runs/s8b.rst), [runs/s8.rst](runs/s8.rst).
 
+A second build of the release commit, from an empty build folder (run s9, clone at `v1.0`,
+every stage and view at 8 threads), gave all 29 result files equal to those that s8c signed
+off (scripts/compare_builds.py), and its own `make signoff SIGNOFF_FLAGS=--release` also gave
+**SIGNOFF PASS**: 29 checks passed, all 17 recorded figures equal, and every one of the 279
+check items with the same status and text as in s8c (command 9,321 s at -j 3, peak 44.3 GB;
+[runs/s9.rst](runs/s9.rst)).
+
 Closed: every target below, with no row in signoff/pending. Open:
 
-- `make signoff` on a second build of the release commit from an empty build folder. Run s9
-  built every stage and view again, and all 29 result files equal those that s8c signed off
-  ([runs/s9.rst](runs/s9.rst)); its sign-off run is still to come.
 - CI time: 28 minutes in the last CI run (40300ca, 1,669 s; 30 at c874486) against an aim of 20. Two shorter global
   placements cost too much setup slack at global routing, and the function checks alone take
   23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
