@@ -216,6 +216,15 @@ place_global 947, scan_stitch 53 (flow to the stitched database 1,340), gates af
 whole run were faster than at c874486, place_global the same, so the earlier run likely shared
 the machine; place_global is now 59% of the critical path.
 
+On 12-25 place_global was run once more from synthesis at 6ceba2d in a scratch worktree, at
+12 threads on an otherwise idle machine: 774 s (against 858 s at 8 threads in run s9 and 947 s
+at 7 threads beside the function checks in CI), with pdn, scan_swap and place_global databases
+of the same MD5 as r2's. More flow threads would thus take about 170 s off the flow's side, but
+CI's 14 threads are shared with the function checks, whose mutants check (1,178 s at ``-j 7``
+in the run above) runs its mutants side by side and would slow by about as much with fewer
+jobs. The function side, about 1,200 s with the package install, is the floor of CI's time
+with the present split, so the split was left as it is.
+
 Where place_global spends its time
 ----------------------------------
 
