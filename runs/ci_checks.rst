@@ -221,9 +221,10 @@ On 12-25 place_global was run once more from synthesis at 6ceba2d in a scratch w
 at 7 threads beside the function checks in CI), with pdn, scan_swap and place_global databases
 of the same MD5 as r2's. More flow threads would thus take about 170 s off the flow's side, but
 CI's 14 threads are shared with the function checks, whose mutants check (1,178 s at ``-j 7``
-in the run above) runs its mutants side by side and would slow by about as much with fewer
-jobs. The function side, about 1,200 s with the package install, is the floor of CI's time
-with the present split, so the split was left as it is.
+in the run above) runs its mutants side by side, so fewer jobs there are expected to slow it
+(not measured). The function side, about 1,200 s with the package install, is already close
+to the 20-minute aim, so a new split could gain at most a few minutes; it was left as it is
+and not tried in CI.
 
 Where place_global spends its time
 ----------------------------------
