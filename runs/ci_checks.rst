@@ -223,8 +223,29 @@ of the same MD5 as r2's. More flow threads would thus take about 170 s off the f
 CI's 14 threads are shared with the function checks, whose mutants check (1,178 s at ``-j 7``
 in the run above) runs its mutants side by side, so fewer jobs there are expected to slow it
 (not measured). The function side, about 1,200 s with the package install, is already close
-to the 20-minute aim, so a new split could gain at most a few minutes; it was left as it is
-and not tried in CI.
+to the 20-minute aim, so a new split could gain at most a few minutes.
+
+Two splits were then timed with ``make test THREADS=14`` in a fresh clone of d805349 with an
+empty build folder of its own (no package install), one after the other on an otherwise idle
+machine:
+
+==========================  ==============  ==============
+part                        flow 9, jobs 5  flow 7, jobs 7
+==========================  ==============  ==============
+synth                       261             210
+place_global                765             683
+flow to the stitched db     1,174           1,029
+function checks (mutants)   1,272 (1,269)   1,092 (1,088)
+early run ends              1,379           1,223
+whole ``make test``         1,425           1,270
+==========================  ==============  ==============
+
+The present split (7 and 7) was the faster in every part, including the single-threaded
+synthesis, so the machine's speed moved between the two runs by more than the split could
+gain: the split stays. The second run, 1,270 s plus about 50 s of install (22 minutes), is the
+project's best figure for CI's work on this machine; the CI runs of the landings read 1,669 s
+and 1,820 s, so CI's time also follows the host's load.
+
 
 Where place_global spends its time
 ----------------------------------
