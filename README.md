@@ -40,7 +40,7 @@ Closed: every target below, with no row in signoff/pending. Open:
 - CI time: 28 minutes in the last CI run (40300ca, 1,669 s; 30 at c874486) against an aim of
   20. `make test` took 21 minutes (1,270 s) in a fresh clone of d805349 on an idle machine, so
   CI's time follows the host's load. Two shorter global placements cost too much setup slack at
-  global routing, another thread split between flow and function checks was slower, and the
+  global routing, a 9/5 thread split between flow and function checks was not faster, and the
   function checks alone take 18 to 23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
 **RTL freeze: commit a43f4d3.**
