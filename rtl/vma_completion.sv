@@ -25,10 +25,6 @@ module vma_completion (
   input  logic        take,
   output logic        take_ok,
 
-  // writes whose data the media holds, still waiting for their completion
-  input  logic        accepted,
-  output logic [9:0]  writes_held,
-
   output logic        write_error,
   output logic        busy
 );
@@ -119,16 +115,6 @@ module vma_completion (
       write_error <= 1'b0;
     end else begin
       write_error <= done_valid & done_failed & pending[done_id];
-    end
-  end
-
-  // A write counts as held from its data-accepted mark, when it leaves its tracker entry,
-  // to its completion. Nothing from before a link reset completes.
-  always_ff @(posedge clk) begin
-    if (rst || replay_begin) begin
-      writes_held <= '0;
-    end else begin
-      writes_held <= writes_held + 10'(accepted) - 10'(done_valid & pending[done_id]);
     end
   end
 

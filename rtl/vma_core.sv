@@ -148,8 +148,6 @@ module vma_core #(
   logic                     walk_valid;
   logic [EW-1:0]            walk_idx;
   logic                     walk_block;
-  logic                     walk_hold;
-  logic [EW-5:0]            walk_group;
   logic                     tag_queue_valid;
   logic [EW-1:0]            tag_queue_idx;
   logic                     tag_queue_pop;
@@ -186,8 +184,6 @@ module vma_core #(
   logic [1:0]               spare_entries;
   logic [9:0]               entries_held;
   logic [9:0]               entries_free_held;
-  logic [10:0]              entries_total;
-  logic [9:0]               writes_held;
   logic [6:0]               probe_line;
   logic [EW-1:0]            probe_entry;
   logic                     walk_read_valid;
@@ -298,6 +294,7 @@ module vma_core #(
     .write_addr        (beat_addr),
     .write_fill_room   (write_fill_room),
     .return_valid      (return_valid),
+    .return_accept     (read_done),
     .return_idx        (return_idx),
     .accepted_valid    (accepted_valid),
     .accepted_idx      (accepted_idx),
@@ -335,8 +332,6 @@ module vma_core #(
     .rd_wait_map      (rd_wait_map),
     .return_valid     (return_valid),
     .return_idx       (return_idx),
-    .hold_valid       (walk_hold),
-    .hold_group       (walk_group),
     .expire_valid     (expire_valid),
     .expire_row       (expire_row),
     .tag_queue_valid  (tag_queue_valid),
@@ -397,8 +392,6 @@ module vma_core #(
     .issue_id       (push_a_id[8:0]),
     .take           (ndr_take),
     .take_ok        (write_id_ok),
-    .accepted       (accepted_valid),
-    .writes_held    (writes_held),
     .write_error    (write_error),
     .busy           (completion_busy)
   );
@@ -500,8 +493,8 @@ module vma_core #(
     .walk_block     (walk_block),
     .walk_valid     (walk_valid),
     .walk_idx       (walk_idx),
-    .walk_hold      (walk_hold),
-    .walk_group     (walk_group),
+    .expire_valid   (expire_valid),
+    .expire_row     (expire_row),
     .queue_room     (room_walk),
     .trk_read_valid (walk_read_valid),
     .trk_read_idx   (walk_read_idx),
@@ -514,13 +507,11 @@ module vma_core #(
   );
 
   // Entries taken ahead by the write buffer hold no request yet, so the status leaves them
-  // out. The sweep lags, so the difference is clamped at zero. A write whose data the
-  // media took still counts until its completion, as it did while it held its entry.
+  // out. The sweep lags, so the difference is clamped at zero.
   assign entries_free_held = (entries_used > 10'(spare_entries)) ? entries_used - 10'(spare_entries) : 10'd0;
-  assign entries_total = 11'(entries_free_held) + 11'(writes_held);
 
   always_ff @(posedge clk) begin
-    entries_held <= entries_total[10] ? 10'h3FF : entries_total[9:0];
+    entries_held <= entries_free_held;
   end
 
   // counters

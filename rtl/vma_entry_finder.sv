@@ -42,6 +42,10 @@ module vma_entry_finder #(
   logic              prev_valid;
   logic [RW-1:0]     prev_row;
 
+  function automatic logic [GW-1:0] wrap_group(input int index);
+    return GW'(index >= GROUPS ? index - GROUPS : index);
+  endfunction
+
   // group summary
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -50,12 +54,13 @@ module vma_entry_finder #(
   end
 
   // group pick, first after the last one used
+  // The index wraps at GROUPS, which need not be a power of two (12 at depth 384).
   always_comb begin
     group_pick = '0;
     group_found = 1'b0;
     for (int k = GROUPS; k >= 1; k--) begin
-      if (group_any[GW'(group_last + GW'(k))]) begin
-        group_pick = GW'(group_last + GW'(k));
+      if (group_any[wrap_group(32'(group_last) + k)]) begin
+        group_pick = wrap_group(32'(group_last) + k);
         group_found = 1'b1;
       end
     end

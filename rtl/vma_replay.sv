@@ -31,11 +31,11 @@ module vma_replay
   // entry states
   input  logic [TRACKER_DEPTH-1:0] rd_wait_map,
   input  logic [TRACKER_DEPTH-1:0] rd_stale_map,
+  input  logic [1:0]               expire_valid,
+  input  logic [EW-2:0]            expire_row [2],
   input  logic                     walk_block,
   output logic                     walk_valid,
   output logic [EW-1:0]            walk_idx,
-  output logic                     walk_hold,
-  output logic [EW-5:0]            walk_group,
 
   // TRK reads and issue queue pushes
   input  logic                     queue_room,
@@ -62,6 +62,7 @@ module vma_replay
   logic [15:0]   group_waiting;
   logic [15:0]   group_stale;
   logic [15:0]   group_left;
+  logic [15:0]   group_expire;
   logic [3:0]    pick;
   logic          pick_found;
   logic          pick_waiting;
@@ -164,8 +165,19 @@ module vma_replay
     end
   end
 
-  // Read walk. The watchdog holds back expiries in the loaded group, and nothing else can
-  // change its entries while the host is shut out, so the copy stays true.
+  // Read walk. While the host is shut out only expiries change a waiting entry, and the
+  // copy takes them as they come: an expired read is freed by the walk instead of issued.
+  // An expiry in the cycle of its read's issue leaves the read issued, and its answer frees
+  // the entry as a late one.
+  always_comb begin
+    group_expire = '0;
+    for (int m = 0; m < 2; m++) begin
+      if (expire_valid[m] && expire_row[m][EW-2:3] == group_ptr) begin
+        group_expire[{expire_row[m][2:0], 1'(m)}] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       group_loaded <= 1'b0;
@@ -183,11 +195,15 @@ module vma_replay
       group_ptr <= group_ptr + GW'(1);
     end
     if (!group_loaded) begin
-      group_waiting <= rd_wait_map[group_ptr * 16 +: 16];
-      group_stale <= rd_stale_map[group_ptr * 16 +: 16];
-    end else if (walk_valid || read_issue) begin
-      group_waiting[pick] <= 1'b0;
-      group_stale[pick] <= 1'b0;
+      group_waiting <= rd_wait_map[group_ptr * 16 +: 16] & ~group_expire;
+      group_stale <= rd_stale_map[group_ptr * 16 +: 16] | group_expire;
+    end else begin
+      group_waiting <= group_waiting & ~group_expire;
+      group_stale <= group_stale | (group_waiting & group_expire);
+      if (walk_valid || read_issue) begin
+        group_waiting[pick] <= 1'b0;
+        group_stale[pick] <= 1'b0;
+      end
     end
   end
 
@@ -218,8 +234,6 @@ module vma_replay
   end
 
   assign ndr_line = ndr_ptr;
-  assign walk_hold = state == LINK_REPLAY_READS;
-  assign walk_group = group_ptr;
 
   // link state outputs
   assign halt = (state == LINK_RESET) | link_rst;

@@ -2,7 +2,10 @@
 // entry). A read takes an entry in the cycle its transfer is seen, alternating parity; the
 // write buffer takes entries ahead of time in cycles without a read and writes their TRK
 // fields at the first beat. Each TRK macro serves one access a cycle: DRS tag read (fixed
-// slot), then the queued allocation write, then poison tag read and replay read.
+// slot), then the queued allocation write, then poison tag read and replay read. A poison
+// tag read at the head of its queue holds new allocation writes to its macro back, because
+// the read needs an empty allocation queue and the fill pattern can otherwise refill it
+// in every cycle that the read could use.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -35,6 +38,7 @@ module vma_tracker
 
   // state events from other units
   input  logic                     return_valid,
+  input  logic                     return_accept,
   input  logic [EW-1:0]            return_idx,
   input  logic                     accepted_valid,
   input  logic [EW-1:0]            accepted_idx,
@@ -96,6 +100,7 @@ module vma_tracker
   logic [EW-1:0]            mark_idx;
   logic [1:0]               drs_read;
   logic [1:0]               poison_read;
+  logic [1:0]               poison_hold;
   logic [1:0]               replay_read;
   logic [1:0]               alloc_write;
   logic [1:0]               trk_ce;
@@ -190,7 +195,7 @@ module vma_tracker
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
   assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
-                  & (avail_after >= 4'(req_open_now) + 4'd1);
+                  & (avail_after >= 4'(req_open_now) + 4'd1) & ~|poison_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,7 +217,7 @@ module vma_tracker
   for (genvar m = 0; m < 2; m++) begin : g_trk
     assign trk_read_push[m] = read_seen & (read_parity == 1'(m));
     assign trk_fill_push[m] = write_fill & (write_fill_idx[0] == 1'(m));
-    assign write_fill_room[m] = 3'(trk_count[m]) + 3'(trk_read_push[m]) <= 3'd2;
+    assign write_fill_room[m] = (3'(trk_count[m]) + 3'(trk_read_push[m]) <= 3'd2) & ~poison_hold[m];
 
     vma_fifo2 #(
       .WIDTH (TRK_QUEUE_WIDTH),
@@ -230,10 +235,12 @@ module vma_tracker
     );
 
     // port arbitration
-    assign drs_read[m] = return_valid & (return_idx[0] == 1'(m));
+    // An answer that comes after its read expired is dropped and needs no tag.
+    assign drs_read[m] = return_accept & (return_idx[0] == 1'(m));
     assign alloc_write[m] = (trk_count[m] != 3'd0) & ~drs_read[m];
     assign poison_read[m] = tag_queue_valid & poison_room & ~accepted_valid & (tag_queue_idx[0] == 1'(m))
                           & ~drs_read[m] & (trk_count[m] == 3'd0);
+    assign poison_hold[m] = tag_queue_valid & poison_room & (tag_queue_idx[0] == 1'(m));
     assign replay_read[m] = replay_read_valid & (replay_read_idx[0] == 1'(m)) & ~drs_read[m] & ~poison_read[m]
                           & (trk_count[m] == 3'd0);
     assign trk_ce[m] = drs_read[m] | poison_read[m] | replay_read[m] | alloc_write[m];

@@ -1,8 +1,7 @@
 // Watchdog. Each TS macro holds the arrival times of one parity's reads, is written when a
 // read is allocated and otherwise reads the row under its own scan pointer. A scanned read
 // expires when its entry still waits and now minus its arrival time has reached the
-// deadline; we drop results whose entry was allocated or answered while the scan was in flight,
-// and results for the group of sixteen entries that the replay walk is working on.
+// deadline; we drop results whose entry was allocated or answered while the scan was in flight.
 module vma_watchdog #(
   parameter int TRACKER_DEPTH = 512,
   localparam int EW = $clog2(TRACKER_DEPTH),
@@ -21,8 +20,6 @@ module vma_watchdog #(
   input  logic [TRACKER_DEPTH-1:0] rd_wait_map,
   input  logic                     return_valid,
   input  logic [EW-1:0]            return_idx,
-  input  logic                     hold_valid,
-  input  logic [EW-5:0]            hold_group,
 
   // expiries
   output logic [1:0]               expire_valid,
@@ -121,10 +118,7 @@ module vma_watchdog #(
     // of that cycle and of the expiry cycle both cancel it.
     assign s3_waiting = wait_rows[s3_row];
 
-    // The walk decides from a copy of its group's states, so an expiry in that group waits
-    // for the next sweep. Otherwise a read could be reissued and poisoned at once.
-    assign expire_valid[m] = s4_valid & ~(return_valid & return_idx == {s4_row, 1'(m)})
-                           & ~(hold_valid & s4_row[EW-2:3] == hold_group);
+    assign expire_valid[m] = s4_valid & ~(return_valid & return_idx == {s4_row, 1'(m)});
     assign expire_row[m] = s4_row;
   end
 

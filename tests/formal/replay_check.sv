@@ -9,6 +9,8 @@ module replay_check (
   input  logic [8:0]   probe_entry,
   input  logic [511:0] rd_wait_map,
   input  logic [511:0] rd_stale_map,
+  input  logic [1:0]   expire_valid,
+  input  logic [7:0]   expire_row [2],
   input  logic         walk_block,
   input  logic         queue_room,
   input  logic         trk_read_grant,
@@ -18,9 +20,8 @@ module replay_check (
   logic halt, replay_begin, replaying, host_open, ndr_push_open;
   logic [8:0] ndr_line;
   logic [6:0] probe_line;
-  logic walk_valid, walk_hold, trk_read_valid, push_valid, push_write;
+  logic walk_valid, trk_read_valid, push_valid, push_write;
   logic [8:0] walk_idx, trk_read_idx;
-  logic [4:0] walk_group;
   logic [9:0] push_id;
   logic [45:0] push_addr;
   logic initial_step = 1'b1;

@@ -24,6 +24,7 @@ module tracker_check (
   input  logic [15:0]  write_tag,
   input  logic [45:0]  write_addr,
   input  logic         return_valid,
+  input  logic         return_accept,
   input  logic [8:0]   return_idx,
   input  logic         accepted_valid,
   input  logic [8:0]   accepted_idx,
