@@ -303,7 +303,7 @@ check-placed: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out build/signoff/early -j $(THREADS)
 
-# Four-state reset simulation and scan shift simulation of the final netlist
+# Four-state reset simulation of the RTL, and scan shift simulation of a stage's netlist
 .PHONY: fourstate scan-sim
 SCAN_THREADS ?= 4
 

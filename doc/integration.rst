@@ -89,8 +89,9 @@ release reaches a domain's flops four or five edges of that domain's clock after
 rst_clkdiv_n is asserted again only in the power-on sequence that follows test mode. Asserted
 alone in func, it stops both divided clocks low and the divided domains hold their state. rst_core_n resets the whole block, and the
 media controller must be reset with it. rst_div2_n and rst_div4_n each reset the media link,
-and the media controller's port must be reset with either of them. A media-link reset pulse
-must last at least 8 clk_core cycles. The register file keeps its contents through a
+and the media controller's port must be reset with either of them. A pulse on any reset pin
+must last at least 8 clk_core cycles. Pulses on rst_div2_n and rst_div4_n must either overlap
+or be at least 32 clk_core cycles apart. The register file keeps its contents through a
 media-link reset.
 
 Port budgets

@@ -7,8 +7,9 @@ to the persistent-media controller on the east edge, and an AXI4-Lite register p
 divider phase outputs, clocks, resets and scan on the south edge. Directions are as seen by
 the block. Every input lands in a flop with no logic in front of it, and every output is
 driven straight from a flop. The one exception is the ready input of an output channel
-(s2m_ndr_ready, s2m_drs_ready, media_wr_ready, axi_bready, axi_rready), which is the load
-enable of that channel's output register.
+(s2m_ndr_ready, s2m_drs_ready, media_wr_ready, axi_bready, axi_rready), which also lets that
+channel's output register load its next value. The register loads whenever it is empty, so
+valid can rise while ready is 0.
 
 Interfaces
 ==========
@@ -96,7 +97,8 @@ M2S Req
      - out
      - 1
      - 0
-     - The block can take a request.
+     - The block can take a request. Reads are taken at one per two cycles, so it is high
+       in about every second cycle even when the block is idle.
    * - m2s_req_opcode
      - in
      - 4
@@ -580,8 +582,8 @@ Valid and ready
 
 On every valid/ready link a transfer happens at a rising edge of the link's clock at which
 valid and ready are both 1. Once valid is 1 it stays 1, with its payload unchanged, until the
-transfer. Ready may fall at any time. The block keeps this rule on its outputs, and the
-testbench checks it.
+transfer. Ready may fall at any time, and a receiver may wait for valid before it raises
+ready. The block keeps this rule on its outputs, and the testbench checks it.
 
 The links of the divided clocks are seen at the ports only at clk_div2 or clk_div4 edges. A
 neighbour on clk_core transfers at the clk_core edge that follows a cycle with the matching
@@ -590,8 +592,8 @@ phase output at 1 (see the phase outputs).
 Host lines
 ----------
 
-Req and RwD are independent channels. The two beats of a write line are consecutive on RwD,
-so lines never interleave, and both beats carry the same opcode, tag and address. The block
+Req and RwD are independent channels. The two beats of a write line are consecutive transfers
+on RwD, which idle cycles may separate, so lines never interleave, and both beats carry the same opcode, tag and address. The block
 sends the two beats of a DRS line on consecutive transfers of the DRS channel, with no other
 line's beat between them. Each accepted read gets exactly one DRS line and each accepted write
 line exactly one NDR.
@@ -602,8 +604,8 @@ Media commands and credits
 The command queue has no ready. The block places a command in a slot only while it holds a
 credit, and each valid slot uses one credit. A command is on the pins for exactly one clk_div4
 cycle, and the media controller must capture every valid slot. Within a beat slot 0 comes
-first, and beats follow in time order. The credit count is loaded from CREDITS whenever the
-media link leaves reset, and media_cmd_credit returns credits at up to four per clk_div4
+first, and beats follow in time order. The credit count is loaded from CREDITS when the
+replay begins after a media-link reset (step 1 of the replay), and media_cmd_credit returns credits at up to four per clk_div4
 cycle.
 
 Media completions
@@ -731,19 +733,20 @@ unmapped, and so is any address with bits 1:0 not zero.
      - CREDITS
      - RW, bits 5:0
      - 32
-     - Media command credits, loaded at every exit from a media-link reset. 0 is stored as
-       given, and then no command is sent.
+     - Media command credits, loaded when the replay begins after a media-link reset. 0 is
+       stored as given, and then no command is sent.
    * - 0x00C
      - STATUS
      - RO
      - live
      - Bit 0 media link in reset, bit 1 replay running, bits 25:16 tracker entries in use.
-       The count leaves out the two spare write entries and lags by up to 64 core cycles.
+       The count leaves out the entries that the write buffer holds ahead for its next
+       writes (up to two) and lags by up to 64 core cycles.
    * - 0x010
      - READS
      - RO
      - 0
-     - Reads answered with media data.
+     - Reads answered with media data (media_rd_error included).
    * - 0x014
      - WRITES
      - RO
@@ -768,20 +771,22 @@ unmapped, and so is any address with bits 1:0 not zero.
      - LINK_RESETS
      - RO
      - 0
-     - Media-link resets. Overlapping rst_div2_n and rst_div4_n count once.
+     - Media-link resets. Pulses that overlap inside the block count once.
 
-Counters are 32 bits and wrap. A counter moves two core cycles after its event, and a read
-returns its value as of the last clk_div2 edge. Unused bits read 0. wstrb selects the bytes written in a RW
+Counters are 32 bits and wrap. A counter moves within 10 core cycles of the transfer of its
+event on the pins (NDR, media_rd, media_cpl). POISONS counts a poison when it is queued for
+DRS, before its DRS line. A read returns a counter's value as of the last clk_div2 edge. Unused bits read 0. wstrb selects the bytes written in a RW
 register (only wstrb[0] matters for CREDITS). A write to a RO or unmapped offset, and a read of
 an unmapped offset, answer SLVERR with no effect and rdata 0. Everything else answers OKAY. A
-DEADLINE write takes effect within 4 core cycles of its B response, for every read that is
-waiting at that time.
+DEADLINE write takes effect within 4 core cycles of the clk_div2 edge at which axi_bvalid
+rises, for every read that is waiting at that time.
 
 Resets
 ======
 
-Each reset pin is asynchronous and active low. It reaches the flops of a domain four or five
-edges of that domain's clock after it changes. While the reset behind a port is in effect, the
+Each reset pin is asynchronous and active low, and each pulse must last at least 8 clk_core
+cycles. A pin reaches the flops of a domain four or five edges of that domain's clock after
+it changes. While the reset behind a port is in effect, the
 port's ready outputs and valid outputs are 0, so no port accepts a transfer while the logic
 behind it is in reset. The port's readies return after the reset ends, and the testbench must
 hold a valid offered in the first cycle after a reset until it is taken.
@@ -804,8 +809,9 @@ rst_clkdiv_n alone
 The divider stops with clk_div2 and clk_div4 low, and both phase outputs are 0. The media
 links and the register port see no clock edge, so they hold their state and transfer nothing.
 The core keeps running and sends nothing to the divided domains and takes nothing from them
-until the clocks run again. The host links go on accepting requests until the tracker, the
-write buffer or the issue queue fills, and reads can still expire and be poisoned. When the
+until the clocks run again. Req goes on accepting reads until the tracker or the issue queue
+fills, and reads can still expire and be poisoned. RwD takes at most two lines, which fill
+its input buffer, and their NDRs wait until the clocks run again. When the
 divider is released, traffic resumes with no request lost or duplicated.
 
 rst_core_n alone
@@ -814,14 +820,15 @@ rst_core_n alone
 Every functional unit is reset: host links, tracker, buffers, watchdog, counters, the register
 file and both media links. Every request in the block is dropped without an answer. The media
 controller is reset with it. After release the registers hold their reset values, the credit
-count is loaded from CREDITS when the media link leaves reset, and the block starts empty.
+count is loaded from CREDITS when the replay begins, and the block starts empty.
 The divider and the phase outputs keep running.
 
 rst_div2_n or rst_div4_n alone
 ------------------------------
 
 Either pin is a media-link reset, and either one resets both media links. A pulse must last at
-least 8 clk_core cycles, so that both divided domains see it. While it is in effect
+least 8 clk_core cycles, so that both divided domains see it. Pulses on the two pins must
+either overlap or be at least 32 clk_core cycles apart. While it is in effect
 media_wr_valid, media_rd_ready, media_cmd_valid and media_cpl_ready are 0, and STATUS bit 0 is
 1. m2s_req_ready and m2s_rwd_ready are 0 from the start of the link reset to the end of the
 replay (STATUS bit 1). A write whose first beat was taken before the link reset finishes
@@ -893,23 +900,30 @@ Where requests meet
    * - Write completion for a write id that is not pending
      - Dropped and not counted.
    * - Read data and a poison ready for DRS together
-     - They alternate, line by line.
+     - They alternate, line by line. After a DRS stall, up to three data lines that passed the
+       arbiter before ready fell leave first.
    * - Two outstanding requests with one host tag
      - Not checked. Each is answered on its own, in any order.
    * - Media answers to different reads
      - Order free. DRS lines may leave in any order, and the host matches them by tag.
    * - Media read returns with fewer than 4 read-buffer lines free
-     - media_rd_ready is 0 until lines are freed by DRS. It is 0 only then or in reset.
-   * - No free tracker entry, no free write-buffer line or a full issue queue
-     - m2s_req_ready or m2s_rwd_ready is 0 until one frees.
+     - media_rd_ready is 0 until lines are freed by DRS. The lines are counted in the
+       read-buffer ring, and lines in the DRS output stage (up to three) count as free.
+       media_rd_ready is also 0 in reset, and after a media-link reset until the replay
+       begins, which waits until queued poisons and DRS lines have left.
+   * - No free tracker entry, no free write-buffer line, a full issue queue or a stalled NDR
+       channel
+     - m2s_req_ready or m2s_rwd_ready is 0 until one frees. RwD takes up to three more beats
+       into its input buffer first, so its ready falls once that buffer is full too. With
+       s2m_ndr_ready 0, RwD stops after about six lines.
    * - The write id for the next NDR still pending (511 later writes issued before its
        completion)
      - The NDR waits until that completion arrives.
    * - No credit held
      - No command is sent. Reads wait and may be poisoned by the watchdog.
    * - DEADLINE written while reads wait
-     - Within 4 core cycles of the B response every waiting read is compared against the new
-       value.
+     - Within 4 core cycles of the clk_div2 edge at which axi_bvalid rises, every waiting read
+       is compared against the new value.
    * - AXI read and write of one register at once
      - Order free. The read returns the old or the new value.
 
@@ -947,7 +961,9 @@ The read return and the poison are bounded together. A read whose media answer t
 least 8 cycles before DEADLINE cycles have passed since its Req transfer gets the media data.
 A read that has no answer by DEADLINE + 640 cycles after its Req transfer has its poison by
 then. In between either outcome is correct, but there is exactly one DRS line. No poison comes
-before DEADLINE cycles have passed.
+before DEADLINE cycles have passed. The bound assumes DEADLINE unchanged and s2m_drs_ready 1
+since before the read arrived. A lowered DEADLINE or a DRS stall leaves a backlog of overdue
+reads, which drains at one DRS line per two cycles.
 
 Line rate needs tracker entries for the reads in flight, about half the media read latency
 in core cycles, and write ids for the writes, about half the write completion latency. At

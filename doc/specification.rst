@@ -65,7 +65,7 @@ SRAMs, clock muxes, clock buffers and synchronizers are used only through their 
 (``vma_sram_256x128``, ``vma_sram_256x32``, ``vma_sram_64x256``, ``vma_clock_mux``,
 ``vma_clock_buf``, ``vma_sync2``). Every port is registered at the boundary with no logic
 between the pin and its flop. The only exception is the ready input of an output channel,
-which is the load enable of that channel's output register.
+which also lets that channel's output register load. The register loads whenever it is empty.
 
 Tracker entries
 ---------------
@@ -125,7 +125,7 @@ id has bit 9 at 1 and its write id in bits 8:0. Reads are answered on media_rd a
 media_cpl, so the two kinds never meet on one link.
 
 Write ids come from a table of 512 pending bits. They are handed out in NDR order, so the write
-id of a line is the number of writes before it, modulo 512. An id becomes pending when the
+id of a line is the number of writes before it since rst_core_n, modulo 512. An id becomes pending when the
 write's command enters the issue queue and is freed by its completion on media_cpl. An NDR
 waits while the id it would take is still pending. A completion for an id that is not pending
 is dropped. A completion with a nonzero status is counted in WRITE_ERRORS.
@@ -513,9 +513,9 @@ at once on more than a thousand paths. The crossing registers are balanced betwe
 for that reason (see the clock tree).
 
 The only timing exceptions are at the asynchronous pins. The reset pins land only on
-synchronizer first stages and get a one-period maximum delay and no hold check. scan_in and
-scan_out get a one-period maximum delay and no hold check in func, because the tester is
-detached in that mode. scan_clk and clk_core are asynchronous in shift. The func constraints
+synchronizer first stages and get a one-period maximum delay and no hold check. In func,
+scan_in and scan_out are timed as south pins on clk_core, with the 470 ps budget and a hold
+check. scan_clk and clk_core are asynchronous in shift. The func constraints
 also cut the divided muxes' test inputs, and the shift constraints the core mux's clk_core
 input. Case analysis on test_mode already holds the AND term of those inputs at 0, so the cuts
 remove no real path. They stand so that no second clock reaches a tree if the timer keeps a
