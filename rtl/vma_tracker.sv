@@ -2,10 +2,13 @@
 // entry). A read takes an entry in the cycle its transfer is seen, alternating parity; the
 // write buffer takes entries ahead of time in cycles without a read and writes their TRK
 // fields at the first beat. Each TRK macro serves one access a cycle: DRS tag read (fixed
-// slot), then the queued allocation write, then poison tag read and replay read. A poison
-// tag read at the head of its queue holds new allocation writes to its macro back, because
-// the read needs an empty allocation queue and the fill pattern can otherwise refill it
-// in every cycle that the read could use.
+// slot), then the queued allocation write, then poison tag read and replay read.
+//
+// Every read takes one DRS line, data or poison, so reads at line rate leave DRS no room to
+// catch up on poisons; Req therefore waits while a poison waits for its tag read. The tag read
+// also needs an empty allocation queue, which the fill pattern of writes can otherwise refill
+// in every cycle that the read could use, so a first beat waits too while the poison at the
+// head of the queue could go on its macro.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -195,7 +198,7 @@ module vma_tracker
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
   assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
-                  & (avail_after >= 4'(req_open_now) + 4'd1) & ~|poison_hold;
+                  & (avail_after >= 4'(req_open_now) + 4'd1) & ~tag_queue_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
