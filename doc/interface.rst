@@ -913,14 +913,16 @@ Where requests meet
        begins, which waits until queued poisons and DRS lines have left.
    * - No free tracker entry, no free write-buffer line, a full issue queue or a stalled NDR
        channel
-     - m2s_req_ready or m2s_rwd_ready is 0 until one frees. RwD takes up to three more beats
+     - m2s_req_ready or m2s_rwd_ready is 0 until one frees. m2s_req_ready is also 0 while a
+       poison waits for its tag read, which gives poisons their DRS share at line rate. RwD takes up to three more beats
        into its input buffer first, so its ready falls once that buffer is full too. With
        s2m_ndr_ready 0, RwD stops after about six lines.
    * - The write id for the next NDR still pending (511 later writes issued before its
        completion)
      - The NDR waits until that completion arrives.
    * - No credit held
-     - No command is sent. Reads wait and may be poisoned by the watchdog.
+     - No command is sent. Reads wait and are poisoned by the watchdog as usual, also while a
+       replay waits for credits.
    * - DEADLINE written while reads wait
      - Within 4 core cycles of the clk_div2 edge at which axi_bvalid rises, every waiting read
        is compared against the new value.

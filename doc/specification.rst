@@ -105,12 +105,13 @@ per parity), a read allocation, a write allocation, a read-return check, two wat
 expiries (one per TS macro) and one mark. The mark port is shared, in this priority, by the
 data-accepted mark of a write, the tag-read mark and the replay walk. When a read return and an
 expiry hit one entry in the same cycle, the return wins. A read return and the tag-read mark on
-one entry in the same cycle both apply, and the entry is freed. The tracker never brings these
-two together, since the read return's DRS tag read and the poison tag read take the same macro
-port (design review M-2), so the rule holds for the entry-state logic on its own.
+one entry in the same cycle both apply, and the entry is freed (design review M-2). This
+happens when a late answer arrives in the cycle of its entry's poison tag read, because a late
+answer takes no TRK slot.
 
 Each parity has a finder that picks free entries a group of sixteen rows at a time, marks them
-RESERVED and pushes their indices into a small queue. An index is therefore handed out once,
+RESERVED and pushes their indices into a small queue. The group pick wraps at the number of
+groups, which is 12 at TRACKER_DEPTH 384. An index is therefore handed out once,
 even when the state maps lag the allocations by a cycle or two. Reads take an index at
 acceptance and alternate between even and odd entries, using the other parity when the wanted
 one has no index ready. The write buffer keeps two spare entries in WR_HELD. It takes them from
@@ -225,9 +226,8 @@ Each TS macro has its own scan pointer. A scanned row whose entry is RD_WAIT and
 RD_TAGREAD. A scan result is discarded when its entry was allocated or answered while the read
 was in flight, so a new read never sees the previous owner's timestamp. The two macros can each
 give an expiry in the same cycle. An expiry enters the tag-read queue, the TRK read fetches the
-host tag, the entry moves to RD_EXPIRED and the poison goes to the poison DRS queue. When the
-tag-read queue has no room the result is dropped, and the entry is found again on the next
-sweep. The DRS arbiter alternates between read data and poisons when both are waiting.
+host tag, the entry moves to RD_EXPIRED and the poison goes to the poison DRS queue. The scan
+waits while the tag-read queue could not take the results already in flight. The DRS arbiter alternates between read data and poisons when both are waiting.
 
 An RD_EXPIRED entry is freed when its late answer arrives. An answer that comes after the
 expiry but before the tag read is dropped and moves the entry to RD_LATE. The entry must stay
@@ -304,10 +304,13 @@ stay aligned. Fill and drain of different pairs never collide.
 
 The TRK macros give one access per macro per cycle in this priority order:
 
-1. DRS tag read, in its fixed slot at E2 of the read-return pipeline.
+1. DRS tag read, in its fixed slot at E2 of the read-return pipeline. An answer whose read
+   has expired is dropped there and takes no slot.
 2. Allocation write, from a queue of four per macro. Req and the first beat of a write wait
    while the queue of their macro has no room.
-3. Poison tag read from the tag-read queue.
+3. Poison tag read from the tag-read queue. Req waits while that queue holds a poison, and
+   the first beat of a write waits while the poison at its head has room in the poison DRS
+   queue and needs the write's macro.
 4. Replay read after a media-link reset.
 
 Poison and replay reads use a macro only while its allocation queue is empty. The DRS tag read
@@ -318,6 +321,11 @@ allocation. No tag read therefore finds a row whose write is still queued.
 At line rate in both directions the two allocation writes and one DRS tag read take three of
 the four slots in two cycles. Because reads and writes take opposite parities, the two
 allocation writes land on different macros. The fourth slot carries poison and replay reads.
+When every read is on one macro, that macro has an allocation write and one tag read (DRS or
+poison) for each read, which fills every slot at line rate. DRS is full in the same way, since
+every read takes one DRS line, data or poison. The holds in step 3 give each poison its TRK
+slot and its DRS slot at the cost of about one read, so poisons keep pace with the expiries
+and the tag-read queue never stops the scan.
 
 A TS macro is written at read allocation and scans one row in every cycle in which it is not
 written. The scan pointer of each macro sweeps the rows in use (TRACKER_DEPTH/2).
@@ -334,9 +342,11 @@ entry. That macro is written every second cycle and scans one slot in two, so a 
 256 rows takes 512 cycles. A read that reaches its deadline just after its row was scanned is
 seen at most 512 cycles later. The scan read, the compare, the entry-state update, the
 tag-read queue, the TRK read, the poison queue, the DRS arbiter and the output register add
-about ten cycles. Waiting for the allocation queue of the macro adds up to eight, and waiting
-behind one data line at the arbiter two more. The poison's first beat therefore leaves within
-about 535 cycles of the deadline, inside the 640 allowed. At TRACKER_DEPTH 384 a macro has 192
+about ten cycles. Waiting for the allocation queue of the macro, which the hold lets drain,
+adds up to eight, and waiting behind one data line at the arbiter two more. The poison's first
+beat therefore leaves within about 535 cycles of the deadline, inside the 640 allowed. The
+testbench measures this case sustained, with every read on one macro at line rate and a share
+of them expiring (bench_poison_cycles). At TRACKER_DEPTH 384 a macro has 192
 rows and the bound falls to 384 cycles plus the pipeline.
 
 Throughput and latency
@@ -590,8 +600,10 @@ slots are empty, the tracker replays in these steps.
    state alone. Every RD_WAIT entry is reissued even if its deadline has passed, and it keeps
    its arrival time, so the watchdog may still poison it.
    A RD_EXPIRED entry is freed, since its late answer will not come. A RD_TAGREAD entry moves
-   to RD_LATE, so that its tag read sends the poison and frees it. The watchdog holds back
-   expiries in the group being walked.
+   to RD_LATE, so that its tag read sends the poison and frees it. The walk keeps a copy of
+   its group's states, and an expiry in that group turns a read that is not yet reissued into
+   one that the walk frees. So the watchdog goes on while the walk waits for the issue queue,
+   which it does for good with CREDITS 0.
 5. Req and RwD are accepted again.
 
 Because writes replay before reads, a replayed read can return the data of a write whose NDR
