@@ -750,6 +750,27 @@ module brotula_vma_tb;
     int          freed_entry;
     power_on();
 
+    // Reads back to back that the media keeps, so that the finders hand out entries from
+    // every group. Each id must be a tracker entry that no pending read holds.
+    write_register(REG_DEADLINE, 1_000_000);
+    wait_cycles(8);
+    u_media.hold_reads = 1;
+    for (int index = 0; index < 200; index++) begin
+      push_read(46'h600 + index);
+    end
+    waited = 0;
+    while (u_media.reads_held(0) + u_media.reads_held(1) < 200) begin
+      @(posedge clk_core);
+      if (++waited > 1000) begin
+        fail($sformatf("only %0d of 200 held reads reached the media", u_media.reads_held(0) + u_media.reads_held(1)));
+        break;
+      end
+    end
+    u_media.hold_reads = 0;
+    wait_idle(2000);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    check_counters(1, 0);
+
     // read return, one read at a time
     u_media.read_latency = 20;
     u_media.read_jitter = 30;
@@ -1212,6 +1233,7 @@ module brotula_vma_tb;
   // Reads and writes meeting on one line, also across media-link resets and replay.
   task automatic run_ordering();
     int resets;
+    int count;
     power_on();
     resets = 0;
     u_media.read_latency = 30;
@@ -1219,6 +1241,29 @@ module brotula_vma_tb;
     u_media.write_latency = 200;
     u_media.write_jitter = 100;
     u_media.random_order = 1;
+
+    // Rounds of writes whose data the media holds back, each ended by a link reset. The replay
+    // reissues every write from its tracker row, so two writes on one entry would show as a
+    // replayed command with the other write's line.
+    u_media.write_latency = 40;
+    u_media.write_jitter = 0;
+    for (int round = 0; round < 12; round++) begin
+      u_media.hold_write_data = 1;
+      count = 16 + random32() % 25;
+      for (int index = 0; index < count; index++) begin
+        push_write(46'h6_1000 + 64 * round + index);
+      end
+      wait_acked(1000);
+      wait_cycles(20);
+      set_pin("rst_div2_n", 0);
+      resets++;
+      wait_cycles(20);
+      u_media.hold_write_data = 0;
+      set_pin("rst_div2_n", 1);
+      wait_idle(3000);
+    end
+    u_media.write_latency = 200;
+    u_media.write_jitter = 100;
 
     // a read after the NDR returns the new line
     for (int index = 0; index < 16; index++) begin

@@ -905,6 +905,10 @@ module vma_tb_scoreboard (
           if (media_cmd_write[slot]) begin
             map_write_command(media_cmd_id[slot*10 +: 10], media_cmd_addr[slot*46 +: 46]);
           end else begin
+            if (media_cmd_id[slot*10 +: 10] >= 10'(ENTRIES)) begin
+              fail($sformatf("read command id %0d addr %h is outside the tracker entries 0 to %0d",
+                             media_cmd_id[slot*10 +: 10], media_cmd_addr[slot*46 +: 46], ENTRIES - 1));
+            end
             map_read_command(media_cmd_id[slot*10 +: 10], media_cmd_addr[slot*46 +: 46]);
           end
         end
