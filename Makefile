@@ -342,6 +342,55 @@ signoff: final views
 	  || status=1; \
 	exit $$status
 
+# Bench at TRACKER_DEPTH 384
+# The sign-off bench sets no parameters, so this target makes a copy of it under
+# build/ whose dut has TRACKER_DEPTH 384 and whose entry count follows, builds it
+# and runs it. DEPTH384_RTL names the tree whose rtl/ is simulated. The kit's SRAM
+# models OR each write into the stored word, so their copies store it as written.
+DEPTH384_DIR ?= build/depth384
+DEPTH384_RTL ?= .
+# Every run but the workload's, whose 850-cycle media latency is beyond depth 384's line rate
+DEPTH384_RUNS ?= test=latency test=reset_clkdiv test=reset_core test=reset_div2 test=reset_div4 test=watchdog \
+  test=ordering test=registers test=media_load test=random,seed=1 test=random,seed=2
+DEPTH384_PERIOD_NS ?= 1.176
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+.PHONY: test-depth384
+test-depth384:
+	@rm -rf $(DEPTH384_DIR)/tb $(DEPTH384_DIR)/models $(DEPTH384_DIR)/logs
+	@mkdir -p $(DEPTH384_DIR)/tb $(DEPTH384_DIR)/models $(DEPTH384_DIR)/logs
+	@cp $(BENCH_FILES) $(DEPTH384_DIR)/tb/
+	@sed -i -E 's/^( *)brotula_vma dut \(/\1brotula_vma #(.TRACKER_DEPTH(384)) dut (/' $(DEPTH384_DIR)/tb/brotula_vma_tb.sv
+	@sed -i -E 's/^( *localparam int +ENTRIES += )512;/\1384;/' $(DEPTH384_DIR)/tb/vma_tb_pkg.sv
+	@grep -q 'brotula_vma #(.TRACKER_DEPTH(384)) dut (' $(DEPTH384_DIR)/tb/brotula_vma_tb.sv \
+	  || { echo "test-depth384: no dut instance to set"; exit 1; }
+	@grep -qE 'localparam int +ENTRIES += 384;' $(DEPTH384_DIR)/tb/vma_tb_pkg.sv \
+	  || { echo "test-depth384: no entry count to set"; exit 1; }
+	@for model in fakeram_256x128 fakeram7_256x32; do \
+	  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= (wd_in);/' $(KIT_VERILOG)/$$model.v > $(DEPTH384_DIR)/models/$$model.v; \
+	  grep -q '<= (wd_in);' $(DEPTH384_DIR)/models/$$model.v || { echo "test-depth384: $$model write not found"; exit 1; }; \
+	done
+	@echo "test-depth384: build $(DEPTH384_DIR)/build.log"
+	@TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --build-jobs 4 \
+	  --top-module brotula_vma_tb -o bench -Mdir $(DEPTH384_DIR)/obj \
+	  $(DEPTH384_DIR)/models/fakeram_256x128.v $(DEPTH384_DIR)/models/fakeram7_256x32.v tb/models/fakeram7_64x256.sv \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  $(addprefix $(DEPTH384_RTL)/,$(RTL_FILES)) $(addprefix $(DEPTH384_DIR)/tb/,$(notdir $(BENCH_FILES))) \
+	  > $(DEPTH384_DIR)/build.log 2>&1 || { grep -A 3 '%Error' $(DEPTH384_DIR)/build.log | head -n 20; exit 1; }
+	@status=0; for run in $(DEPTH384_RUNS); do \
+	  log=$(DEPTH384_DIR)/logs/$$run.log; \
+	  $(DEPTH384_DIR)/obj/bench +verilator+seed+1 $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(DEPTH384_PERIOD_NS) > $$log 2>&1 \
+	    && rc=0 || rc=$$?; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    echo "test-depth384: $$run PASS"; \
+	  else \
+	    echo "test-depth384: $$run FAIL ($$log)"; grep -m 5 -E '^ERROR|BENCH FAIL|%Error' $$log || true; status=1; \
+	  fi; \
+	done; exit $$status
+
 # Protocol models (outside CI)
 .PHONY: model model-check-broken test test-function test-reference test-flow check-placed early
 model:
@@ -358,7 +407,7 @@ CI_FLOW_THREADS ?= $(shell echo $$(( $(THREADS) - $(THREADS) / 2 )))
 CI_STAGE := scan_stitch
 
 test:
-	$(MAKE) -k -j 5 test-function test-reference test-flow formal
+	$(MAKE) -k -j 5 test-function test-reference test-flow formal test-depth384
 
 test-function:
 	signoff lock
