@@ -408,6 +408,13 @@ module brotula_vma_tb;
     end
   end
 
+  // poisons seen on DRS, for reads that the media answers only after them
+  always @(posedge clk_core) begin
+    while (u_scoreboard.poisoned_ids.size() > 0) begin
+      u_media.poison_seen(10'(u_scoreboard.poisoned_ids.pop_front()));
+    end
+  end
+
   // ---------------------------------------------------------------- helpers
 
   int unsigned rng = 1;
@@ -602,6 +609,60 @@ module brotula_vma_tb;
     wait_idle(limit);
   endtask
 
+  // Reads at line rate, every poison measured against the bound. With full_parity set, the
+  // window starts once the media holds a read on every entry of that parity but the spares.
+  // The reads still open at the end must drain within drain_limit cycles.
+  int unsigned bound_poisons;
+  int          bound_worst;
+  int unsigned bound_over;
+  int          bound_overdue;
+
+  task automatic measure_poison_bound(input int window, input int drain_limit, input int full_parity = -1);
+    int unsigned poisons_start;
+    int          waited;
+    poisons_start = u_scoreboard.poison_responses;
+    u_scoreboard.max_poison = -1;
+    u_scoreboard.poisons_over_bound = 0;
+    u_scoreboard.measure_poison = 1;
+    traffic_read_percent = 100;
+    traffic_write_percent = 0;
+    traffic_on = 1;
+    if (full_parity >= 0) begin
+      waited = 0;
+      while (u_media.reads_held(1'(full_parity)) < ENTRIES / 2 - 2) begin
+        @(posedge clk_core);
+        if (++waited > 4 * ENTRIES) begin
+          fail($sformatf("only %0d entries of parity %0d hold reads", u_media.reads_held(1'(full_parity)), full_parity));
+          break;
+        end
+      end
+      $display("%0s: parity %0d entries full at cycle %0d", test_name, full_parity, cycle);
+    end
+    wait_cycles(window);
+    bound_overdue = u_scoreboard.overdue_reads(640);
+    traffic_on = 0;
+    waited = 0;
+    while (!(u_host.idle() && u_scoreboard.pending_host() == 0)) begin
+      @(posedge clk_core);
+      if (++waited > drain_limit) begin
+        fail($sformatf("%0d reads without DRS %0d cycles after the traffic stopped",
+                       u_scoreboard.pending_host(), drain_limit));
+        break;
+      end
+    end
+    u_scoreboard.measure_poison = 0;
+    bound_poisons = u_scoreboard.poison_responses - poisons_start;
+    bound_worst = u_scoreboard.max_poison;
+    bound_over = u_scoreboard.poisons_over_bound;
+    if (bound_poisons == 0) begin
+      fail("no read was poisoned in the measurement");
+    end
+    if (bound_over != 0 || bound_overdue != 0) begin
+      fail($sformatf("%0d of %0d poisons came later than DEADLINE + 640, the worst %0d cycles after the deadline, and %0d reads were past it without DRS when the traffic stopped",
+                     bound_over, bound_poisons, bound_worst, bound_overdue));
+    end
+  endtask
+
   // counters against the scoreboard
   task automatic check_counters(input bit with_late = 1, input int link_resets = -1);
     check_register(REG_READS, u_scoreboard.data_responses);
@@ -739,7 +800,8 @@ module brotula_vma_tb;
     check_counters(1, 0);
   endtask
 
-  // Uncontended read return, then watchdog poisons with every read on even entries.
+  // Held reads over every finder group, uncontended read return, then watchdog poisons with
+  // every read on even entries, in a burst and at sustained line rate.
   task automatic run_latency();
     int unsigned poisons_start;
     int unsigned reads_start;
@@ -748,6 +810,7 @@ module brotula_vma_tb;
     int          deadline;
     int          waited;
     int          freed_entry;
+    int          burst_worst;
     power_on();
 
     // Reads back to back that the media keeps, so that the finders hand out entries from
@@ -858,11 +921,11 @@ module brotula_vma_tb;
       fail($sformatf("the measured reads were issued on %0d even and %0d odd entries, %0d accepted",
                      watched_even, watched_odd, u_scoreboard.reads_accepted - reads_start));
     end
-    $display("latency: %0d poisons measured with every read on even entries, deadline %0d",
-             u_scoreboard.poison_responses - poisons_start, deadline);
-    $display("FIGURE poison_cycles %0d", u_scoreboard.max_poison);
-    if (u_scoreboard.max_poison > 640) begin
-      fail($sformatf("poison took %0d cycles after the deadline, limit 640", u_scoreboard.max_poison));
+    burst_worst = u_scoreboard.max_poison;
+    $display("latency: %0d poisons measured with every read on even entries, deadline %0d, worst %0d cycles",
+             u_scoreboard.poison_responses - poisons_start, deadline, burst_worst);
+    if (burst_worst > 640) begin
+      fail($sformatf("poison took %0d cycles after the deadline, limit 640", burst_worst));
     end
 
     // Late answers now free the entries at line rate and new reads take them at once, first
@@ -952,6 +1015,28 @@ module brotula_vma_tb;
     u_media.release_id = -1;
     u_media.hold_reads = 0;
     wait_idle(4000);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    check_counters(1, 0);
+
+    // Sustained reads at line rate on one TS macro. The media keeps every answer on an odd
+    // entry, so the odd entries fill with expired reads and every later read takes an even
+    // one. It answers one even read in six only after its poison, the rest within 13 cycles.
+    write_register(REG_DEADLINE, 200);
+    wait_cycles(8);
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.random_order = 0;
+    u_media.answer_parity = 0;
+    u_media.poison_hold_period = 6;
+    traffic_base = 46'h10_0000;
+    traffic_span = 1 << 20;
+    measure_poison_bound(7000, 8000, 1);
+    u_media.answer_parity = -1;
+    u_media.poison_hold_period = 0;
+    wait_idle(4000);
+    $display("latency: %0d poisons at line rate on TS0, deadline 200, worst %0d cycles, %0d over the bound",
+             bound_poisons, bound_worst, bound_over);
+    $display("FIGURE poison_cycles %0d", bound_worst > burst_worst ? bound_worst : burst_worst);
     write_register(REG_DEADLINE, DEADLINE_RESET);
     check_counters(1, 0);
   endtask
@@ -1227,6 +1312,23 @@ module brotula_vma_tb;
     wait_cycles(600);
     traffic_on = 0;
     wait_idle(6000);
+    check_counters(1, 3);
+
+    // Every read expires, at line rate on both parities. The media answers each read only
+    // after its poison, so every answer is a late one that is dropped.
+    write_register(REG_DEADLINE, 100);
+    wait_cycles(8);
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.random_order = 0;
+    u_media.poison_hold_period = 1;
+    traffic_base = 46'h20_0000;
+    traffic_span = 1 << 20;
+    measure_poison_bound(8000, 8000);
+    u_media.poison_hold_period = 0;
+    wait_idle(2000);
+    $display("watchdog: %0d poisons with every read expired at line rate, deadline 100, worst %0d cycles, %0d over the bound",
+             bound_poisons, bound_worst, bound_over);
     check_counters(1, 3);
   endtask
 

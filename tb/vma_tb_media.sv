@@ -50,6 +50,7 @@ module vma_tb_media (
     longint       due;
     logic [511:0] result;
     bit           error;
+    bit           until_poison;
   } command_t;
 
   // knobs set by the test
@@ -67,6 +68,7 @@ module vma_tb_media (
   int  late_percent = 0;           // share of reads answered after late_latency instead
   int  late_latency = 0;
   int  answer_parity = -1;         // -1 every read, 0 or 1 only reads on entries of that parity
+  int  poison_hold_period = 0;     // every Nth answered read waits for poison_seen() on its id
   int  hold_completions = 0;       // 0 none, 1 all, 2 odd ids only
   int  completion_error_percent = 0;
   int  credit_delay_min = 2;       // clk_div4 cycles
@@ -94,6 +96,7 @@ module vma_tb_media (
   int           held_commands = 0;
   int           credit_limit = CREDITS_RESET;
   int unsigned  read_number = 0;
+  int unsigned  answered_number = 0;
   logic [9:0]   stray_ids[$];
   bit           in_reset = 1;
 
@@ -180,6 +183,15 @@ module vma_tb_media (
     stray_ids.push_back(id);
   endfunction
 
+  // The block's poison for the read on this id has left on DRS
+  function automatic void poison_seen(input logic [9:0] id);
+    if (active_id.exists(int'(id))) begin
+      if (commands.exists(active_id[int'(id)])) begin
+        commands[active_id[int'(id)]].until_poison = 0;
+      end
+    end
+  endfunction
+
   function automatic int outstanding();
     return commands.num();
   endfunction
@@ -253,6 +265,10 @@ module vma_tb_media (
         if (late_percent > 0 && chance(late_percent)) begin
           commands[current].due = commands[current].captured + late_latency;
         end
+        if (poison_hold_period > 0 && (answer_parity < 0 || commands[current].id[0] == 1'(answer_parity))) begin
+          commands[current].until_poison = answered_number % poison_hold_period == 0;
+          answered_number++;
+        end
         read_number++;
         read_answers.push_back(current);
       end
@@ -304,6 +320,7 @@ module vma_tb_media (
     command.due = 0;
     command.result = '0;
     command.error = 0;
+    command.until_poison = 0;
     commands[position] = command;
     if (command.previous >= 0) begin
       if (commands.exists(command.previous)) begin
@@ -366,6 +383,9 @@ module vma_tb_media (
     end
     foreach (read_answers[index]) begin
       if (answer_parity >= 0 && commands[read_answers[index]].id[0] != 1'(answer_parity)) begin
+        continue;
+      end
+      if (commands[read_answers[index]].until_poison) begin
         continue;
       end
       if (commands[read_answers[index]].due <= cycle) begin

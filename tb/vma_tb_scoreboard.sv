@@ -115,6 +115,8 @@ module vma_tb_scoreboard (
   bit          measure_poison = 0;
   int          max_read_return = -1;
   int          max_poison = -1;
+  int unsigned poisons_over_bound = 0;
+  int          poisoned_ids[$];
   int unsigned errors = 0;
 
   // counts the registers must agree with
@@ -203,6 +205,18 @@ module vma_tb_scoreboard (
     count = write_by_id.num();
     foreach (read_by_id[id]) begin
       if (!(reads[read_by_id[id]].done && reads[read_by_id[id]].map_epoch != link_epoch)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Open reads still without DRS more than bound cycles after their deadline
+  function automatic int overdue_reads(input int bound);
+    int count;
+    count = 0;
+    foreach (read_by_tag[tag]) begin
+      if (reads[read_by_tag[tag]].accepted + reads[read_by_tag[tag]].deadline_max + bound < cycle) begin
         count++;
       end
     end
@@ -463,9 +477,14 @@ module vma_tb_scoreboard (
       // watchdog poison
       poison_responses++;
       reads[index].poisoned = 1;
-      if (!reset_since(reads[index].accepted) && drs_stall_cycle + 64 < reads[index].accepted
-          && deadline_change_cycle + POISON_BOUND < reads[index].accepted
-          && drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
+      // A measuring test judges the bound itself from the count and the worst case.
+      if (measure_poison) begin
+        if (drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
+          poisons_over_bound++;
+        end
+      end else if (!reset_since(reads[index].accepted) && drs_stall_cycle + 64 < reads[index].accepted
+                   && deadline_change_cycle + POISON_BOUND < reads[index].accepted
+                   && drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
         fail($sformatf("DRS tag %h poisoned %0d cycles after its deadline with DRS ready throughout",
                        drs_tag, drs_first_cycle - reads[index].accepted - reads[index].deadline_max));
       end
@@ -492,6 +511,9 @@ module vma_tb_scoreboard (
       if (reads[index].mapped && reads[index].answers > 0) begin
         read_by_id.delete(reads[index].id);
         reads[index].mapped = 0;
+      end
+      if (reads[index].mapped) begin
+        poisoned_ids.push_back(reads[index].id);
       end
     end else begin
       data_responses++;
