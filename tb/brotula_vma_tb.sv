@@ -1044,6 +1044,11 @@ module brotula_vma_tb;
   // One reset pin alone in mid-traffic, then a check that nothing was lost.
   task automatic run_reset(input string name);
     logic [31:0] data;
+    int unsigned reads_start;
+    int          waited;
+    int          overdue;
+    int          overdue_now;
+    longint      last_read;
     power_on();
     u_media.read_latency = 60;
     u_media.read_jitter = 60;
@@ -1073,6 +1078,56 @@ module brotula_vma_tb;
     end else begin
       check_counters(0, 1);
     end
+
+    // CREDITS 0 loaded at a link exit while reads wait for their answers. The replay can send
+    // nothing, and every read must still get its poison within DEADLINE + 640 cycles.
+    if (name == "rst_div2_n") begin
+      write_register(REG_DEADLINE, 1500);
+      wait_cycles(8);
+      u_media.hold_reads = 1;
+      reads_start = u_scoreboard.reads_accepted;
+      for (int index = 0; index < 120; index++) begin
+        push_read(46'h3_0000 + index);
+      end
+      waited = 0;
+      while (u_scoreboard.reads_accepted - reads_start < 120) begin
+        @(posedge clk_core);
+        if (++waited > 1000) begin
+          fail($sformatf("only %0d of 120 reads accepted", u_scoreboard.reads_accepted - reads_start));
+          break;
+        end
+      end
+      last_read = cycle;
+      wait_cycles(50);
+      write_register(REG_CREDITS, 0);
+      set_pin("rst_div2_n", 0);
+      wait_cycles(20);
+      set_pin("rst_div2_n", 1);
+      overdue = 0;
+      while (cycle < last_read + 1500 + 640 + 8) begin
+        @(posedge clk_core);
+        overdue_now = u_scoreboard.overdue_reads(640);
+        if (overdue_now > overdue) begin
+          overdue = overdue_now;
+        end
+      end
+      read_register(REG_STATUS, data);
+      $display("reset_div2: %0d of 120 reads past DEADLINE + 640 without DRS at most, STATUS %h with CREDITS 0", overdue, data);
+      if (overdue != 0) begin
+        fail($sformatf("%0d of 120 reads without DRS DEADLINE + 640 cycles after their Req, CREDITS 0 at the link exit, STATUS %h",
+                       overdue, data));
+      end
+      write_register(REG_CREDITS, CREDITS_RESET);
+      u_media.hold_reads = 0;
+      set_pin("rst_div2_n", 0);
+      wait_cycles(48);
+      set_pin("rst_div2_n", 1);
+      wait_link_ready(3000);
+      wait_idle(4000);
+      write_register(REG_DEADLINE, DEADLINE_RESET);
+      check_counters(0, 3);
+    end
+
     read_register(REG_STATUS, data);
     if (data[1:0] != 2'b00 || data[25:16] != 0) begin
       fail($sformatf("STATUS reads %h when idle", data));
