@@ -518,6 +518,24 @@ module brotula_vma_tb;
     end
   endtask
 
+  // STATUS bits 25:16 against a range of entries in use
+  task automatic check_entries(input int low, input int high, input string what);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    if (data[25:16] < 10'(low) || data[25:16] > 10'(high)) begin
+      fail($sformatf("STATUS reads %h, %0d entries in use with %s, expected %0d to %0d",
+                     data, data[25:16], what, low, high));
+    end
+  endtask
+
+  int unsigned media_wr_transfers = 0;
+
+  always @(posedge clk_core) begin
+    if (div2_phase && media_wr_valid && media_wr_ready) begin
+      media_wr_transfers++;
+    end
+  end
+
   // Waits until every host request has its response and the media holds nothing.
   task automatic wait_idle(input int limit, input bit media_too = 1);
     int waited;
@@ -1550,6 +1568,8 @@ module brotula_vma_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     int unsigned commands_start;
+    int unsigned writes_start;
+    int          waited;
     power_on();
 
     // resets and identity
@@ -1596,28 +1616,50 @@ module brotula_vma_tb;
       check_register(addr, 0);
     end
 
-    // Outstanding requests: reads on their entries and writes waiting for their completion,
-    // without the two spare write entries. The count lags by up to 64 cycles.
+    // Entries in use: reads on their entries, and writes only until the media takes their
+    // data, without the two spare write entries. The count lags by up to 64 cycles.
     u_media.hold_completions = 1;
     for (int index = 0; index < 5; index++) begin
       push_write(46'h700 + index);
     end
     wait_acked(1000);
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0005_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(0, 2, "5 writes waiting for their completions");
     u_media.hold_reads = 1;
     for (int index = 0; index < 3; index++) begin
       push_read(46'h708 + index);
     end
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0008_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(3, 5, "3 reads held and 5 writes waiting for their completions");
     u_media.hold_completions = 0;
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0003_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(3, 5, "3 reads held");
     u_media.hold_reads = 0;
     wait_idle(1000);
     wait_cycles(70);
     check_register(REG_STATUS, 32'h0000_0000, RESP_OKAY, 32'h03FF_0003);
+
+    // 60 writes, one every three cycles, whose completions come 800 cycles after their data
+    u_media.completion_after_data = 1;
+    u_media.write_latency = 800;
+    writes_start = media_wr_transfers;
+    for (int index = 0; index < 60; index++) begin
+      push_write(46'h780 + index);
+      wait_cycles(3);
+    end
+    waited = 0;
+    while (media_wr_transfers - writes_start < 60) begin
+      @(posedge clk_core);
+      if (++waited > 1000) begin
+        fail($sformatf("only %0d of 60 write lines reached media_wr", media_wr_transfers - writes_start));
+        break;
+      end
+    end
+    wait_cycles(200);
+    check_entries(0, 2, "60 writes waiting for their completions");
+    wait_idle(2000);
+    u_media.completion_after_data = 0;
+    u_media.write_latency = 40;
 
     // a B response waits across a media-link reset, and the register keeps its value
     u_axi.hold_bready = 1;

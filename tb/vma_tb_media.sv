@@ -60,6 +60,7 @@ module vma_tb_media (
   int  read_sweep_span = 0;
   int  write_latency = 40;
   int  write_jitter = 0;
+  bit  completion_after_data = 0;  // write latency counted from the data transfer, not the command
   int  write_ready_percent = 100;
   bit  hold_write_data = 0;
   bit  random_order = 0;
@@ -252,7 +253,7 @@ module vma_tb_media (
       commands[current].executed = 1;
       if (commands[current].write) begin
         memory[commands[current].addr] = {commands[current].poison, commands[current].data};
-        commands[current].due = commands[current].captured + write_latency
+        commands[current].due = (completion_after_data ? cycle : commands[current].captured) + write_latency
                                 + (write_jitter > 0 ? random32() % (write_jitter + 1) : 0);
         completions.push_back(current);
       end else begin
