@@ -408,6 +408,13 @@ module brotula_vma_tb;
     end
   end
 
+  // poisons seen on DRS, for reads that the media answers only after them
+  always @(posedge clk_core) begin
+    while (u_scoreboard.poisoned_ids.size() > 0) begin
+      u_media.poison_seen(10'(u_scoreboard.poisoned_ids.pop_front()));
+    end
+  end
+
   // ---------------------------------------------------------------- helpers
 
   int unsigned rng = 1;
@@ -511,6 +518,24 @@ module brotula_vma_tb;
     end
   endtask
 
+  // STATUS bits 25:16 against a range of entries in use
+  task automatic check_entries(input int low, input int high, input string what);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    if (data[25:16] < 10'(low) || data[25:16] > 10'(high)) begin
+      fail($sformatf("STATUS reads %h, %0d entries in use with %s, expected %0d to %0d",
+                     data, data[25:16], what, low, high));
+    end
+  endtask
+
+  int unsigned media_wr_transfers = 0;
+
+  always @(posedge clk_core) begin
+    if (div2_phase && media_wr_valid && media_wr_ready) begin
+      media_wr_transfers++;
+    end
+  end
+
   // Waits until every host request has its response and the media holds nothing.
   task automatic wait_idle(input int limit, input bit media_too = 1);
     int waited;
@@ -600,6 +625,60 @@ module brotula_vma_tb;
       push_read(addr);
     end
     wait_idle(limit);
+  endtask
+
+  // Reads at line rate, every poison measured against the bound. With full_parity set, the
+  // window starts once the media holds a read on every entry of that parity but the spares.
+  // The reads still open at the end must drain within drain_limit cycles.
+  int unsigned bound_poisons;
+  int          bound_worst;
+  int unsigned bound_over;
+  int          bound_overdue;
+
+  task automatic measure_poison_bound(input int window, input int drain_limit, input int full_parity = -1);
+    int unsigned poisons_start;
+    int          waited;
+    poisons_start = u_scoreboard.poison_responses;
+    u_scoreboard.max_poison = -1;
+    u_scoreboard.poisons_over_bound = 0;
+    u_scoreboard.measure_poison = 1;
+    traffic_read_percent = 100;
+    traffic_write_percent = 0;
+    traffic_on = 1;
+    if (full_parity >= 0) begin
+      waited = 0;
+      while (u_media.reads_held(1'(full_parity)) < ENTRIES / 2 - 2) begin
+        @(posedge clk_core);
+        if (++waited > 4 * ENTRIES) begin
+          fail($sformatf("only %0d entries of parity %0d hold reads", u_media.reads_held(1'(full_parity)), full_parity));
+          break;
+        end
+      end
+      $display("%0s: parity %0d entries full at cycle %0d", test_name, full_parity, cycle);
+    end
+    wait_cycles(window);
+    bound_overdue = u_scoreboard.overdue_reads(640);
+    traffic_on = 0;
+    waited = 0;
+    while (!(u_host.idle() && u_scoreboard.pending_host() == 0)) begin
+      @(posedge clk_core);
+      if (++waited > drain_limit) begin
+        fail($sformatf("%0d reads without DRS %0d cycles after the traffic stopped",
+                       u_scoreboard.pending_host(), drain_limit));
+        break;
+      end
+    end
+    u_scoreboard.measure_poison = 0;
+    bound_poisons = u_scoreboard.poison_responses - poisons_start;
+    bound_worst = u_scoreboard.max_poison;
+    bound_over = u_scoreboard.poisons_over_bound;
+    if (bound_poisons == 0) begin
+      fail("no read was poisoned in the measurement");
+    end
+    if (bound_over != 0 || bound_overdue != 0) begin
+      fail($sformatf("%0d of %0d poisons came later than DEADLINE + 640, the worst %0d cycles after the deadline, and %0d reads were past it without DRS when the traffic stopped",
+                     bound_over, bound_poisons, bound_worst, bound_overdue));
+    end
   endtask
 
   // counters against the scoreboard
@@ -739,7 +818,8 @@ module brotula_vma_tb;
     check_counters(1, 0);
   endtask
 
-  // Uncontended read return, then watchdog poisons with every read on even entries.
+  // Held reads over every finder group, uncontended read return, then watchdog poisons with
+  // every read on even entries, in a burst and at sustained line rate.
   task automatic run_latency();
     int unsigned poisons_start;
     int unsigned reads_start;
@@ -748,7 +828,29 @@ module brotula_vma_tb;
     int          deadline;
     int          waited;
     int          freed_entry;
+    int          burst_worst;
     power_on();
+
+    // Reads back to back that the media keeps, so that the finders hand out entries from
+    // every group. Each id must be a tracker entry that no pending read holds.
+    write_register(REG_DEADLINE, 1_000_000);
+    wait_cycles(8);
+    u_media.hold_reads = 1;
+    for (int index = 0; index < 200; index++) begin
+      push_read(46'h600 + index);
+    end
+    waited = 0;
+    while (u_media.reads_held(0) + u_media.reads_held(1) < 200) begin
+      @(posedge clk_core);
+      if (++waited > 1000) begin
+        fail($sformatf("only %0d of 200 held reads reached the media", u_media.reads_held(0) + u_media.reads_held(1)));
+        break;
+      end
+    end
+    u_media.hold_reads = 0;
+    wait_idle(2000);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    check_counters(1, 0);
 
     // read return, one read at a time
     u_media.read_latency = 20;
@@ -837,11 +939,11 @@ module brotula_vma_tb;
       fail($sformatf("the measured reads were issued on %0d even and %0d odd entries, %0d accepted",
                      watched_even, watched_odd, u_scoreboard.reads_accepted - reads_start));
     end
-    $display("latency: %0d poisons measured with every read on even entries, deadline %0d",
-             u_scoreboard.poison_responses - poisons_start, deadline);
-    $display("FIGURE poison_cycles %0d", u_scoreboard.max_poison);
-    if (u_scoreboard.max_poison > 640) begin
-      fail($sformatf("poison took %0d cycles after the deadline, limit 640", u_scoreboard.max_poison));
+    burst_worst = u_scoreboard.max_poison;
+    $display("latency: %0d poisons measured with every read on even entries, deadline %0d, worst %0d cycles",
+             u_scoreboard.poison_responses - poisons_start, deadline, burst_worst);
+    if (burst_worst > 640) begin
+      fail($sformatf("poison took %0d cycles after the deadline, limit 640", burst_worst));
     end
 
     // Late answers now free the entries at line rate and new reads take them at once, first
@@ -933,11 +1035,38 @@ module brotula_vma_tb;
     wait_idle(4000);
     write_register(REG_DEADLINE, DEADLINE_RESET);
     check_counters(1, 0);
+
+    // Sustained reads at line rate on one TS macro. The media keeps every answer on an odd
+    // entry, so the odd entries fill with expired reads and every later read takes an even
+    // one. It answers one even read in six only after its poison, the rest within 13 cycles.
+    write_register(REG_DEADLINE, 200);
+    wait_cycles(8);
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.random_order = 0;
+    u_media.answer_parity = 0;
+    u_media.poison_hold_period = 6;
+    traffic_base = 46'h10_0000;
+    traffic_span = 1 << 20;
+    measure_poison_bound(7000, 8000, 1);
+    u_media.answer_parity = -1;
+    u_media.poison_hold_period = 0;
+    wait_idle(4000);
+    $display("latency: %0d poisons at line rate on TS0, deadline 200, worst %0d cycles, %0d over the bound",
+             bound_poisons, bound_worst, bound_over);
+    $display("FIGURE poison_cycles %0d", bound_worst > burst_worst ? bound_worst : burst_worst);
+    write_register(REG_DEADLINE, DEADLINE_RESET);
+    check_counters(1, 0);
   endtask
 
   // One reset pin alone in mid-traffic, then a check that nothing was lost.
   task automatic run_reset(input string name);
     logic [31:0] data;
+    int unsigned reads_start;
+    int          waited;
+    int          overdue;
+    int          overdue_now;
+    longint      last_read;
     power_on();
     u_media.read_latency = 60;
     u_media.read_jitter = 60;
@@ -967,6 +1096,56 @@ module brotula_vma_tb;
     end else begin
       check_counters(0, 1);
     end
+
+    // CREDITS 0 loaded at a link exit while reads wait for their answers. The replay can send
+    // nothing, and every read must still get its poison within DEADLINE + 640 cycles.
+    if (name == "rst_div2_n") begin
+      write_register(REG_DEADLINE, 1500);
+      wait_cycles(8);
+      u_media.hold_reads = 1;
+      reads_start = u_scoreboard.reads_accepted;
+      for (int index = 0; index < 120; index++) begin
+        push_read(46'h3_0000 + index);
+      end
+      waited = 0;
+      while (u_scoreboard.reads_accepted - reads_start < 120) begin
+        @(posedge clk_core);
+        if (++waited > 1000) begin
+          fail($sformatf("only %0d of 120 reads accepted", u_scoreboard.reads_accepted - reads_start));
+          break;
+        end
+      end
+      last_read = cycle;
+      wait_cycles(50);
+      write_register(REG_CREDITS, 0);
+      set_pin("rst_div2_n", 0);
+      wait_cycles(20);
+      set_pin("rst_div2_n", 1);
+      overdue = 0;
+      while (cycle < last_read + 1500 + 640 + 8) begin
+        @(posedge clk_core);
+        overdue_now = u_scoreboard.overdue_reads(640);
+        if (overdue_now > overdue) begin
+          overdue = overdue_now;
+        end
+      end
+      read_register(REG_STATUS, data);
+      $display("reset_div2: %0d of 120 reads past DEADLINE + 640 without DRS at most, STATUS %h with CREDITS 0", overdue, data);
+      if (overdue != 0) begin
+        fail($sformatf("%0d of 120 reads without DRS DEADLINE + 640 cycles after their Req, CREDITS 0 at the link exit, STATUS %h",
+                       overdue, data));
+      end
+      write_register(REG_CREDITS, CREDITS_RESET);
+      u_media.hold_reads = 0;
+      set_pin("rst_div2_n", 0);
+      wait_cycles(48);
+      set_pin("rst_div2_n", 1);
+      wait_link_ready(3000);
+      wait_idle(4000);
+      write_register(REG_DEADLINE, DEADLINE_RESET);
+      check_counters(0, 3);
+    end
+
     read_register(REG_STATUS, data);
     if (data[1:0] != 2'b00 || data[25:16] != 0) begin
       fail($sformatf("STATUS reads %h when idle", data));
@@ -1207,11 +1386,29 @@ module brotula_vma_tb;
     traffic_on = 0;
     wait_idle(6000);
     check_counters(1, 3);
+
+    // Every read expires, at line rate on both parities. The media answers each read only
+    // after its poison, so every answer is a late one that is dropped.
+    write_register(REG_DEADLINE, 100);
+    wait_cycles(8);
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.random_order = 0;
+    u_media.poison_hold_period = 1;
+    traffic_base = 46'h20_0000;
+    traffic_span = 1 << 20;
+    measure_poison_bound(8000, 8000);
+    u_media.poison_hold_period = 0;
+    wait_idle(2000);
+    $display("watchdog: %0d poisons with every read expired at line rate, deadline 100, worst %0d cycles, %0d over the bound",
+             bound_poisons, bound_worst, bound_over);
+    check_counters(1, 3);
   endtask
 
   // Reads and writes meeting on one line, also across media-link resets and replay.
   task automatic run_ordering();
     int resets;
+    int count;
     power_on();
     resets = 0;
     u_media.read_latency = 30;
@@ -1219,6 +1416,29 @@ module brotula_vma_tb;
     u_media.write_latency = 200;
     u_media.write_jitter = 100;
     u_media.random_order = 1;
+
+    // Rounds of writes whose data the media holds back, each ended by a link reset. The replay
+    // reissues every write from its tracker row, so two writes on one entry would show as a
+    // replayed command with the other write's line.
+    u_media.write_latency = 40;
+    u_media.write_jitter = 0;
+    for (int round = 0; round < 12; round++) begin
+      u_media.hold_write_data = 1;
+      count = 16 + random32() % 25;
+      for (int index = 0; index < count; index++) begin
+        push_write(46'h6_1000 + 64 * round + index);
+      end
+      wait_acked(1000);
+      wait_cycles(20);
+      set_pin("rst_div2_n", 0);
+      resets++;
+      wait_cycles(20);
+      u_media.hold_write_data = 0;
+      set_pin("rst_div2_n", 1);
+      wait_idle(3000);
+    end
+    u_media.write_latency = 200;
+    u_media.write_jitter = 100;
 
     // a read after the NDR returns the new line
     for (int index = 0; index < 16; index++) begin
@@ -1348,6 +1568,8 @@ module brotula_vma_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     int unsigned commands_start;
+    int unsigned writes_start;
+    int          waited;
     power_on();
 
     // resets and identity
@@ -1394,28 +1616,50 @@ module brotula_vma_tb;
       check_register(addr, 0);
     end
 
-    // Outstanding requests: reads on their entries and writes waiting for their completion,
-    // without the two spare write entries. The count lags by up to 64 cycles.
+    // Entries in use: reads on their entries, and writes only until the media takes their
+    // data, without the two spare write entries. The count lags by up to 64 cycles.
     u_media.hold_completions = 1;
     for (int index = 0; index < 5; index++) begin
       push_write(46'h700 + index);
     end
     wait_acked(1000);
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0005_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(0, 2, "5 writes waiting for their completions");
     u_media.hold_reads = 1;
     for (int index = 0; index < 3; index++) begin
       push_read(46'h708 + index);
     end
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0008_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(3, 5, "3 reads held and 5 writes waiting for their completions");
     u_media.hold_completions = 0;
     wait_cycles(100);
-    check_register(REG_STATUS, 32'h0003_0000, RESP_OKAY, 32'h03FF_0003);
+    check_entries(3, 5, "3 reads held");
     u_media.hold_reads = 0;
     wait_idle(1000);
     wait_cycles(70);
     check_register(REG_STATUS, 32'h0000_0000, RESP_OKAY, 32'h03FF_0003);
+
+    // 60 writes, one every three cycles, whose completions come 800 cycles after their data
+    u_media.completion_after_data = 1;
+    u_media.write_latency = 800;
+    writes_start = media_wr_transfers;
+    for (int index = 0; index < 60; index++) begin
+      push_write(46'h780 + index);
+      wait_cycles(3);
+    end
+    waited = 0;
+    while (media_wr_transfers - writes_start < 60) begin
+      @(posedge clk_core);
+      if (++waited > 1000) begin
+        fail($sformatf("only %0d of 60 write lines reached media_wr", media_wr_transfers - writes_start));
+        break;
+      end
+    end
+    wait_cycles(200);
+    check_entries(0, 2, "60 writes waiting for their completions");
+    wait_idle(2000);
+    u_media.completion_after_data = 0;
+    u_media.write_latency = 40;
 
     // a B response waits across a media-link reset, and the register keeps its value
     u_axi.hold_bready = 1;
