@@ -223,8 +223,8 @@ media-link reset right after media_wr transfers, with the media taking its own r
 after the block (M-7). That last case found one more fault: a media_wr transfer at the first
 edge that sampled the block's media reset was accepted by the media but not recorded, and the
 write was replayed. The acceptance is now recorded at that edge. M-2 (a read return and a tag-read
-mark on one entry in one cycle) cannot occur in the RTL, because a read return holds the TRK port
-that a poison tag read of that entry needs.
+mark on one entry in one cycle) occurs when a late answer arrives in the cycle of its entry's
+poison tag read.
 
 These cases were also worked through in the first review and found sound: fill and drain of a
 buffer pair at full rate in both directions, the read return within 8 core cycles, command and
@@ -320,6 +320,72 @@ it. The reader did not run STA, CTS or layout.
      - note
      - Text corrected.
      - none needed
+
+Repairs after release 1.0
+=========================
+
+Four defects were found at the ports of release 1.0 (cases D-1 to D-4). Their repairs change
+the TRK port arbitration and the replay walk, so the change was reviewed before layout by a
+reader who had no part in it, with the specification, the defects and the RTL change. The
+reader worked the cases through by hand, simulated the entry finder alone and ran the
+testbench with added monitors (case D-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - At TRACKER_DEPTH 384 the entry finder's group index (4 bits, 12 groups) wrapped at 16,
+       so reads and writes took entries 384 to 511 and entries already held. Reads went
+       unanswered and writes went to the wrong line.
+     - serious
+     - The group pick wraps at the number of groups.
+     - make test-depth384 (latency and ordering runs check every command id against the
+       tracker's entries)
+   * - D-2
+     - With every read on TRK0 at line rate, the poison tag read got only the slots that
+       other accesses left, and a late answer still took a DRS tag-read slot. Poisons fell
+       behind without bound (about 4,100 cycles after the deadline by cycle 7,000).
+     - serious
+     - A late answer takes no TRK slot. Req waits while a poison waits for its tag read,
+       and a first beat waits while that poison needs the write's macro.
+     - +test=latency (sustained, every read on TS0, gives bench_poison_cycles),
+       +test=watchdog (every read expired)
+   * - D-3
+     - CREDITS 0 at a media-link exit stopped the replay walk in a loaded group, and the
+       watchdog dropped every expiry in that group, so seven reads were never poisoned.
+     - serious
+     - The watchdog no longer holds expiries back. The walk's copy of its group turns a read
+       that expires before its reissue into one that the walk frees.
+     - +test=reset_div2
+   * - D-4
+     - STATUS bits 25:16 counted writes until their completion, after they had left the
+       tracker (60 in place of 0 to 2).
+     - minor
+     - The count is the tracker entries in use.
+     - +test=registers
+   * - D-5
+     - Found in the review of the repair. The first Req hold applied only while the poison
+       DRS queue had room. With DRS full at line rate the hold let go, the tag-read queue
+       filled, both scans stalled, and one poison left 643 cycles after its deadline.
+     - serious
+     - Req waits while any poison waits for its tag read (495 to 513 cycles on seeds 1
+       to 6 of the latency run in the review's simulation).
+     - +test=latency
+
+The review found these sound: every index the finder hands out at depths 384 and 512, and
+the other per-group and per-row pointers; no tag read meets a row whose allocation write is
+still queued, since the holds only remove pushes; no starvation of the poison read, because
+DRS tag reads and data-accepted marks share one phase of the clk_div2 cycle; the replay walk's
+copy at the load cycle, with an expiry in the cycle of its read's issue (the issue stands and
+its answer frees the entry as a late one), with a late grant and with a link reset in
+mid-walk. A late answer can meet its entry's poison tag read in one cycle (case M-2), and
+the entry-state update frees the entry.
 
 Mutation survivors
 ==================
