@@ -310,7 +310,7 @@ SCAN_THREADS ?= 4
 fourstate:
 	tests/fourstate/run.sh
 
-# Proofs that mutation survivors 26 and 29 are equivalent mutants
+# Proof that mutation survivor 29 is an equivalent mutant
 .PHONY: formal
 formal:
 	tests/formal/run.sh

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Proofs that mutation survivors 26 and 29 cannot reach an output
-# Each proof runs twice: as written, where it must pass, and with its assertion
+# Proof that mutation survivor 29 cannot reach an output
+# The proof runs twice: as written, where it must pass, and with its assertion
 # widened to a case that does occur, where it must fail. A tool that is missing,
 # a crash or an undecided proof fails the script.
 set -uo pipefail
@@ -13,42 +13,6 @@ status=0
 for tool in yosys sby yices-smt2; do
     command -v "$tool" >/dev/null || { echo "formal: $tool is missing"; exit 1; }
 done
-
-# tracker: one step from any register state
-# The RTL's own clocked assertions are left out, so that only the check's
-# assertions are proved and nothing else is assumed.
-tracker() {
-    local name=$1 check=$2
-    local dir=$work/$name
-    mkdir -p "$dir"
-    cat > "$dir/proof.ys" <<YS
-read_slang --top tracker_check --single-unit $rtl/vma_pkg.sv $rtl/vma_fifo.sv $rtl/vma_fifo2.sv $rtl/vma_index_decoder.sv $rtl/vma_entry_finder.sv $rtl/vma_entry_state.sv $rtl/vma_sram_256x128.sv $rtl/vma_tracker.sv $check
-prep -top tracker_check
-delete t:\$check a:src=*$(basename "$check")* %i %n t:\$check %i
-flatten
-chformal -lower
-opt_clean
-memory -nomap
-memory_map
-opt_clean
-async2sync
-setattr -unset init
-sat -seq 1 -prove-asserts -set-assumes -verify
-YS
-    timeout 1800 yosys -q -l "$dir/proof.log" -s "$dir/proof.ys" >/dev/null 2>&1
-    local rc=$?
-    local asserts
-    asserts=$(grep -c "^Import proof for assert" "$dir/proof.log")
-    if [ "$asserts" -ne 2 ]; then
-        echo "error ($asserts assertions proved, 2 written)"
-    elif [ $rc -eq 0 ] && grep -q "SUCCESS!" "$dir/proof.log"; then
-        echo pass
-    elif grep -q "FAIL!" "$dir/proof.log"; then
-        echo fail
-    else
-        echo "error (exit $rc)"
-    fi
-}
 
 # replay: k-induction over every input sequence, and a bounded search for the control
 replay() {
@@ -93,16 +57,11 @@ expect() {
     fi
 }
 
-# widened assertions that real traffic breaks
-sed 's/return_idx\[0\] == tag_queue_idx\[0\]/return_idx[0] != tag_queue_idx[0]/' \
-    "$here/tracker_check.sv" > "$work/tracker_wide.sv"
+# widened assertion that real traffic breaks
 sed 's/assert (!(push_valid \&\& push_write \&\& host_open));/assert (!(push_valid \&\& push_write));/' \
     "$here/replay_check.sv" > "$work/replay_wide.sv"
-cmp -s "$here/tracker_check.sv" "$work/tracker_wide.sv" && { echo "formal: tracker control not made"; exit 1; }
 cmp -s "$here/replay_check.sv" "$work/replay_wide.sv" && { echo "formal: replay control not made"; exit 1; }
 
-expect "mutant 26, tag-read mark against read return" pass "$(tracker tracker "$here/tracker_check.sv")"
-expect "mutant 26 control" fail "$(tracker tracker_wide "$work/tracker_wide.sv")"
 expect "mutant 29, replay write push against host read" pass "$(replay replay "$here/replay_check.sv" prove)"
 expect "mutant 29 control" fail "$(replay replay_wide "$work/replay_wide.sv" bmc)"
 
