@@ -729,6 +729,36 @@ module brotula_vma_tb;
     end
   end
 
+  // poison first beats on DRS, and media answers on one entry
+  int     timed_entry = -1;
+  longint poison_first_cycle = -1;
+  longint timed_answer_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (s2m_drs_valid && s2m_drs_ready && s2m_drs_poison && !s2m_drs_last) begin
+      poison_first_cycle = cycle;
+    end
+    if (div2_phase && media_rd_valid && media_rd_ready && int'(media_rd_id) == timed_entry) begin
+      timed_answer_cycle = cycle;
+    end
+  end
+
+  // Two reads, one of which takes the entry when it is the only free one of its parity,
+  // since reads alternate between the parities.
+  task automatic read_on_entry(input int entry, input logic [45:0] addr);
+    int waited;
+    push_read(addr);
+    push_read(addr + 1);
+    waited = 0;
+    while (!u_media.holds_read(10'(entry))) begin
+      @(posedge clk_core);
+      if (++waited > 200) begin
+        fail($sformatf("neither of two reads took entry %0d", entry));
+        break;
+      end
+    end
+  endtask
+
   // Waits for a media_wr transfer and then the given number of clk_div2 edges.
   task automatic wait_write_data(input int edges);
     do begin
@@ -1158,6 +1188,11 @@ module brotula_vma_tb;
     int unsigned data_start;
     int unsigned reads_start;
     int          write_id;
+    int          waited;
+    int          period;
+    int          met;
+    longint      first_poison;
+    longint      expected;
     power_on();
     write_register(REG_DEADLINE, 300);
     wait_cycles(8);
@@ -1209,6 +1244,75 @@ module brotula_vma_tb;
       u_host.drs_ready_percent = 100;
       wait_idle(2000);
     end
+    check_counters(1, 0);
+    write_register(REG_DEADLINE, 300);
+    wait_cycles(8);
+
+    // Late answers in the cycle of entry 170's poison tag read. The media keeps the answers of
+    // the other even entries, so those entries stay expired and each even read takes entry 170.
+    // TS0 scans one row a cycle except in the cycle of a read allocation on it, so with one
+    // such read between two scans of a row, the row comes round every ENTRIES / 2 + 1 cycles.
+    u_media.answer_parity = 1;
+    for (int index = 0; index < ENTRIES + 16; index++) begin
+      push_read(46'h4_0000 + index);
+    end
+    wait_idle(6000, 0);
+    if (!u_media.holds_read(10'd170)) begin
+      fail("entry 170 holds no read after the even entries filled");
+    end
+    write_register(REG_DEADLINE, 100);
+    wait_cycles(8);
+    timed_entry = 170;
+    u_media.release_id = 170;
+    wait_cycles(40);
+
+    // first read on the entry, answered after its poison, which gives the phase of the scan
+    poisons_start = u_scoreboard.poison_responses;
+    read_on_entry(170, 46'h5_0000);
+    waited = 0;
+    while (u_scoreboard.poison_responses == poisons_start) begin
+      @(posedge clk_core);
+      if (++waited > 2000) begin
+        fail("the first read on entry 170 was not poisoned");
+        break;
+      end
+    end
+    period = ENTRIES / 2 + 1;
+    first_poison = poison_first_cycle;
+    u_media.release_id = 170;
+
+    // The tag read comes six cycles before the poison's first beat, and an answer reaches the
+    // entry two cycles after its media_rd transfer, which the media makes two or three cycles
+    // after release_from. Offsets from -3 to 3 each get both phases of clk_div2.
+    met = 0;
+    for (int trial = 1; trial <= 14; trial++) begin
+      expected = first_poison + trial * period;
+      while (cycle < expected - period + 24) begin
+        @(posedge clk_core);
+      end
+      poisons_start = u_scoreboard.poison_responses;
+      u_media.release_from = expected - 10 + (trial - 1) / 2 - 3;
+      u_media.release_id = 170;
+      read_on_entry(170, 46'h5_0000 + 2 * trial);
+      while (cycle < expected + 16) begin
+        @(posedge clk_core);
+      end
+      if (u_scoreboard.poison_responses != poisons_start) begin
+        first_poison = poison_first_cycle - trial * period;
+        if (poison_first_cycle - timed_answer_cycle == 8) begin
+          met++;
+        end
+      end
+    end
+    u_media.release_from = 0;
+    u_media.release_id = -1;
+    timed_entry = -1;
+    $display("watchdog: %0d of 14 answers on entry 170 reached it in the cycle of its poison tag read", met);
+    if (met == 0) begin
+      fail("no answer on entry 170 reached it in the cycle of its poison tag read");
+    end
+    u_media.answer_parity = -1;
+    wait_idle(4000);
     check_counters(1, 0);
     write_register(REG_DEADLINE, 300);
     wait_cycles(8);

@@ -66,6 +66,7 @@ module vma_tb_media (
   bit  random_order = 0;
   bit  hold_reads = 0;
   int  release_id = -1;            // one read id answered even while reads are held
+  longint release_from = 0;        // and not before this cycle
   int  late_percent = 0;           // share of reads answered after late_latency instead
   int  late_latency = 0;
   int  answer_parity = -1;         // -1 every read, 0 or 1 only reads on entries of that parity
@@ -365,7 +366,7 @@ module vma_tb_media (
       rd_error_q = 0;
       return;
     end
-    if (release_id >= 0) begin
+    if (release_id >= 0 && cycle >= release_from) begin
       foreach (read_answers[index]) begin
         if (commands[read_answers[index]].id == 10'(release_id) && commands[read_answers[index]].due <= cycle) begin
           rd_sequence = read_answers[index];
