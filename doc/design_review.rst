@@ -171,7 +171,7 @@ covers each case.
        ended.
      - serious
      - Both apply, and the entry is freed.
-     - +test=watchdog
+     - +test=watchdog (late answers aimed at entry 170's tag read)
    * - M-3
      - Found by the update model. A pre-registered free index loaded from the previous state
        handed out an entry allocated in the current cycle a second time.
@@ -390,10 +390,11 @@ the entry-state update frees the entry.
 Mutation survivors
 ==================
 
-Two of the 30 mutants that the sign-off mutants check drew in run s8 survived every bench run.
-Its own proofs of both stopped at their time limit without a verdict. We then showed that
-neither can reach an output, so no test can catch them. ``make formal`` (tests/formal/run.sh)
-repeats both proofs, each with a control whose widened assertion must fail.
+Two of the 30 mutants that the sign-off mutants check drew in run s8 survived every bench run,
+and its own proofs of both stopped at their time limit without a verdict. Mutant 29 cannot
+reach an output, so no test can catch it. ``make formal`` (tests/formal/run.sh) repeats its
+proof with a control whose widened assertion must fail. Mutant 26 became reachable with the
+repairs after release 1.0, and +test=watchdog now catches it.
 
 .. list-table::
    :header-rows: 1
@@ -401,23 +402,30 @@ repeats both proofs, each with a control whose widened assertion must fail.
 
    * - Mutant
      - Change
-     - Why no port sees it
+     - Reach
      - Covered by
    * - 26
      - vma_entry_state.sv:123, entry 170. In RD_TAGREAD, a mark that is not a walk mark
        together with a read return leads to RD_WAIT in place of FREE.
-     - A non-walk mark is either the poison tag-read mark or a data-accepted mark. A tag read
-       on a TRK macro waits while a read return holds that macro, which is case M-2 above.
-       The proof covers the tracker from any register state in one step. A data-accepted
-       mark hits only WR_HELD entries, which never reach RD_TAGREAD. That half rests on the
-       write ring's room check and the write buffer's assertion that only offered lines are
-       accepted, and is not proved. In the twelve bench runs all 14,005 accepted marks hit
-       WR_HELD entries, and the mutant's cycle occurred on no entry.
-     - make formal (tag-read half); bench counts (accepted-mark half)
+     - A late answer takes no TRK slot, so it can arrive in the cycle of its entry's poison
+       tag read (case M-2). The entry is then expired again, and a second poison leaves with
+       the tag of a read that already has its DRS.
+     - +test=watchdog
    * - 29
-     - vma_core.sv:356. The select of push_b_id ignores walk_push_write, so a replay write
+     - vma_core.sv:351. The select of push_b_id ignores walk_push_write, so a replay write
        push would rename a host read pushed in the same cycle.
      - A replay write push comes only in REPLAY_WRITES, and host_open needs LINK_RUN, so no
        host read is pushed beside it. Proved on vma_replay by k-induction with every input
        free. The bench runs make 909 replay write pushes, none with host_open high.
      - make formal
+
+The mutant changes one entry only, so the watchdog run aims late answers at the tag reads of
+entry 170. The media holds back the answers of the other even entries, which expire and stay
+allocated, so every even read takes entry 170. TS0 then scans the entry's row every 257 cycles
+(256 rows and one cycle lost to the read allocation on the macro), and the poison of one read
+gives the cycle of the next read's tag read, six cycles before that poison's first beat.
+Fourteen reads get their answers from three cycles before the tag read to three after, each
+offset at both clk_div2 phases. Two of them reach the entry in the tag-read cycle, which the
+run prints and checks from the port timing. With the mutant, the run fails on the second poison
+and on the entry that no later read can take, and the mutants check catches 29 of 30 (20 of 20
+in control logic).

@@ -69,7 +69,7 @@ Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its sign-off 
 | Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b's and s8c's whole runs (rtl 6 of 6 items, equiv 6 of 6) | `signoff` rtl and equiv, s8b and s8c | met |
 | SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 26 and 29 are equivalent mutants (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants, s8 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants on ac4d761 (s8: 28 of 30) | met |
 | Cells at synthesis | 100,000 | 93,259 | `signoff` record, s8 | met |
 | Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
 
@@ -98,7 +98,7 @@ stage is redone when the content of its inputs changes.
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
 | `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
-| `make formal` | the proofs that mutation survivors 26 and 29 are equivalent mutants |
+| `make formal` | the proof that mutation survivor 29 is an equivalent mutant |
 | `make pictures` | the layout pictures |
 | `scripts/compare_builds.py A B` | compares two build folders' results file by file (dates of writing aside); run s9 used it |
 | `make model` | both Murphi models of the entry protocol (outside CI) |
