@@ -68,10 +68,29 @@ foreach {mode corners checks} {
   set spef $::env(REPORT_DIR)/eco_$round.spef
   run_session ${round}_extract [list env ECO_INPUT=$input ECO_SPEF=$spef openroad -no_init -no_splash \
     -threads $::env(THREADS) -exit -log $::env(REPORT_DIR)/eco_${round}_extract.log $::env(FLOW_DIR)/eco_extract.tcl]
-  file delete $::env(REPORT_DIR)/eco_$round.rpt
-  run_session $round [list env ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output ECO_CORNER=$corners \
-    ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-    -log $::env(REPORT_DIR)/eco_$round.log $::env(FLOW_DIR)/eco_round.tcl] $::env(REPORT_DIR)/eco_$round.rpt
+  # A round that still stops on a pin without access (DRT-1231) is run again
+  # with that pin's net rerouted from its guides, at most twice.
+  set extra_pins {}
+  while {1} {
+    file delete $::env(REPORT_DIR)/eco_$round.rpt
+    set failed [catch {
+      run_session $round [list env ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output ECO_CORNER=$corners \
+        ECO_CHECK=$checks ECO_SDC=$sdc ECO_ROUND=$round ECO_EXTRA_PINS=$extra_pins \
+        openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        -log $::env(REPORT_DIR)/eco_$round.log $::env(FLOW_DIR)/eco_round.tcl] $::env(REPORT_DIR)/eco_$round.rpt
+    } message]
+    if {!$failed} {
+      break
+    }
+    set handle [open $::env(REPORT_DIR)/eco_${round}.console]
+    set text [read $handle]
+    close $handle
+    if {[llength $extra_pins] >= 2 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    puts "WARNING eco: round $round stopped on $pin without access; run again with its net rerouted"
+    lappend extra_pins $pin
+  }
   lappend outputs $output $spef
   set input $output
 }

@@ -14,9 +14,12 @@
 #
 # off_access_nets lists such nets as (net, pin, x, y, offset); the ECO round
 # takes their wires away, so that the router routes them again from their
-# guides, as the first detailed route did. Access points are the database's
-# own (written by pin access), taken for every pin-access class of the
-# master and kept where they lie on the placed pin's shapes.
+# guides, as the first detailed route did. A pin's access points are its
+# instance's preferred ones, which the database gives from the placed cell's
+# lower left corner in its placed orientation. The union
+# over every pin-access class of the master is too wide: on the release 1.1
+# build the ECO stopped on state[118][2]/SI, whose wire ends on a gcell edge
+# next to an access point of another class.
 
 proc eco_worker_cells {coord origin step offset} {
   set g [expr {($coord - $origin) / $step}]
@@ -54,19 +57,8 @@ proc off_access_nets {block} {
   set sy [expr {[lindex $gy 1] - [lindex $gy 0]}]
   set x0 [lindex $gx 0]
   set y0 [lindex $gy 0]
-  set by_pin [dict create]
-  foreach ap [$block getAccessPoints] {
-    set mpin [$ap getMPin]
-    if {$mpin eq "NULL"} {
-      continue
-    }
-    lassign [$ap getPoint] ax ay
-    dict lappend by_pin $mpin [[$ap getLayer] getName] $ax $ay
-  }
-  if {[dict size $by_pin] == 0} {
-    error "off_access_nets: the database holds no access points"
-  }
   set found {}
+  set placed_points 0
   set end $odb::dbWireDecoder_END_DECODE
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
@@ -99,16 +91,14 @@ proc off_access_nets {block} {
       lassign [$inst getLocation] lx ly
       set shapes [$iterm getGeometries]
       set aps {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        if {![dict exists $by_pin $mpin]} {
-          continue
-        }
-        foreach {al ax ay} [dict get $by_pin $mpin] {
-          set x [expr {$lx + $ax}]
-          set y [expr {$ly + $ay}]
-          if {[eco_on_shapes $al $x $y $shapes]} {
-            lappend aps $x $y
-          }
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] ax ay
+        set x [expr {$lx + $ax}]
+        set y [expr {$ly + $ay}]
+        # An access point off the pin's shapes counts as none, so the net is rerouted
+        if {[eco_on_shapes [[$ap getLayer] getName] $x $y $shapes]} {
+          lappend aps $x $y
+          incr placed_points
         }
       }
       foreach {layer x y} $points {
@@ -142,6 +132,9 @@ proc off_access_nets {block} {
     if {$hit ne ""} {
       lappend found $hit
     }
+  }
+  if {$placed_points == 0} {
+    error "off_access_nets: no routed pin has a preferred access point on its shapes"
   }
   return $found
 }

@@ -542,6 +542,17 @@ foreach entry $off_access {
     odb::dbWire_destroy $wire
   }
 }
+foreach pin $::env(ECO_EXTRA_PINS) {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $pin, which stopped an earlier try of this round"
+  }
+  puts $handle "  [[$iterm getNet] getName] at $pin, which stopped an earlier try of this round"
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 close $handle
 puts "eco $::env(ECO_ROUND): [llength $off_access] nets meeting a pin away from its access points rerouted"
 
