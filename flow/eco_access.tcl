@@ -14,12 +14,16 @@
 #
 # off_access_nets lists such nets as (net, pin, x, y, offset); the ECO round
 # takes their wires away, so that the router routes them again from their
-# guides, as the first detailed route did. A pin's access points are its
-# instance's preferred ones, which the database gives from the placed cell's
-# lower left corner in its placed orientation. The union
-# over every pin-access class of the master is too wide: on the release 1.1
-# build the ECO stopped on state[118][2]/SI, whose wire ends on a gcell edge
-# next to an access point of another class.
+# guides, as the first detailed route did. The router uses the access points
+# of the instance's own pin-access class, which Tcl cannot read. We take the
+# instance's preferred points and those of any class that the net's own wire
+# ends on, since the first route ended its wires only on the class's points.
+# Every class of the master is too wide: on the release 1.1 build the ECO
+# stopped on state[118][2]/SI, whose wire ends on a gcell edge next to an
+# access point of another class. The preferred points alone are too narrow:
+# they flagged 11,027 nets there, and the reroute began with 38,636
+# violations. Points are given from the placed cell's lower left corner in
+# its placed orientation.
 
 proc eco_worker_cells {coord origin step offset} {
   set g [expr {($coord - $origin) / $step}]
@@ -57,6 +61,15 @@ proc off_access_nets {block} {
   set sy [expr {[lindex $gy 1] - [lindex $gy 0]}]
   set x0 [lindex $gx 0]
   set y0 [lindex $gy 0]
+  set by_pin [dict create]
+  foreach ap [$block getAccessPoints] {
+    set mpin [$ap getMPin]
+    if {$mpin eq "NULL"} {
+      continue
+    }
+    lassign [$ap getPoint] ax ay
+    dict lappend by_pin $mpin [[$ap getLayer] getName] $ax $ay
+  }
   set found {}
   set placed_points 0
   set end $odb::dbWireDecoder_END_DECODE
@@ -71,6 +84,7 @@ proc off_access_nets {block} {
     }
     # Wire ends and via points, by layer
     set points {}
+    set ends [dict create]
     $decoder begin $wire
     while {1} {
       set op [$decoder next]
@@ -80,6 +94,7 @@ proc off_access_nets {block} {
       if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
         set pt [$decoder getPoint]
         lappend points [[$decoder getLayer] getName] [lindex $pt 0] [lindex $pt 1]
+        dict set ends "[[$decoder getLayer] getName] [lindex $pt 0] [lindex $pt 1]" 1
       }
     }
     set hit ""
@@ -91,6 +106,18 @@ proc off_access_nets {block} {
       lassign [$inst getLocation] lx ly
       set shapes [$iterm getGeometries]
       set aps {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        if {![dict exists $by_pin $mpin]} {
+          continue
+        }
+        foreach {layer ax ay} [dict get $by_pin $mpin] {
+          set x [expr {$lx + $ax}]
+          set y [expr {$ly + $ay}]
+          if {[dict exists $ends "$layer $x $y"]} {
+            lappend aps $x $y
+          }
+        }
+      }
       foreach ap [$iterm getPrefAccessPoints] {
         lassign [$ap getPoint] ax ay
         set x [expr {$lx + $ax}]
