@@ -92,13 +92,14 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (CI runs it at 14 threads; its last run, at 40300ca, took 1,669 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, and the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; its last run, at 40300ca, took 1,669 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, `make formal` and `make test-depth384`, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
 | `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make formal` | the proof that mutation survivor 29 is an equivalent mutant |
+| `make test-depth384` | the bench's runs but the workload run, with the block built at TRACKER_DEPTH 384 (Verilator, about 3 minutes) |
 | `make pictures` | the layout pictures |
 | `scripts/compare_builds.py A B` | compares two build folders' results file by file (dates of writing aside); run s9 used it |
 | `make model` | both Murphi models of the entry protocol (outside CI) |
