@@ -660,6 +660,12 @@ area, as the OpenROAD floorplan command counts it. At 52% the core is
 (6,800 + 15,960) / 0.52 = 43,770 um2. With a height of 1.2 times the width this gives a core
 of about 191 x 229 um.
 
+The netlist came out larger than the estimate, and the same rule on release 1.0's netlist gave
+a die of 216 x 259.2 um (core 211.68 x 254.88 um, edges on a 2.16 um grid that meets both the
+row pitch and the M4 track pitch). The die is now fixed at that size, so that the chip top's
+outline does not move when the netlist changes. The repaired netlist (RTL 558595c) fills 51.8%
+of the core, and the floorplan stage stops above 54%.
+
 Placement
 ---------
 

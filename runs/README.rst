@@ -221,3 +221,16 @@ Table
      - 0
      - drc, lvs, routing pass
      - `s9.rst <s9.rst>`__
+   * - s10
+     - 558595c
+     - the repaired RTL on a new machine, every stage from empty at 8 threads; the ECO stopped
+       once on DRT-1231 (mended in f3c1c4d); sign-off --record: SIGNOFF FAIL, 26 passed, die
+       area (218.16 x 261.36 um, over the limit) and rtl failed
+     - 111,514 final
+     - 57,018 (die)
+     - +22.6 (sign-off, SS)
+     - 0
+     - +0.56 func and shift FF (sign-off)
+     - 0
+     - drc, lvs, routing pass
+     - `s10.rst <s10.rst>`__

@@ -11,10 +11,37 @@ plus scan_clk.
 
 ![Layout of run s8](runs/layout_s8.png)
 
-Run s8, final database (216 x 259.2 um). The twelve SRAM macros are dark boxes and the
+Run s8, final database (216 x 259.2 um), release 1.0. The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
+
+## State
+
+Release 1.0 (tag `v1.0`, below) is the last signed-off layout, and its RTL has four defects
+that were found at its ports: with TRACKER_DEPTH 384 the entry finder handed out entries 384 to
+511 and entries already held; the poison bound was missed at sustained line rate; with CREDITS
+0 at a media-link exit some reads were never poisoned; and STATUS counted writes until their
+completion. The RTL repairs them (commits 8986f96 and 558595c), and the bench has a test for
+each that fails on release 1.0 and passes on the repaired RTL (latency, ordering, watchdog,
+reset_div2 and registers runs, and `make test-depth384`; [design review](doc/design_review.rst),
+cases D-1 to D-5). The bench now measures the poison figure at sustained line rate with every
+read on one TS macro: 495 cycles against 640.
+
+**The repaired RTL is not yet signed off as a layout.** Run s10 took it through the whole flow
+on a new machine ([runs/s10.rst](runs/s10.rst)). Its sign-off run (`--record`, not committed as
+the record) passed every check but two: the die had grown to 218.16 x 261.36 um (57,017 um2,
+over the 56,000 um2 limit), because the floorplan sized the core from the larger netlist, and
+the rtl check (final netlist against the RTL) failed with 40 of the RTL's entry-state
+registers left without a partner. The outline is now fixed at release 1.0's 216 x 259.2 um
+(commit 8604247), and run s11 with it was started from the floorplan in the same session; the
+rtl check's failure is being traced. Both stay open until a sign-off run of the repaired RTL's
+layout passes.
+
+The flow's ECO stage is generic and no ECO script, patch or metal change was made for release
+1.0's layout, so none stays outside the build.
+
+**RTL freeze for the next release: commit 558595c** (release 1.0: a43f4d3).
 
 ## Release 1.0
 
@@ -43,35 +70,39 @@ Closed: every target below, with no row in signoff/pending. Open:
   global routing, a 9/5 thread split between flow and function checks was not faster, and the
   function checks alone take 18 to 23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
-**RTL freeze: commit a43f4d3.**
 
 ## Targets and measured results
 
-Figures from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures, unless a row says otherwise.
+Release 1.0's figures come from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its
+sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c
+(`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. The
+repaired RTL's come from run s10 (RTL 558595c, flow f3c1c4d) and its sign-off run at commit
+8043acc ([runs/s10.rst](runs/s10.rst)), which failed on die area and the rtl check. The state
+is that of release 1.0; the last column says where s10 stands.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | `signoff` goals, s8 | met |
-| Write throughput, cycles per line | 2.0 | 2 | `signoff` goals, s8 | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | `signoff` goals, s8 | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 | `signoff` goals, s8 | met |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | `signoff` goals, s8 | met |
-| Setup slack, routed, SS | 0 | +22.5 ps | `signoff` slack, s8 | met |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | `signoff` slack, s8 | met (s6: shift -0.34 ps) |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps; 246.2 / 282.5 / 241.9 at FF | [clock report](runs/s8.rst), s8 | met |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | [clock report](runs/s8.rst), s8 | met |
-| Skew at crossing registers, SS and FF | 80 ps | 75.9 / 78.2 / 28.9 / 32.4 ps at SS; at most 52.5 at FF (every launch register of each crossing endpoint) | [clock report](runs/s8.rst), s8 | met (s6: 84.3 ps) |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met in both modes at SS and FF; no exception between the clocks | [crossing report](runs/s8.rst), s8 | met |
-| Clock pin slew at TT | 60 ps | 55.2 ps worst of 16,575 clock pins | `signoff` clocks, s8 | met |
-| Signal slew | 320 ps | 306.2 ps worst, 0 pins over in every mode and corner | `signoff` electrical, s8 | met |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | `signoff` ir, s8; [drop map of s6](runs/ir_drop_s6.png), same figures | met |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | `signoff`, s8 | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b's and s8c's whole runs (rtl 6 of 6 items, equiv 6 of 6) | `signoff` rtl and equiv, s8b and s8c | met |
-| SLVT share of cells | 32% | 1.0% | scripts/cell_mix.tcl, s8 | met |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | cba28aa, CI; coverage passes in s8 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants on ac4d761 (s8: 28 of 30) | met |
-| Cells at synthesis | 100,000 | 93,259 | `signoff` record, s8 | met |
-| Power at TT, workload | none set | 109.2 mW | `signoff` power, s8 | recorded |
+| Target | Limit | Release 1.0 (s8) | Repaired RTL (s10) | Source | State |
+|---|---|---|---|---|---|
+| Read throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
+| Write throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | `signoff` goals | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate (issue 24) |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 57,018 um2 (218.16 x 261.36 um) | `signoff` goals | met in s8; missed in s10, outline fixed since (8604247) |
+| Setup slack, routed, SS | 0 | +22.5 ps | +22.6 ps | `signoff` slack | met |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | +0.56 ps in both (FF) | `signoff` slack | met |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 339.5 / 409.9 / 331.3 ps | clock report | met |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 40.5 / 56.1 / 35.1 ps at SS; 34.0 / 44.0 / 28.4 at FF | clock report | met |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 77.0 ps at SS, 64.1 at FF | clock report | met |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | crossing report | met |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 45.1 ps | `signoff` clocks | met |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 292.8 ps, 0 pins over | `signoff` electrical | met |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.10% VDD, 1.29% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | `signoff` | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | equiv 6 of 6; rtl failed, 3 of 6 | `signoff` rtl and equiv | met in s8; open for the repaired RTL |
+| SLVT share of cells | 32% | 1.0% | 0.9% | scripts/cell_mix.tcl | met |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | `signoff` coverage | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants | met |
+| Cells at synthesis | 100,000 | 93,259 | 94,285 | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | `signoff` power | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
