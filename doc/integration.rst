@@ -423,5 +423,11 @@ project's clock report meets insertion delay, skew in each domain and skew at th
 registers (78.2 ps worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup
 and hold in both modes at both corners, and ``make check-views`` passed on its views in every
 mode and corner. A second build of the release commit from an empty build folder (run s9) gave equal result
-files and the same sign-off (runs/s9.rst). signoff/pending holds no row; the open items are in
-the README.
+files and the same sign-off (runs/s9.rst).
+
+Release 1.0's RTL has four defects that the interface specification no longer describes (with
+TRACKER_DEPTH 384 the entry finder handed out entries past the tracker, the poison bound was
+missed at sustained line rate, reads could go unpoisoned after CREDITS 0 at a media-link exit,
+and STATUS counted writes until their completion). The RTL repairs them, but its layout is not
+signed off yet, and its views are not handed off. signoff/pending holds its rtl check; the
+open items are in the README.
