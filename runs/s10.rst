@@ -263,3 +263,26 @@ unmatched. The equiv check (final netlist against synthesis) passed, so the ques
 between synthesis and the RTL. The gate-level bench runs (gatesim, 24 of 24) passed on the
 final netlist. Whether the netlist differs in function or the check failed to pair registers
 is not decided yet, and the check stays failed until a sign-off run passes it.
+
+A first look at the cause, on copies of the netlists and the RTL outside the build:
+
+- Synthesis repeats exactly (flow/synth.tcl gave a netlist equal to s10's), and read_slang with
+  the flow's flags and with the check's flags gave the same cells (72,305, equal counts per
+  type) and the same 63,536 public wire names after proc, flatten and memory_map. This is a
+  structural comparison, not a proof.
+- The 19 unnamed flops of the synthesis netlist (``_168831_`` to ``_168849_``) have the D net
+  and clock of named registers: the FIFOs' read pointers (``u_beats``, both finders'
+  ``u_ready``, ``u_spare``, ``u_poison``, ``u_drs_fifo``) and ``drs_ptr``. memory_dff folds a
+  read address register into the memory's read port, and memory_map brings it back as a new
+  flop without a name. The entry finders' twins feed the next state of every tracker entry.
+  Release 1.0's netlist, synthesized again from its tag, has the same 19 twins, so they alone
+  did not fail it.
+- A one-step induction over registers paired by name (yosys equiv_make and equiv_induct, twins
+  tied to their partners) proved 6,552 points, among them the state bits of entries 1, 3, 9,
+  122 and 167, with none of the state bits failing, before it was stopped unfinished. 517
+  points failed there (write-buffer macro data inputs and the TRK queues' storage), which the
+  induction's assumption that every pair held a cycle before does not settle.
+
+No functional difference has been found, but none is excluded, so the item stays open. The
+next step is to synthesize without memory_dff (in scratch: 0 unnamed flops, 93,768 cells
+against 94,297) and to run the rtl check on that netlist before the flow is run again.
