@@ -234,3 +234,16 @@ Table
      - 0
      - drc, lvs, routing pass
      - `s10.rst <s10.rst>`__
+   * - s11
+     - 558595c
+     - s10's folder again from the floorplan with the outline fixed at 216 x 259.2 um
+       (8604247); detailed routing still running at 12 violations after its ninth pass when
+       the session ended
+     - 112,282 at global route
+     - 55,987 (die)
+     - +4.1 (global route, SS)
+     - 0
+     - judged at the ECO
+     - 0 at global route
+     - not routed
+     - `s10.rst <s10.rst>`__

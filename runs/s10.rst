@@ -286,3 +286,32 @@ A first look at the cause, on copies of the netlists and the RTL outside the bui
 No functional difference has been found, but none is excluded, so the item stays open. The
 next step is to synthesize without memory_dff (in scratch: 0 unnamed flops, 93,768 cells
 against 94,297) and to run the rtl check on that netlist before the flow is run again.
+
+Run s11: the fixed outline
+==========================
+
+Run s11 is s10's build folder carried on at commit 8604247, so synthesis stood and every stage
+from the floorplan on was built again at 8 threads (the first stages beside s10's sign-off
+run). The floorplan reads::
+
+    Floorplan: instances 27964 um2, core 211.68 x 254.88 um, utilization 51.8%
+
+The placed and tree-built design met its figures, and global routing had no overflow::
+
+    cts ss: setup WNS 9.8 TNS 0.0 hold WNS -82.9 TNS -18753.7
+    route_global: cells 112282, utilisation 58.0%
+    route_global ss: setup WNS 4.1 TNS 0.0 hold WNS -25.2 TNS -1789.1
+    Channel whole die: 0 overflowing gcells, overflow 0
+
+The SS hold figure of these two-corner reports is not a judgement (the divided clocks mix the
+corners' latencies); the ECO's rounds and sign-off judge hold. CI's placed-design checks and
+the early sign-off run passed on the scan-stitched database (check_floorplan: all targets met;
+``SIGNOFF PARTIAL``, 5 passed).
+
+Detailed routing was harder than on s10's larger die: the first pass ended its workers with
+40,940 violations (s10: 10,295), and the counts after each pass were 53,919, 11,691, 9,309,
+675, 69, 15, 13, and 12 after the eighth and ninth.
+It was still running when the session ended, so s11 has no routed database, and the ECO,
+final stage and sign-off are to be run. The congestion that the fixed outline brings, at 58%
+utilization after global routing against s10's 56.8% final, is the thing to read first if the
+router does not end at 0.

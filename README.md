@@ -34,9 +34,15 @@ the record) passed every check but two: the die had grown to 218.16 x 261.36 um 
 over the 56,000 um2 limit), because the floorplan sized the core from the larger netlist, and
 the rtl check (final netlist against the RTL) failed with 40 of the RTL's entry-state
 registers left without a partner. The outline is now fixed at release 1.0's 216 x 259.2 um
-(commit 8604247), and run s11 with it was started from the floorplan in the same session; the
-rtl check's failure is being traced. Both stay open until a sign-off run of the repaired RTL's
-layout passes.
+(commit 8604247). Run s11 with it met timing through global routing with no overflow, and its
+detailed routing stood at 12 violations after nine passes when the session ended, so it has
+no routed database yet. No functional difference behind the rtl check's failure has been
+found (runs/s10.rst gives what was checked), and signoff/pending holds it. Both stay open
+until a sign-off run of the repaired RTL's layout passes.
+
+Open as well: CI time, 28 minutes in the last CI run (40300ca) against an aim of 20, not
+measured again since `make formal` and `make test-depth384` joined `make test`
+([runs/ci_checks.rst](runs/ci_checks.rst)).
 
 The flow's ECO stage is generic and no ECO script, patch or metal change was made for release
 1.0's layout, so none stays outside the build.
