@@ -30,7 +30,7 @@ read on one TS macro: 495 cycles against 640.
 
 **The repaired RTL is not yet signed off as a layout.** Run s10 took it through the whole flow
 on a new machine ([runs/s10.rst](runs/s10.rst)). Its sign-off run (`--record`, not committed as
-the record) passed every check but two: the die had grown to 218.16 x 261.36 um (57,017 um2,
+the record) passed every check but two: the die had grown to 218.16 x 261.36 um (57,018 um2,
 over the 56,000 um2 limit), because the floorplan sized the core from the larger netlist, and
 the rtl check (final netlist against the RTL) failed with 40 of the RTL's entry-state
 registers left without a partner. The outline is now fixed at release 1.0's 216 x 259.2 um
@@ -68,14 +68,11 @@ off (scripts/compare_builds.py), and its own `make signoff SIGNOFF_FLAGS=--relea
 check items with the same status and text as in s8c (command 9,321 s at -j 3, peak 44.3 GB;
 [runs/s9.rst](runs/s9.rst)).
 
-Closed: every target below, with no row in signoff/pending. Open:
-
-- CI time: 28 minutes in the last CI run (40300ca, 1,669 s; 30 at c874486) against an aim of
-  20. `make test` took 21 minutes (1,270 s) in a fresh clone of d805349 on an idle machine, so
-  CI's time follows the host's load. Two shorter global placements cost too much setup slack at
-  global routing, a 9/5 thread split between flow and function checks was not faster, and the
-  function checks alone take 18 to 23 minutes ([runs/ci_checks.rst](runs/ci_checks.rst)).
-
+At release 1.0 every target below was met, with no row in signoff/pending. The CI time, open
+then and now, is under State: `make test` took 21 minutes (1,270 s) in a fresh clone of d805349
+on an idle machine, so CI's time follows the host's load. Two shorter global placements cost
+too much setup slack at global routing, a 9/5 thread split between flow and function checks was
+not faster, and the function checks alone take 18 to 23 minutes.
 
 ## Targets and measured results
 
