@@ -160,7 +160,7 @@ shift cycles``, fourteen clk_core chains of 1,038 or 1,039 flops).
 The outline grew past the die area limit
 ========================================
 
-The layout picture (runs/layout_s10.png) gives the die as 218.16 x 261.36 um, 57,017 um2
+The layout picture (runs/layout_s10.png) gives the die as 218.16 x 261.36 um, 57,018 um2 by the sign-off command
 against the limit of 56,000 um2 (release 1.0: 216 x 259.2 um, 55,987 um2). The floorplan
 stage sized the core from the netlist's instance area at 52% utilization and rounded it up to
 the 2.16 um grid. The repaired netlist has 27,964 um2 of instances, which gave one grid step
