@@ -452,7 +452,10 @@ foreach check $checks {
  setup -
  hold {
   set side [dict get {setup max hold min} $check]
-  if {[judge "routed" $side] < 0.0} {
+  # Hold is repaired whenever it is under its 5 ps margin, not only when it
+  # is negative: run s10's FF round found +0.56 ps at a read buffer macro's
+  # data input, left it, and sign-off read the same +0.56 ps.
+  if {[judge "routed" $side] < [dict get {setup 0.0 hold 5.0} $check]} {
     # Hold may take the HB delay cells, as in the clock tree stage. Setup is
     # repaired with a 20 ps margin, because the resizer times the nets it
     # changes on placement estimates (EST-0027): on run s4e its repair read

@@ -51,11 +51,17 @@ hierarchy -check -top $top
 # then carried names (state[0][k]) that the RTL does not have, and the
 # register-by-register comparison of run s5 found 1,536 of them without a
 # partner. Without it each entry keeps its own name (state[e][b]).
+# memory_dff stays out too: it folded each FIFO's registered read pointer into
+# its memory's read port, and memory_map then drew it out again as a second flop
+# without a name (19 of them in run s10, twins of the read pointers of the
+# beat, ready, spare, poison and DRS FIFOs). Without it the reads use the named
+# pointers, every flop carries an RTL register's name, and the function is the
+# same.
 synth -flatten -top $top -noabc -run begin:coarse
 foreach command {
   proc check flatten opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt
   wreduce peepopt opt_clean alumacc share opt
-  opt_mem opt_mem_priority opt_mem_feedback memory_bmux2rom memory_dff opt_clean
+  opt_mem opt_mem_priority opt_mem_feedback memory_bmux2rom opt_clean
   memory_share opt_clean memory_collect opt_clean
 } {
   yosys {*}$command
