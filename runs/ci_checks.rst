@@ -341,3 +341,32 @@ time on this design; a shorter CI needs another way, such as buffering the high-
 before placement, which was not tried. With the flow at zero, the function checks alone
 (1,354 s at ``-j 7``) would still exceed the 20-minute aim on this machine, so the aim
 also needs the mutants check to shorten, and that check belongs to the sign-off command.
+
+CI run of the landing at d417970
+================================
+
+The CI run of the landing at d417970 (``make test`` with ``make formal`` and ``make
+test-depth384`` added) passed in 935 s (15.6 minutes) at 14 threads, against the aim of 20
+minutes. What else ran on the machine meanwhile is not known. Its build folder stayed on
+this machine; its file times give each part (wall time from the folder's creation, which
+follows the package install):
+
+=============================  =====  ===========================================
+part                           time   note
+=============================  =====  ===========================================
+synth                          201
+floorplan, pdn, scan_swap      69     16, 26 and 27 s
+place_global                   463    against 940 in the run of c874486
+scan_stitch                    27
+flow to the stitched database  760
+gates after the stitch         164    check-placed 164, early run 149 (its sdc
+                                      check 148)
+flow and gates                 924    the critical path
+function checks                ~836   mutants 834 s, bench 87, coverage 98
+make test-depth384             249    Verilator build 239 s, its runs 10 s
+make formal                    2      from its folder's file times
+=============================  =====  ===========================================
+
+place_global took half its time in the run of c874486. The 20-minute aim was met in this
+run; CI's time still follows the host's load, so one run does not show it met on every
+landing.

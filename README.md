@@ -40,8 +40,9 @@ no routed database yet. No functional difference behind the rtl check's failure 
 found (runs/s10.rst gives what was checked), and signoff/pending holds it. Both stay open
 until a sign-off run of the repaired RTL's layout passes.
 
-Open as well: CI time, 28 minutes in the last CI run (40300ca) against an aim of 20, not
-measured again since `make formal` and `make test-depth384` joined `make test`
+CI time: the CI run of the landing at d417970, the first with `make formal` and `make
+test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20; the runs
+before it took 28 to 34 minutes, and CI's time follows the host's load
 ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
 The flow's ECO stage is generic and no ECO script, patch or metal change was made for release
@@ -68,9 +69,9 @@ off (scripts/compare_builds.py), and its own `make signoff SIGNOFF_FLAGS=--relea
 check items with the same status and text as in s8c (command 9,321 s at -j 3, peak 44.3 GB;
 [runs/s9.rst](runs/s9.rst)).
 
-At release 1.0 every target below was met, with no row in signoff/pending. The CI time, open
-then and now, is under State: `make test` took 21 minutes (1,270 s) in a fresh clone of d805349
-on an idle machine, so CI's time follows the host's load. Two shorter global placements cost
+At release 1.0 every target below was met, with no row in signoff/pending. The CI time was
+open then: `make test` took 21 minutes (1,270 s) in a fresh clone of d805349 on an idle
+machine, and CI's time follows the host's load. Two shorter global placements cost
 too much setup slack at global routing, a 9/5 thread split between flow and function checks was
 not faster, and the function checks alone take 18 to 23 minutes.
 
@@ -126,7 +127,7 @@ stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command (CI runs it at 14 threads; its last run, at 40300ca, took 1,669 s on the present machine, whose cores are about half as fast as the earlier one's, where 767 s was seen; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, `make formal` and `make test-depth384`, side by side |
+| `make test` | the CI test command (CI runs it at 14 threads; its last run, at d417970, took 935 s; earlier runs on this machine took 1,669 to 2,058 s; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, `make formal` and `make test-depth384`, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
