@@ -1,6 +1,6 @@
-=====================================================================
-Run s10: the repaired RTL laid out and signed off as release 1.1
-=====================================================================
+=====================================================================================
+Run s10: the repaired RTL laid out; its sign-off failed on die area and the rtl check
+=====================================================================================
 
 Run s10 lays out the RTL with the repairs after release 1.0 (commit 8986f96 and the tracker's
 Req hold, 558595c). Nothing else in the flow's inputs changed from release 1.0 until the ECO
