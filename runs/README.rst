@@ -237,13 +237,13 @@ Table
    * - s11
      - 558595c
      - s10's folder again from the floorplan with the outline fixed at 216 x 259.2 um
-       (8604247); detailed routing still running at 12 violations after its ninth pass when
-       the session ended
+       (8604247); detailed routing ended at 0 violations after ten passes (4,627 s), and the
+       session ended as the ECO began
      - 112,282 at global route
      - 55,987 (die)
      - +4.1 (global route, SS)
      - 0
      - judged at the ECO
      - 0 at global route
-     - not routed
+     - routed, no ECO
      - `s10.rst <s10.rst>`__

@@ -310,8 +310,18 @@ the early sign-off run passed on the scan-stitched database (check_floorplan: al
 
 Detailed routing was harder than on s10's larger die: the first pass ended its workers with
 40,940 violations (s10: 10,295), and the counts after each pass were 53,919, 11,691, 9,309,
-675, 69, 15, 13, and 12 after the eighth and ninth.
-It was still running when the session ended, so s11 has no routed database, and the ECO,
-final stage and sign-off are to be run. The congestion that the fixed outline brings, at 58%
-utilization after global routing against s10's 56.8% final, is the thing to read first if the
-router does not end at 0.
+675, 69, 15, 13, and 12 after the eighth and ninth. Its log, read in the next session,
+shows that the tenth pass (stubborn tiles) ended at 0 violations, in 4,627 s for the stage
+(s10: about 50 minutes). The ECO stage had just started when the session ended, so s11 has no
+ECO, final stage or sign-off run; run s12 (runs/s12.rst) takes the flow from synthesis again.
+
+The rtl check's cause
+---------------------
+
+Run s12 synthesizes without memory_dff (commit 33c8f72): the netlist has 93,768 cells and no
+flop without a name. The rtl check alone (``signoff run ... --only rtl``) on that netlist,
+read from s12's floorplan database, passed every item: 1,101 of 1,101 outputs, 16,613 of
+16,614 registers' next states and 2,484 of 2,484 macro inputs proved equal to the RTL, and 0
+differences in 64 random runs of 20,000 cycles (the one register left to them is
+``u_core.entries_used[1]``). The 19 twins were what the check could not pair; how release
+1.0's netlist passed with the same twins is not known.
