@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 # Three rounds, each in a session of its own, on parasitics extracted from the
 # routed wires, each with one reroute for all its edits:
-# - func at SS alone: slew and capacitance, crossing skew, then setup;
+# - func at SS alone: core trunk buffers over clk_core's insertion bound,
+#   slew and capacitance, crossing skew, then setup;
 # - func at FF alone: hold. With both corners in one session a divided clock
 #   takes the other corner's latency up to its divider, which reads its paths
 #   wrongly by 30 to 100 ps;
@@ -58,7 +59,7 @@ proc run_session {name command {report {}}} {
 set input $::env(STAGE_INPUT)
 set outputs {}
 foreach {mode corners checks} {
-  func ss {design skew setup}
+  func ss {trunk design skew setup}
   func ff {hold}
   shift {ss ff} {hold}
 } {

@@ -1,8 +1,8 @@
 # One ECO round: one mode, its corners, and one or more edits in order
 # ECO_CORNER is a corner or a list of corners; several are loaded together
 # only where no generated clock mixes them (shift mode). ECO_CHECK lists the
-# edits: design (slew and capacitance repair), skew (crossing registers),
-# setup, hold. The round's edits share one reroute.
+# edits: trunk (core trunk buffers over the insertion bound), design (slew
+# and capacitance repair), skew (crossing registers), setup, hold. The round's edits share one reroute.
 source $::env(FLOW_DIR)/corner.tcl
 source $::env(FLOW_DIR)/clock_latency.tcl
 source $::env(FLOW_DIR)/eco_access.tcl
@@ -214,8 +214,81 @@ proc start_edits {} {
   }
 }
 
+# Latest clk_core sink, registers and macros, in ps at the loaded corner
+proc latest_core_sink {} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  set pins [all_registers -clock clk_core -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  foreach pin $pins {
+    set value [latency $pin clk_core]
+    if {$value ne "" && $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
 foreach check $checks {
  switch -- $check {
+ trunk {
+  # Core trunk buffers
+  # flow/cts.tcl puts buffers in front of the core tree's top buffer, which
+  # clock every clk_core sink later, to line clk_core up with clk_div2 at the
+  # crossing registers. It judges the latest sink on placement estimates and
+  # checks the bound before a buffer goes in, not after: on run s12 it read
+  # 337.0 ps, added one buffer (356.6 ps estimated), and the routed tree came
+  # out at 372.7 ps at SS against the 350 ps insertion limit (the
+  # specification's clock tree table). While the routed latest sink is over
+  # the skew edit's insertion bound, a trunk buffer is taken out here, and its
+  # input net drives its load; the skew edit below then clocks the early
+  # clk_core crossing registers later, within that bound.
+  set trunk_bound 345.0
+  set latest [latest_core_sink]
+  set handle [open $report a]
+  puts $handle [format "routed: latest clk_core sink %.1f ps at %s" $latest $corner]
+  close $handle
+  while {$latest > $trunk_bound} {
+    set trunk ""
+    foreach inst [$block getInsts] {
+      if {[string match core_trunk_buffer_* [$inst getName]]} {
+        set trunk $inst
+      }
+    }
+    if {$trunk eq ""} {
+      break
+    }
+    start_edits
+    set upstream [[$trunk findITerm A] getNet]
+    set downstream [[$trunk findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$downstream getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set name [$trunk getName]
+    odb::dbInst_destroy $trunk
+    foreach iterm $loads {
+      $iterm connect $upstream
+    }
+    odb::dbNet_destroy $downstream
+    set wire [$upstream getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set before_latest $latest
+    set latest [latest_core_sink]
+    set handle [open $report a]
+    puts $handle [format "%s taken out: latest clk_core sink %.1f ps before, %.1f ps timed without its wire" \
+                    $name $before_latest $latest]
+    close $handle
+  }
+ }
  design {
   # Slew and capacitance
   # Routed wires took some repair buffers' nets past the kit's 320 ps slew
@@ -574,6 +647,11 @@ save_round
 routed_parasitics
 foreach check $checks {
   switch -- $check {
+    trunk {
+      set handle [open $report a]
+      puts $handle [format "repaired: latest clk_core sink %.1f ps at %s" [latest_core_sink] $corner]
+      close $handle
+    }
     design {
       report_slew "repaired"
     }
