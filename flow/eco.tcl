@@ -1,8 +1,12 @@
 # Timing ECO on the routed database
-# Three rounds, each in a session of its own, on parasitics extracted from the
+# Four rounds, each in a session of its own, on parasitics extracted from the
 # routed wires, each with one reroute for all its edits:
 # - func at SS alone: core trunk buffers over clk_core's insertion bound,
 #   slew and capacitance, crossing skew, then setup;
+# - func at SS alone again: setup, on the first round's rerouted wires. On run
+#   s12 the first round's setup repair, with its 20 ps margin on estimates for
+#   the nets it changed, came out at -2.7 ps after its reroute, on paths from
+#   crossing registers that the skew edit had clocked later;
 # - func at FF alone: hold. With both corners in one session a divided clock
 #   takes the other corner's latency up to its divider, which reads its paths
 #   wrongly by 30 to 100 ps;
@@ -58,13 +62,13 @@ proc run_session {name command {report {}}} {
 
 set input $::env(STAGE_INPUT)
 set outputs {}
-foreach {mode corners checks} {
-  func ss {trunk design skew setup}
-  func ff {hold}
-  shift {ss ff} {hold}
+foreach {round mode corners checks} {
+  func_ss func ss {trunk design skew setup}
+  func_ss_setup func ss {setup}
+  func_ff func ff {hold}
+  shift_ss_ff shift {ss ff} {hold}
 } {
   set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
-  set round ${mode}_[join $corners _]
   set output $::env(REPORT_DIR)/eco_$round.odb
   set spef $::env(REPORT_DIR)/eco_$round.spef
   run_session ${round}_extract [list env ECO_INPUT=$input ECO_SPEF=$spef openroad -no_init -no_splash \
