@@ -121,8 +121,8 @@ report is ``build/flow/eco/eco_ROUND.rpt``)::
                    128 hold buffers, 256 nets rerouted
                    repaired: hold WNS 4.8 ps at ss/ff
 
-The slew repair counts slews over the limit less its 10 ps margin, so the 5 left are inside
-the kit's 320 ps. Taking out the trunk buffer clocked every clk_core sink about 30 ps earlier
+The 5 slew violations that the first round's timer still counted are judged by sign-off's
+electrical check on the final database (below). Taking out the trunk buffer clocked every clk_core sink about 30 ps earlier
 and the divided clocks not, which is where the hold misses at FF and in shift came from; the
 crossing-skew buffers clocked later crossing registers that launch into the tracker, which is
 where the first round's setup miss came from. An earlier try of this ECO, with the first
