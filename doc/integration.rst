@@ -6,8 +6,9 @@ Brotula-VMA integration notes
 side, the persistent-media controller on its east side, and registers, clocks, resets and test
 on its south side. These notes list what the chip top must provide and keep. Port behaviour and
 timing rules are in the interface specification (``interface.rst``). Figures come from the
-final database of run s8 (RTL a43f4d3, flow 70bff35, built from a clean clone) unless a figure
-names another run, and name the make target or check that measured them.
+final database of run s12 (RTL 558595c, flow 9c4c61d, built in the build folder of runs s10 and
+s11, not from a clean clone) unless a figure names another run, and name the make target or
+check that measured them.
 
 Clocks and phase outputs
 ========================
@@ -38,23 +39,26 @@ SDC, and the clk_core row is in the clock tree arcs of the func Liberty models.
      - FF
      - Run
    * - clk_core registers
-     - 313.6 to 326.9 ps
-     - 220.1 to 227.6 ps
-     - s8, ``make views``
+     - 313.1 to 327.1 ps
+     - 218.7 to 226.1 ps
+     - s12, ``make views``
    * - clk_div2 registers
-     - 370.5 to 391.6 ps
-     - 256.1 to 268.0 ps
-     - s8, ``make views``
+     - 361.6 to 387.0 ps
+     - 251.6 to 267.0 ps
+     - s12, ``make views``
    * - clk_div4 registers
-     - 327.0 to 341.9 ps
-     - 214.5 to 222.3 ps
-     - s8, ``make views``
+     - 314.4 to 332.7 ps
+     - 211.6 to 221.4 ps
+     - s12, ``make views``
 
-The spread of the sinks on run s8 (``scripts/clock_report.tcl``, midway between early and late):
-clk_core 308.4 to 348.2 ps at SS and 213.2 to 246.2 ps at FF, clk_div2 349.4 to 400.2 and
-239.2 to 282.5 ps, clk_div4 331.0 to 362.2 and 214.5 to 241.9 ps. The ECO's crossing-skew edit
-clocks 472 clk_core crossing registers later through 64 buffers on their leaf nets, within the
-350 ps insertion limit (runs/s8.rst).
+The spread of the sinks on run s12 (``scripts/clock_report.tcl``, midway between early and
+late): clk_core 306.8 to 348.3 ps at SS and 210.6 to 244.2 ps at FF, clk_div2 362.2 to 400.7 and
+245.4 to 277.3 ps, clk_div4 319.9 to 339.8 and 210.9 to 229.7 ps. On s12 the ECO first took out
+the one core trunk buffer that the tree stage had added, which had put the latest clk_core sink
+at 372.7 ps at SS on the routed database. The crossing-skew edit then clocked 350 clk_core
+crossing registers later through 55 buffers on their leaf nets, within the 350 ps insertion
+limit (runs/s12.rst). The worst skew at the crossing registers is then 68.4 ps at SS and 51.7 ps
+at FF against 80 ps.
 
 The media controller and the AXI master run on the top's clk_core and take the divided edges
 from div2_phase and div4_phase. Each phase output is high in the clk_core cycle that ends in a
@@ -228,10 +232,10 @@ synchronizer stay off the chains.
 
    * - Chains
      - Domain
-     - Flops per chain (runs s6 and s8)
+     - Flops per chain (run s12)
    * - 14
      - clk_core
-     - 1,039 or 1,040
+     - 1,037
    * - 1
      - clk_div2
      - 1,725
@@ -240,8 +244,8 @@ synchronizer stay off the chains.
      - 293
 
 The longest chain sets the shift length, 1,725 cycles of scan_clk plus the tester's overhead
-(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlists of runs s6 and
-s8).
+(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s12, as on
+runs s6 and s8).
 In shift, test_mode and scan_enable are 1 and the tester drives scan_clk at up to 200 MHz with
 the budgets given above. In capture, scan_enable is 0 with test_mode still 1. test_mode changes
 only while clk_core and scan_clk are both held low, because the test-mode muxes are plain AO22
@@ -309,14 +313,15 @@ arc holds one delay, and these arcs carry the late one, so the top's hold check 
 sees the late arrival (how much that gains is given below).
 
 ``write_timing_model`` only ties an arc to a clock defined on a port and so drops every port of
-clk_div2 and clk_div4. ``flow/views.tcl`` measures those ports (647 inputs and 796 outputs in
-func) and adds their arcs against the rising edge of clk_core, which the divided clocks share,
-timing each point of an output table at its own load.
+clk_div2 and clk_div4. ``flow/views.tcl`` measures those ports (647 inputs and 798 outputs in
+func on s12) and adds their arcs against the rising edge of clk_core, which the divided clocks
+share, timing each point of an output table at its own load.
 
 The clock pin's clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) hold the
 early and late insertion delay of the reference register, as in the table under clocks.
 ``write_timing_model`` would put the earliest and the latest clock pin of the whole block there
-(63 and 396 ps for the rising edge at SS on clk_core, a divider flop and the slowest sink).
+(on run s4e, 63 and 396 ps for the rising edge at SS on clk_core, a divider flop and the
+slowest sink).
 OpenSTA subtracts these arcs from every arc of the model when the top's clock is ideal, and the
 top's tree builder takes the late one as the pin's insertion delay, so they must be the figure
 that the top balances to.
@@ -347,17 +352,19 @@ under the block's own SDC (no driving cells, no on-chip variation). We compare l
 rather than change the models further, because a Liberty arc holds only one delay and a virtual
 clock only one early and one late latency. An input's worst setup and hold slack must agree with
 the flat figure within 10 ps (``VIEW_TOLERANCE``). An output's late arrival at 10 fF must agree
-within 10 ps, which checks its arcs. Its slacks may also be lower than the flat ones by up to the
-reference register's early to late spread for setup (13.6 ps for clk_core and 20.0 ps for clk_div2
-at SS) and twice that for hold, because the virtual clocks capture at the early edge for setup
-and the late edge for hold, while the block's own budgets take the late edge, or the early edge
-with the common path's pessimism removed, depending on the path. An output's hold slack is compared with the flat block's hold
-slack from the late arrival. A port that is timed flat but has no arc in the model is a miss.
+within 10 ps, which checks its arcs. Its slacks may also be lower than the flat ones by up to
+the reference register's early to late spread for setup (14.0 ps for clk_core and 25.3 ps for
+clk_div2 at SS on s12) and twice that for hold, because the virtual clocks capture at the early
+edge for setup and the late edge for hold, while the block's own budgets take the late edge, or
+the early edge with the common path's pessimism removed, depending on the path. An output's hold
+slack is compared with the flat block's hold slack from the late arrival. A port that is timed
+flat but has no arc in the model is a miss.
 
-The timing part was seen to fail on a copy of the func model at FF whose setup arc of
+The timing part was seen to fail on a copy of run s4e's func model at FF whose setup arc of
 m2s_req_valid was raised by 25 ps: two misses at that port (model slack 553.7 ps against
-573.5 ps flat, in both passes). On the views of run s8 it passed in every mode and corner, with the following largest
-differences of the model from the flat block, in ps (the same in both passes).
+573.5 ps flat, in both passes). On the views of run s12 it passed in every mode and corner, with
+the following largest differences of the model from the flat block, in ps (the same in both
+passes).
 
 .. list-table::
    :header-rows: 1
@@ -371,41 +378,41 @@ differences of the model from the flat block, in ps (the same in both passes).
      - Late-arrival gain in output hold
      - Result
    * - func SS
-     - -8.2
-     - -1.8
-     - -21.1
-     - -21.3
-     - 32.7
+     - -8.6
+     - -2.0
+     - -25.4
+     - -25.6
+     - 35.1
      - passed
    * - func FF
-     - -3.9
-     - -1.6
-     - -11.9
-     - -12.0
-     - 19.2
+     - -4.1
+     - -1.7
+     - -15.4
+     - -15.4
+     - 20.9
      - passed
    * - shift SS
      - 0.0
-     - -3.7
-     - -13.8
-     - -17.6
-     - 30.7
+     - -3.4
+     - -14.8
+     - -18.3
+     - 33.3
      - passed
    * - shift FF
      - 0.0
-     - -2.9
-     - -7.1
-     - -10.6
-     - 17.9
+     - -2.5
+     - -7.7
+     - -10.8
+     - 19.8
      - passed
 
 On run s4e's views func at SS had missed at the late arrivals of 148 outputs launched on
 clk_div2 and clk_div4, 11 to 18 ps below the flat block: each table point was timed with
 ``set_load`` after the SPEF was read, and this OpenSTA then times the port's net without its
 extracted wire. ``flow/views.tcl`` now reads the SPEF again at each table point (commit
-69ee4bb), and the worst output arrival difference is -1.8 ps on s6 and s8. The late-arrival gain is how
-much the model's late delay overstates the hold slack
-of an output, which the top must cover with its early derate or hold margin.
+69ee4bb), and the worst output arrival difference at func SS is -2.0 ps on s12 (-1.8 ps on s6
+and s8). The late-arrival gain is how much the model's late delay overstates the hold slack of
+an output, which the top must cover with its early derate or hold margin.
 
 Estimates and open items
 ========================
@@ -428,6 +435,6 @@ files and the same sign-off (runs/s9.rst).
 Release 1.0's RTL has four defects that the interface specification no longer describes (with
 TRACKER_DEPTH 384 the entry finder handed out entries past the tracker, the poison bound was
 missed at sustained line rate, reads could go unpoisoned after CREDITS 0 at a media-link exit,
-and STATUS counted writes until their completion). The RTL repairs them, but its layout is not
-signed off yet, and its views are not handed off. signoff/pending holds its rtl check; the
-open items are in the README.
+and STATUS counted writes until their completion). The RTL repairs them, and run s12 is its
+layout, from which these notes take their figures. Its sign-off run and its release are given
+in runs/s12.rst and the README, with the open items.
