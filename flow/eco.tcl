@@ -3,10 +3,12 @@
 # routed wires, each with one reroute for all its edits:
 # - func at SS alone: core trunk buffers over clk_core's insertion bound,
 #   slew and capacitance, crossing skew, then setup;
-# - func at SS alone again: setup, on the first round's rerouted wires. On run
-#   s12 the first round's setup repair, with its 20 ps margin on estimates for
-#   the nets it changed, came out at -2.7 ps after its reroute, on paths from
-#   crossing registers that the skew edit had clocked later;
+# - func at SS alone again: slew and capacitance, then setup, on the first
+#   round's rerouted wires. On run s12 the first round's setup repair, with its
+#   20 ps margin on estimates for the nets it changed, came out at -2.7 ps after
+#   its reroute, on paths from crossing registers that the skew edit had
+#   clocked later, and its reroute left 5 pins over the 320 ps slew limit at SS
+#   (up to 473.5 ps), which sign-off failed;
 # - func at FF alone: hold. With both corners in one session a divided clock
 #   takes the other corner's latency up to its divider, which reads its paths
 #   wrongly by 30 to 100 ps;
@@ -64,7 +66,7 @@ set input $::env(STAGE_INPUT)
 set outputs {}
 foreach {round mode corners checks} {
   func_ss func ss {trunk design skew setup}
-  func_ss_setup func ss {setup}
+  func_ss_setup func ss {design setup}
   func_ff func ff {hold}
   shift_ss_ff shift {ss ff} {hold}
 } {
