@@ -247,3 +247,17 @@ Table
      - 0 at global route
      - routed, no ECO
      - `s10.rst <s10.rst>`__
+   * - s12
+     - 558595c
+     - synthesis without memory_dff (33c8f72) to final in s10's folder at 8 threads; the ECO
+       took out the core trunk buffer (clk_core insertion 372.7 to 348.3 ps at SS) and had a
+       second SS round for setup (9c4c61d); sign-off --record: SIGNOFF FAIL, 27 passed, rtl
+       passed, electrical failed (5 pins over the slew limit at SS)
+     - 110,998 final
+     - 55,987 (die)
+     - +18.6 (sign-off, SS)
+     - 0
+     - +5.1 func FF, +4.6 shift FF (sign-off)
+     - 0
+     - drc, lvs, routing pass
+     - `s12.rst <s12.rst>`__

@@ -1,6 +1,6 @@
-================================================
-Run s12: the repaired RTL on the fixed outline
-================================================
+=================================================================================
+Run s12: the repaired RTL on the fixed outline; sign-off failed on 5 slew pins
+=================================================================================
 
 Run s12 lays out the repaired RTL (freeze 558595c) with the outline fixed at release 1.0's
 216 x 259.2 um (8604247) and two flow changes made at the start of the run (commit 33c8f72):
@@ -128,3 +128,68 @@ crossing-skew buffers clocked later crossing registers that launch into the trac
 where the first round's setup miss came from. An earlier try of this ECO, with the first
 round alone at SS (commit c770f63), ended at the same -2.7 ps and was stopped for the second
 round. The final stage: 110,998 cells, 57.6% utilization.
+
+Sign-off
+========
+
+The views (``make -j 2 views THREADS=4``), the project's scripts (``make reports fourstate
+scan-sim CHECK_STAGE=final``, ``make check-views``) and the sign-off command with ``--record``
+at ``-j 3`` ran on s12's final database at commit 9c4c61d. The views and every script passed:
+the clock report met its targets at SS and FF (clk_core 348.3 ps at SS against 350, skew 41.5
+ps, crossing skew 68.4 ps at SS and 51.7 at FF), the crossing report met in func and shift at
+SS and FF, the floorplan check met, the four-state simulation had 24 control outputs known, and
+the scan simulation passed 16 chains in 1,853 shift cycles. The SLVT share is 1.2%.
+
+The sign-off run gave **SIGNOFF FAIL**, 27 checks passed, electrical failed, 6 not applicable.
+The rtl check passed 6 of 6 items on the final netlist. The failure::
+
+    fail slew/func/SS: 5 pins over; worst u_core.u_read_buffer.d1_data[140]$_SDFF_PN0_/D 0.4735 ns (at most 0.32), u_core.u_read_buffer.d1_data[116]$_SDFF_PN0_/D 0.3976 ns (at most 0.32)
+    fail slew/func/TT: 2 pins over; worst ...d1_data[140]/D 0.4205 ns, ...d1_data[116]/D 0.3494 ns
+    fail slew/func/FF: 2 pins over; worst ...d1_data[140]/D 0.3944 ns, ...d1_data[116]/D 0.3258 ns
+
+(and the same in shift). These are the 5 slew violations that the first ECO round's timer
+counted after its reroute. The second SS round repaired only setup, so nothing looked at them
+again. That round now repairs slew and capacitance before setup (commit b37bd82), which reruns
+the ECO stage and everything after it; the run has not been made. signoff/pending holds the
+item. The record that the run wrote was not kept, so runs/signoff.csv stays release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s12
+     - Release 1.0 (s8)
+   * - setup slack, func SS
+     - +18.6 ps
+     - +22.5 ps
+   * - hold slack, func FF and shift FF
+     - +5.1 ps and +4.6 ps
+     - +4.6 ps and +5.1 ps
+   * - signal slew, worst at SS
+     - 473.5 ps, 5 pins over 320
+     - 306.2 ps, 0 over
+   * - clock pin slew at TT
+     - 48.2 ps
+     - 55.2 ps
+   * - IR drop, VDD and VSS
+     - 1.14% and 1.45%
+     - 1.14% and 1.26%
+   * - power at TT, workload
+     - 109.5 mW
+     - 109.2 mW
+   * - cells at synthesis
+     - 93,756
+     - 93,259
+   * - die area
+     - 55,987 um2
+     - 55,987 um2
+   * - coverage, lines and branches
+     - 99.8% and 99.8%
+     - 99.8% and 99.3%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Goals all met (read and write 2 cycles a line, read return 8 cycles, poison 495 cycles against
+640, die 55,987 um2). drc, lvs, routing, ir, clocks, slack and equiv passed. The run took
+about 100 minutes.

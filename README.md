@@ -15,6 +15,8 @@ Run s8, final database (216 x 259.2 um), release 1.0. The twelve SRAM macros are
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
+The repaired RTL's layout of run s12, on the same outline, is in
+[runs/layout_s12.png](runs/layout_s12.png).
 
 ## State
 
@@ -28,17 +30,25 @@ reset_div2 and registers runs, and `make test-depth384`; [design review](doc/des
 cases D-1 to D-5). The bench now measures the poison figure at sustained line rate with every
 read on one TS macro: 495 cycles against 640.
 
-**The repaired RTL is not yet signed off as a layout.** Run s10 took it through the whole flow
-on a new machine ([runs/s10.rst](runs/s10.rst)). Its sign-off run (`--record`, not committed as
-the record) passed every check but two: the die had grown to 218.16 x 261.36 um (57,018 um2,
-over the 56,000 um2 limit), because the floorplan sized the core from the larger netlist, and
-the rtl check (final netlist against the RTL) failed with 40 of the RTL's entry-state
-registers left without a partner. The outline is now fixed at release 1.0's 216 x 259.2 um
-(commit 8604247). Run s11 with it met timing through global routing with no overflow, and its
-detailed routing stood at 12 violations after nine passes when the session ended, so it has
-no routed database yet. No functional difference behind the rtl check's failure has been
-found (runs/s10.rst gives what was checked), and signoff/pending holds it. Both stay open
-until a sign-off run of the repaired RTL's layout passes.
+**The repaired RTL is not yet signed off as a layout.** Its layout of run s12 (RTL 558595c,
+flow 9c4c61d; [runs/s12.rst](runs/s12.rst)) passed 27 checks of its sign-off run (`--record`,
+not kept as the record), the rtl check among them, and every one of the project's own scripts
+(clock and crossing reports, floorplan check, four-state and scan shift simulations, view
+checks). It failed on the electrical check: 5 pins over the 320 ps slew limit at SS (worst
+473.5 ps), which the ECO's first round left after its reroute and its second round did not
+look at. That round now repairs slew as well (commit b37bd82, not yet run), signoff/pending
+holds the item, and the ECO, final stage and sign-off are to be run again, then the release.
+
+On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
+the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
+um since 8604247), and on the rtl check, which could not pair 19 read-pointer flops without a
+name that Yosys's memory_dff had made. Synthesis leaves memory_dff out since 33c8f72, and the
+rtl check passes. In s12 the clock tree came out at 372.7 ps of clk_core insertion at SS
+against 350, from a core trunk buffer that the tree stage added on a placement estimate. The
+ECO now takes such a buffer out while the routed latest sink is over its bound and mends the
+crossing skew that follows, and a second SS round repairs the setup that this leaves
+(c770f63, 9c4c61d): 348.3 ps in s12's final database. Details: [runs/s10.rst](runs/s10.rst),
+[runs/s12.rst](runs/s12.rst).
 
 CI time: the CI run of the landing at d417970, the first with `make formal` and `make
 test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20; the runs
@@ -80,33 +90,33 @@ not faster, and the function checks alone take 18 to 23 minutes.
 Release 1.0's figures come from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its
 sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c
 (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. The
-repaired RTL's come from run s10 (RTL 558595c, flow f3c1c4d) and its sign-off run at commit
-8043acc ([runs/s10.rst](runs/s10.rst)), which failed on die area and the rtl check. The state
-is that of release 1.0; the last column says where s10 stands.
+repaired RTL's come from run s12 (RTL 558595c, flow 9c4c61d), its reports and views, and its
+sign-off run at commit 9c4c61d ([runs/s12.rst](runs/s12.rst)), which failed on signal slew. The
+state is that of release 1.0; the last column says where s12 stands.
 
-| Target | Limit | Release 1.0 (s8) | Repaired RTL (s10) | Source | State |
+| Target | Limit | Release 1.0 (s8) | Repaired RTL (s12) | Source | State |
 |---|---|---|---|---|---|
 | Read throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
 | Write throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
 | Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | `signoff` goals | met, no spare cycle |
 | Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate (issue 24) |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 57,018 um2 (218.16 x 261.36 um) | `signoff` goals | met in s8; missed in s10, outline fixed since (8604247) |
-| Setup slack, routed, SS | 0 | +22.5 ps | +22.6 ps | `signoff` slack | met |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | +0.56 ps in both (FF) | `signoff` slack | met |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 339.5 / 409.9 / 331.3 ps | clock report | met |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 40.5 / 56.1 / 35.1 ps at SS; 34.0 / 44.0 / 28.4 at FF | clock report | met |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 77.0 ps at SS, 64.1 at FF | clock report | met |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met |
+| Setup slack, routed, SS | 0 | +22.5 ps | +18.6 ps | `signoff` slack | met |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.1 ps, shift +4.6 ps (FF) | `signoff` slack | met |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 348.3 / 400.7 / 339.8 ps | clock report | met |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 41.5 / 38.6 / 19.9 ps at SS; 33.6 / 31.8 / 18.8 at FF | clock report | met |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.4 ps at SS, 51.7 at FF | clock report | met |
 | Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | crossing report | met |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 45.1 ps | `signoff` clocks | met |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 292.8 ps, 0 pins over | `signoff` electrical | met |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.10% VDD, 1.29% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.2 ps | `signoff` clocks | met |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 473.5 ps, 5 pins over at SS (2 at TT and FF) | `signoff` electrical | met in s8; missed in s12 (pending, ECO fix b37bd82 not yet run) |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met |
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | `signoff` | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | equiv 6 of 6; rtl failed, 3 of 6 | `signoff` rtl and equiv | met in s8; open for the repaired RTL |
-| SLVT share of cells | 32% | 1.0% | 0.9% | scripts/cell_mix.tcl | met |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | `signoff` rtl and equiv | met |
+| SLVT share of cells | 32% | 1.0% | 1.2% | scripts/cell_mix.tcl | met |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | `signoff` coverage | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants | met |
-| Cells at synthesis | 100,000 | 93,259 | 94,285 | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.4 mW | `signoff` power | recorded |
+| Cells at synthesis | 100,000 | 93,259 | 93,756 | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.5 mW | `signoff` power | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
