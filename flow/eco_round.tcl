@@ -295,9 +295,29 @@ foreach check $checks {
   # limit (119 loads of one BUFx10 at 381 ps on run s4n), which the estimates
   # before routing did not show. repair_design runs on the routed parasitics
   # with a margin.
+  # repair_design passes over a net that the SDC holds by case analysis. The
+  # test_mode port buffer's net, held at 0 in func mode, reaches the three
+  # clock muxes' selects across the die and was left at 348 ps of slew at SS on
+  # run s13's second round, so the held test inputs are freed for the repair,
+  # as in detailed placement. scan_clk stays held: it is a clock.
   report_slew "routed"
   start_edits
+  # The values come from the round's SDC, and are set again after the repair.
+  set handle [open $::env(ECO_SDC)]
+  set sdc_text [read $handle]
+  close $handle
+  set held_values {}
+  foreach name {test_mode scan_enable} {
+    if {![regexp "\nset_case_analysis (\[01\]) \\\[get_ports $name\\\]" $sdc_text -> value]} {
+      error "eco: $::env(ECO_SDC) holds $name by no set_case_analysis"
+    }
+    dict set held_values $name $value
+  }
+  unset_case_analysis [get_ports [dict keys $held_values]]
   repair_design -slew_margin 10 -cap_margin 10
+  dict for {name value} $held_values {
+    set_case_analysis $value [get_ports $name]
+  }
 
   # Far clock sinks
   # The tree builder left some register clock pins more than 60 um from the
