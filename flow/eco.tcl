@@ -1,5 +1,5 @@
 # Timing ECO on the routed database
-# Four rounds, each in a session of its own, on parasitics extracted from the
+# Four to six rounds, each in a session of its own, on parasitics extracted from the
 # routed wires, each with one reroute for all its edits:
 # - func at SS alone: core trunk buffers over clk_core's insertion bound,
 #   slew and capacitance, crossing skew, then setup;
@@ -9,6 +9,11 @@
 #   its reroute, on paths from crossing registers that the skew edit had
 #   clocked later, and its reroute left 5 pins over the 320 ps slew limit at SS
 #   (up to 473.5 ps), which sign-off failed;
+# - the same again, at most twice, while the round before it left pins over
+#   the slew or capacitance limit after its reroute. The resizer times the nets
+#   that it changes without wires (EST-0027), so a reroute can leave a few: on
+#   run s13 the first round left 4 and the second 1 (378 ps at an AO21 input
+#   78 um from its BUFx5 driver);
 # - func at FF alone: hold. With both corners in one session a divided clock
 #   takes the other corner's latency up to its divider, which reads its paths
 #   wrongly by 30 to 100 ps;
@@ -64,12 +69,27 @@ proc run_session {name command {report {}}} {
 
 set input $::env(STAGE_INPUT)
 set outputs {}
-foreach {round mode corners checks} {
+# The count of pins over the slew or capacitance limit that a round's report
+# gives after its reroute; a report without that line stops the stage.
+proc repaired_electrical {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^repaired: (\d+) slew and (\d+) capacitance violations} $text -> slew cap]} {
+    error "eco: $report gives no slew count after its reroute"
+  }
+  return [expr {$slew + $cap}]
+}
+
+set rounds {
   func_ss func ss {trunk design skew setup}
   func_ss_setup func ss {design setup}
   func_ff func ff {hold}
   shift_ss_ff shift {ss ff} {hold}
-} {
+}
+set slew_rounds 0
+while {[llength $rounds] > 0} {
+  set rounds [lassign $rounds round mode corners checks]
   set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
   set output $::env(REPORT_DIR)/eco_$round.odb
   set spef $::env(REPORT_DIR)/eco_$round.spef
@@ -100,6 +120,11 @@ foreach {round mode corners checks} {
   }
   lappend outputs $output $spef
   set input $output
+  if {[string match func_ss_* $round] && $slew_rounds < 2
+      && [repaired_electrical $::env(REPORT_DIR)/eco_$round.rpt] > 0} {
+    incr slew_rounds
+    set rounds [linsert $rounds 0 func_ss_slew$slew_rounds func ss {design setup}]
+  }
 }
 
 file rename -force $input $::env(STAGE_OUTPUT)
