@@ -39,7 +39,7 @@ export FUNC_SDC SHIFT_SDC WRITE_BUFFER_MACROS READ_BUFFER_MACROS TRACKER_MACROS 
 export SCAN_CHAINS ASYNC_INPUTS SYNC_FIRST_PATTERN
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco fill final
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco eco_slew fill final
 settings_synth := $(VT_LIST) $(CLOCK_PERIOD_PS) $(DONT_USE) $(MACROS)
 settings_layout := $(settings_synth) $(WRITE_BUFFER_MACROS) $(READ_BUFFER_MACROS) $(TRACKER_MACROS) \
   $(TIMESTAMP_MACROS) $(SCAN_CHAINS) $(ASYNC_INPUTS) $(SYNC_FIRST_PATTERN)
@@ -64,7 +64,8 @@ inputs_cts := $(BUILD)/place_detail/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DI
 inputs_route_global := $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl route_global.tcl)
 inputs_route_detail := $(BUILD)/route_global/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_detail.tcl
 inputs_eco := $(BUILD)/route_detail/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl corner.tcl clock_latency.tcl eco.tcl eco_round.tcl eco_access.tcl eco_extract.tcl)
-inputs_fill := $(BUILD)/eco/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
+inputs_eco_slew := $(BUILD)/eco/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,corner.tcl eco_slew.tcl eco_access.tcl eco_extract.tcl)
+inputs_fill := $(BUILD)/eco_slew/$(TOP).odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fill.tcl
 inputs_final := $(BUILD)/fill/$(TOP).odb $(FUNC_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl reports.tcl final.tcl)
 
 stage_input_floorplan := $(NETLIST)
@@ -77,7 +78,8 @@ stage_input_cts := $(BUILD)/place_detail/$(TOP).odb
 stage_input_route_global := $(BUILD)/cts/$(TOP).odb
 stage_input_route_detail := $(BUILD)/route_global/$(TOP).odb
 stage_input_eco := $(BUILD)/route_detail/$(TOP).odb
-stage_input_fill := $(BUILD)/eco/$(TOP).odb
+stage_input_eco_slew := $(BUILD)/eco/$(TOP).odb
+stage_input_fill := $(BUILD)/eco_slew/$(TOP).odb
 stage_input_final := $(BUILD)/fill/$(TOP).odb
 
 .PHONY: all synth $(STAGES) check-floorplan clean FORCE

@@ -16,7 +16,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["floorplan", "pdn", "scan_swap", "place_global", "scan_stitch", "place_detail",
-          "cts", "route_global", "route_detail", "eco", "fill", "final"]
+          "cts", "route_global", "route_detail", "eco", "eco_slew", "fill", "final"]
 VIEWS = ["brotula_vma.gds", "brotula_vma.lef", "brotula_vma.v", "brotula_vma_lvs.v",
          "brotula_vma_ss.spef", "brotula_vma_ff.spef",
          "brotula_vma_func_ss.lib", "brotula_vma_func_ff.lib",
