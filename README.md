@@ -36,8 +36,11 @@ not kept as the record), the rtl check among them, and every one of the project'
 (clock and crossing reports, floorplan check, four-state and scan shift simulations, view
 checks). It failed on the electrical check: 5 pins over the 320 ps slew limit at SS (worst
 473.5 ps), which the ECO's first round left after its reroute and its second round did not
-look at. That round now repairs slew as well (commit b37bd82, not yet run), signoff/pending
-holds the item, and the ECO, final stage and sign-off are to be run again, then the release.
+look at. Run s13 ([runs/s13.rst](runs/s13.rst)) made the ECO and the stages after it again
+with slew repair in every SS round, the held test inputs freed for it, and a last stage
+(eco_slew, commit 336cf6e) that buffers a load still over the limit halfway to its driver: its
+final database has 0 pins over the slew limit at SS in the flow's own timing. Its sign-off
+run has not finished, and the release is to follow it.
 
 On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
 the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
