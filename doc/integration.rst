@@ -6,9 +6,10 @@ Brotula-VMA integration notes
 side, the persistent-media controller on its east side, and registers, clocks, resets and test
 on its south side. These notes list what the chip top must provide and keep. Port behaviour and
 timing rules are in the interface specification (``interface.rst``). Figures come from the
-final database of run s12 (RTL 558595c, flow 9c4c61d, built in the build folder of runs s10 and
-s11, not from a clean clone) unless a figure names another run, and name the make target or
-check that measured them.
+final database of run s13 (RTL 558595c, flow 336cf6e) unless a figure names another run, and
+name the make target or check that measured them. Run s13 was not built from a clean clone. It
+starts from run s12's routed database in the build folder of runs s10 to s12, keeps s12's
+detailed routing, and makes the ECO, the new eco_slew stage and every stage after them again.
 
 Clocks and phase outputs
 ========================
@@ -39,26 +40,26 @@ SDC, and the clk_core row is in the clock tree arcs of the func Liberty models.
      - FF
      - Run
    * - clk_core registers
-     - 313.1 to 327.1 ps
-     - 218.7 to 226.1 ps
-     - s12, ``make views``
+     - 311.8 to 323.9 ps
+     - 217.4 to 224.4 ps
+     - s13, ``make views``
    * - clk_div2 registers
-     - 361.6 to 387.0 ps
-     - 251.6 to 267.0 ps
-     - s12, ``make views``
+     - 360.6 to 382.7 ps
+     - 250.3 to 264.4 ps
+     - s13, ``make views``
    * - clk_div4 registers
-     - 314.4 to 332.7 ps
-     - 211.6 to 221.4 ps
-     - s12, ``make views``
+     - 313.5 to 327.7 ps
+     - 210.6 to 218.6 ps
+     - s13, ``make views``
 
-The spread of the sinks on run s12 (``scripts/clock_report.tcl``, midway between early and
-late): clk_core 306.8 to 348.3 ps at SS and 210.6 to 244.2 ps at FF, clk_div2 362.2 to 400.7 and
-245.4 to 277.3 ps, clk_div4 319.9 to 339.8 and 210.9 to 229.7 ps. On s12 the ECO first took out
-the one core trunk buffer that the tree stage had added, which had put the latest clk_core sink
-at 372.7 ps at SS on the routed database. The crossing-skew edit then clocked 350 clk_core
-crossing registers later through 55 buffers on their leaf nets, within the 350 ps insertion
-limit (runs/s12.rst). The worst skew at the crossing registers is then 68.4 ps at SS and 51.7 ps
-at FF against 80 ps.
+The spread of the sinks on run s13 (``scripts/clock_report.tcl``, midway between early and
+late): clk_core 303.3 to 346.5 ps at SS and 208.2 to 243.0 ps at FF, clk_div2 359.0 to 398.5 and
+243.2 to 275.3 ps, clk_div4 316.9 to 336.6 and 208.9 to 227.6 ps. On s13, as on s12, the ECO
+first took out the one core trunk buffer that the tree stage had added, which had put the latest
+clk_core sink at 372.7 ps at SS on the routed database. The crossing-skew edit then clocked 325
+clk_core crossing registers later through 48 buffers on their leaf nets, within the 350 ps
+insertion limit (runs/s13.rst).
+The worst skew at the crossing registers is then 68.9 ps at SS and 51.2 ps at FF against 80 ps.
 
 The media controller and the AXI master run on the top's clk_core and take the divided edges
 from div2_phase and div4_phase. Each phase output is high in the clk_core cycle that ends in a
@@ -232,7 +233,7 @@ synchronizer stay off the chains.
 
    * - Chains
      - Domain
-     - Flops per chain (run s12)
+     - Flops per chain (run s13)
    * - 14
      - clk_core
      - 1,037
@@ -244,8 +245,8 @@ synchronizer stay off the chains.
      - 293
 
 The longest chain sets the shift length, 1,725 cycles of scan_clk plus the tester's overhead
-(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s12, as on
-runs s6 and s8).
+(``make scan-sim`` passed 16 chains in 1,853 shift cycles on the final netlist of run s13, as on
+runs s6, s8 and s12).
 In shift, test_mode and scan_enable are 1 and the tester drives scan_clk at up to 200 MHz with
 the budgets given above. In capture, scan_enable is 0 with test_mode still 1. test_mode changes
 only while clk_core and scan_clk are both held low, because the test-mode muxes are plain AO22
@@ -314,7 +315,7 @@ sees the late arrival (how much that gains is given below).
 
 ``write_timing_model`` only ties an arc to a clock defined on a port and so drops every port of
 clk_div2 and clk_div4. ``flow/views.tcl`` measures those ports (647 inputs and 798 outputs in
-func on s12) and adds their arcs against the rising edge of clk_core, which the divided clocks
+func on s13) and adds their arcs against the rising edge of clk_core, which the divided clocks
 share, timing each point of an output table at its own load.
 
 The clock pin's clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) hold the
@@ -353,8 +354,8 @@ rather than change the models further, because a Liberty arc holds only one dela
 clock only one early and one late latency. An input's worst setup and hold slack must agree with
 the flat figure within 10 ps (``VIEW_TOLERANCE``). An output's late arrival at 10 fF must agree
 within 10 ps, which checks its arcs. Its slacks may also be lower than the flat ones by up to
-the reference register's early to late spread for setup (14.0 ps for clk_core and 25.3 ps for
-clk_div2 at SS on s12) and twice that for hold, because the virtual clocks capture at the early
+the reference register's early to late spread for setup (12.1 ps for clk_core and 22.1 ps for
+clk_div2 at SS on s13) and twice that for hold, because the virtual clocks capture at the early
 edge for setup and the late edge for hold, while the block's own budgets take the late edge, or
 the early edge with the common path's pessimism removed, depending on the path. An output's hold
 slack is compared with the flat block's hold slack from the late arrival. A port that is timed
@@ -362,7 +363,7 @@ flat but has no arc in the model is a miss.
 
 The timing part was seen to fail on a copy of run s4e's func model at FF whose setup arc of
 m2s_req_valid was raised by 25 ps: two misses at that port (model slack 553.7 ps against
-573.5 ps flat, in both passes). On the views of run s12 it passed in every mode and corner, with
+573.5 ps flat, in both passes). On the views of run s13 it passed in every mode and corner, with
 the following largest differences of the model from the flat block, in ps (the same in both
 passes).
 
@@ -378,41 +379,41 @@ passes).
      - Late-arrival gain in output hold
      - Result
    * - func SS
-     - -8.6
+     - -7.1
      - -2.0
-     - -25.4
-     - -25.6
-     - 35.1
+     - -22.1
+     - -22.4
+     - 32.6
      - passed
    * - func FF
-     - -4.1
+     - -3.7
      - -1.7
-     - -15.4
-     - -15.4
-     - 20.9
+     - -14.1
+     - -14.2
+     - 19.7
      - passed
    * - shift SS
      - 0.0
      - -3.4
-     - -14.8
-     - -18.3
-     - 33.3
+     - -13.2
+     - -16.7
+     - 30.8
      - passed
    * - shift FF
      - 0.0
      - -2.5
-     - -7.7
-     - -10.8
-     - 19.8
+     - -7.4
+     - -10.5
+     - 18.6
      - passed
 
 On run s4e's views func at SS had missed at the late arrivals of 148 outputs launched on
 clk_div2 and clk_div4, 11 to 18 ps below the flat block: each table point was timed with
 ``set_load`` after the SPEF was read, and this OpenSTA then times the port's net without its
 extracted wire. ``flow/views.tcl`` now reads the SPEF again at each table point (commit
-69ee4bb), and the worst output arrival difference at func SS is -2.0 ps on s12 (-1.8 ps on s6
-and s8). The late-arrival gain is how much the model's late delay overstates the hold slack of
-an output, which the top must cover with its early derate or hold margin.
+69ee4bb), and the worst output arrival difference at func SS is -2.0 ps on s13, as on s12
+(-1.8 ps on s6 and s8). The late-arrival gain is how much the model's late delay overstates the
+hold slack of an output, which the top must cover with its early derate or hold margin.
 
 Estimates and open items
 ========================

@@ -57,6 +57,7 @@ The rounds gave (each round's report is ``build/flow/eco/eco_ROUND.rpt``)::
                    routed: 37 slew and 0 capacitance violations at ss
                    routed: worst crossing skew 97.3 ps at ss over 4259 paths
                    routed: setup WNS -18.1 ps at ss
+                   48 crossing-skew buffers on 325 clk_core crossing registers, none left unmoved
                    159 cells added, 822 nets of changed cells rerouted
                    repaired: latest clk_core sink 347.3 ps at ss
                    repaired: 4 slew and 0 capacitance violations at ss
@@ -113,6 +114,24 @@ those after it alone. The cause is not found.
 Sign-off
 ========
 
-The views (``make -j 2 views THREADS=4``) and the sign-off command with ``--record`` at ``-j 3``
-run on this final database at commit 336cf6e, with signoff/pending empty. Their results are
-not in yet.
+The views (``make -j 2 views THREADS=4``), the project's scripts (``make reports fourstate
+scan-sim CHECK_STAGE=final THREADS=4``, ``make check-views``, ``make pictures``) and the
+sign-off command with ``--record`` at ``-j 3`` ran on this final database at commit 336cf6e,
+with signoff/pending empty. The views and every script passed::
+
+    clock_report: all targets met at ss (and at ff)
+    clk_core     14532     303.3     321.7     346.5      43.2  350/80     met
+    clk_div2      1728     359.0     375.7     398.5      39.4  420/80     met
+    clk_div4       296     316.9     324.5     336.6      19.7  420/80     met
+    clk_core to clk_div2   1775       19.3       68.9       68.9     met
+    crossing_report: func and shift at ss and ff met
+    cell_mix: SLVT 1.2% of 111008 cells, utilisation 57.6%
+    check_floorplan: all targets met
+    FOURSTATE PASS: 24 control outputs known in 1676 samples
+    SCAN PASS: 16 chains, 1853 shift cycles
+    check_views: timing PASSED (every mode and corner)
+
+At FF the clock report gives skews of 34.8, 32.1 and 18.7 ps and a worst crossing skew of 51.2
+ps. The layout picture is runs/layout_s13.png.
+
+The sign-off run's result is not in yet.
