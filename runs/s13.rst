@@ -134,4 +134,7 @@ with signoff/pending empty. The views and every script passed::
 At FF the clock report gives skews of 34.8, 32.1 and 18.7 ps and a worst crossing skew of 51.2
 ps. The layout picture is runs/layout_s13.png.
 
-The sign-off run's result is not in yet.
+At 104 minutes into the sign-off run, 21 checks had passed, electrical among them (13 of 13
+items, no pin over the slew limit in any mode or corner), slack (36 of 36), rtl (6 of 6), drc,
+lvs, mutants and gatesim, and routing, ir, clocks and the constraint checks were still
+running.
