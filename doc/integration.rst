@@ -212,11 +212,11 @@ top's share is 3% less the block's drop measured from its M9 pins.
    * - VDD
      - 1.14% (7.97 mV, at timestamp macro 0)
      - 1.86%
-     - s8, sign-off ir check (s6 the same)
+     - s13, sign-off ir check
    * - VSS
-     - 1.26% (8.81 mV)
-     - 1.74%
-     - s8, sign-off ir check (s6 the same)
+     - 1.45% (10.2 mV)
+     - 1.55%
+     - s13, sign-off ir check
 
 The drop map of run s6 is runs/ir_drop_s6.png (``scripts/ir_map.py`` on the check's own files).
 
@@ -422,20 +422,15 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The block is signed off on s8's final database as release 1.0 (tag ``v1.0``): the release run
-s8c (``make signoff SIGNOFF_FLAGS=--release``) gave SIGNOFF PASS with 29 checks passed and every
-recorded figure equal to run s8b's record, among them setup +22.5 ps at SS, hold +4.6 ps func
-and +5.1 ps shift at FF, clock pin slew 55.2 ps at TT, IR drop (1.26% worst rail), the rtl
-proof of the final netlist and every goal (runs/s8c.rst, runs/s8b.rst). On that database the
-project's clock report meets insertion delay, skew in each domain and skew at the crossing
-registers (78.2 ps worst at SS, 52.5 ps at FF, against 80), every crossing group meets setup
-and hold in both modes at both corners, and ``make check-views`` passed on its views in every
-mode and corner. A second build of the release commit from an empty build folder (run s9) gave equal result
-files and the same sign-off (runs/s9.rst).
+The repaired RTL is signed off on run s13's final database: its sign-off run (``--record``, at
+commit 336cf6e) gave SIGNOFF PASS with 28 checks passed, among them setup +15.0 ps at SS, hold
++5.0 ps func and shift at FF, no pin over the slew limit, clock pin slew 48.1 ps at TT, IR drop
+(1.45% worst rail), the rtl proof of the final netlist and every goal (runs/s13.rst). On that
+database the project's clock report, crossing report and ``make check-views`` passed in every
+mode and corner. Its release run has not been made, so the released views are still release
+1.0's (tag ``v1.0``, run s8, signed off by the release run s8c).
 
 Release 1.0's RTL has four defects that the interface specification no longer describes (with
 TRACKER_DEPTH 384 the entry finder handed out entries past the tracker, the poison bound was
 missed at sustained line rate, reads could go unpoisoned after CREDITS 0 at a media-link exit,
-and STATUS counted writes until their completion). The RTL repairs them, and run s12 is its
-layout, from which these notes take their figures. Its sign-off run and its release are given
-in runs/s12.rst and the README, with the open items.
+and STATUS counted writes until their completion). The RTL of run s13 repairs them.

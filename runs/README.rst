@@ -5,7 +5,7 @@ Flow runs
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
-``signoff run ... --record`` (now run s8b's, SIGNOFF PASS on s8's database at commit 8a02763, with the same 17 figures as s8's; the release run s8c compared its figures with it and found them equal) and is not edited by hand.
+``signoff run ... --record`` (now run s13's, SIGNOFF PASS on s13's database at commit 336cf6e; release 1.0's, from run s8b, is in the history at tag ``v1.0``) and is not edited by hand.
 
 Runs s4 to s4e
 ==============
@@ -261,3 +261,16 @@ Table
      - 0
      - drc, lvs, routing pass
      - `s12.rst <s12.rst>`__
+   * - s13
+     - 558595c
+     - s12's folder from its routed database: the ECO again with slew repair in every SS round
+       and the held test inputs freed (six rounds), then the eco_slew stage (336cf6e);
+       sign-off --record: SIGNOFF PASS, 28 passed
+     - 111,008 final
+     - 55,987 (die)
+     - +15.0 (sign-off, SS)
+     - 0
+     - +5.0 func FF, +5.0 shift FF (sign-off)
+     - 0
+     - drc, lvs, routing pass
+     - `s13.rst <s13.rst>`__

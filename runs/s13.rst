@@ -134,7 +134,62 @@ with signoff/pending empty. The views and every script passed::
 At FF the clock report gives skews of 34.8, 32.1 and 18.7 ps and a worst crossing skew of 51.2
 ps. The layout picture is runs/layout_s13.png.
 
-At 104 minutes into the sign-off run, 21 checks had passed, electrical among them (13 of 13
-items, no pin over the slew limit in any mode or corner), slack (36 of 36), rtl (6 of 6), drc,
-lvs, mutants and gatesim, and routing, ir, clocks and the constraint checks were still
-running.
+The sign-off run gave **SIGNOFF PASS**: 28 checks passed, 6 not applicable (frozen, antenna,
+rebuilt, levels, faults, record), in about 117 minutes at -j 3. It wrote its 17 figures to
+runs/signoff.csv, which is committed as the record. From its report::
+
+    slew/func/SS         0 pins over; worst wire29235/A 0.2876 ns (at most 0.32)
+    setup/func/SS        0.014956 ns, u_core.u_read_buffer.e1_id[1] to u_core.u_tracker.u_state.state[504][1]
+    hold/func/FF         0.005024 ns, u_core.u_counters.total[5][1] to count_link_resets[1]/SI
+    hold/shift/FF        0.004984 ns, media_rd_data[104] to u_media_data.rd_in_data[104]
+    clock slew/func/TT   48.106 ps (at most 60), 0 of 16546 pins over
+    ir drop/VDD          1.1383 % (at most 3); VSS 1.4529 %
+    power total          109.4 mW on the workload, func, TT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s13
+     - s12
+     - Release 1.0 (s8)
+   * - setup slack, func SS
+     - +15.0 ps
+     - +18.6 ps
+     - +22.5 ps
+   * - hold slack, func FF and shift FF
+     - +5.0 ps and +5.0 ps
+     - +5.1 ps and +4.6 ps
+     - +4.6 ps and +5.1 ps
+   * - signal slew, worst at SS
+     - 287.6 ps, 0 pins over
+     - 473.5 ps, 5 pins over 320
+     - 306.2 ps, 0 over
+   * - clock pin slew at TT
+     - 48.1 ps
+     - 48.2 ps
+     - 55.2 ps
+   * - IR drop, VDD and VSS
+     - 1.14% and 1.45%
+     - 1.14% and 1.45%
+     - 1.14% and 1.26%
+   * - power at TT, workload
+     - 109.4 mW
+     - 109.5 mW
+     - 109.2 mW
+   * - cells, synthesis and final
+     - 93,756 and 111,008
+     - 93,756 and 110,998
+     - 93,259 and 108,996
+   * - coverage, lines and branches
+     - 99.8% and 99.8%
+     - 99.8% and 99.8%
+     - 99.8% and 99.3%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Not done in this run: the release run (``make signoff SIGNOFF_FLAGS=--release``), which
+compares a new run's figures with this record, and a build from an empty folder at this
+commit.

@@ -9,18 +9,18 @@ deadline. The block is one flat level, `brotula_vma`, taken from SystemVerilog t
 at 850 MHz with twelve SRAM macros and three synchronous clocks (clk_core, clk_div2, clk_div4)
 plus scan_clk.
 
-![Layout of run s8](runs/layout_s8.png)
+![Layout of run s13](runs/layout_s13.png)
 
-Run s8, final database (216 x 259.2 um), release 1.0. The twelve SRAM macros are dark boxes and the
+Run s13, final database (216 x 259.2 um), the repaired RTL. The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
-The repaired RTL's layout of run s12, on the same outline, is in
-[runs/layout_s12.png](runs/layout_s12.png).
+Release 1.0's layout of run s8, on the same outline, is in
+[runs/layout_s8.png](runs/layout_s8.png).
 
 ## State
 
-Release 1.0 (tag `v1.0`, below) is the last signed-off layout, and its RTL has four defects
+Release 1.0 (tag `v1.0`, below) is the last release, and its RTL has four defects
 that were found at its ports: with TRACKER_DEPTH 384 the entry finder handed out entries 384 to
 511 and entries already held; the poison bound was missed at sustained line rate; with CREDITS
 0 at a media-link exit some reads were never poisoned; and STATUS counted writes until their
@@ -30,17 +30,13 @@ reset_div2 and registers runs, and `make test-depth384`; [design review](doc/des
 cases D-1 to D-5). The bench now measures the poison figure at sustained line rate with every
 read on one TS macro: 495 cycles against 640.
 
-**The repaired RTL is not yet signed off as a layout.** Its layout of run s12 (RTL 558595c,
-flow 9c4c61d; [runs/s12.rst](runs/s12.rst)) passed 27 checks of its sign-off run (`--record`,
-not kept as the record), the rtl check among them, and every one of the project's own scripts
-(clock and crossing reports, floorplan check, four-state and scan shift simulations, view
-checks). It failed on the electrical check: 5 pins over the 320 ps slew limit at SS (worst
-473.5 ps), which the ECO's first round left after its reroute and its second round did not
-look at. Run s13 ([runs/s13.rst](runs/s13.rst)) made the ECO and the stages after it again
-with slew repair in every SS round, the held test inputs freed for it, and a last stage
-(eco_slew, commit 336cf6e) that buffers a load still over the limit halfway to its driver: its
-final database has 0 pins over the slew limit at SS in the flow's own timing. Its sign-off
-run has not finished, and the release is to follow it.
+**The repaired RTL's layout is signed off: SIGNOFF PASS** in run s13's sign-off run
+(`--record`, at commit 336cf6e, -j 3; RTL 558595c; [runs/s13.rst](runs/s13.rst)), with
+signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner. Its figures are
+now runs/signoff.csv. The project's own scripts passed on the same database (clock and crossing
+reports, floorplan check, four-state and scan shift simulations, view checks). The release run
+(`make signoff SIGNOFF_FLAGS=--release`) on it has not been made yet, so release 1.0 stays the
+last release.
 
 On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
 the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
@@ -50,16 +46,22 @@ rtl check passes. In s12 the clock tree came out at 372.7 ps of clk_core inserti
 against 350, from a core trunk buffer that the tree stage added on a placement estimate. The
 ECO now takes such a buffer out while the routed latest sink is over its bound and mends the
 crossing skew that follows, and a second SS round repairs the setup that this leaves
-(c770f63, 9c4c61d): 348.3 ps in s12's final database. Details: [runs/s10.rst](runs/s10.rst),
-[runs/s12.rst](runs/s12.rst).
+(c770f63, 9c4c61d): 348.3 ps in s12's final database. s12's sign-off then failed on 5 pins over
+the 320 ps slew limit at SS, which the ECO's first reroute had left. In s13 every SS round of
+the ECO repairs slew with the held test inputs freed (commits b37bd82, cc31b5a, 4476bc5), and a
+last stage, eco_slew (336cf6e), buffers a load that is still over the limit halfway to its
+driver, which mended the one pin that the resizer's estimates could not see (378 ps at an AO21
+input at the far end of a 7.5 kOhm route). Details: [runs/s10.rst](runs/s10.rst),
+[runs/s12.rst](runs/s12.rst), [runs/s13.rst](runs/s13.rst).
 
 CI time: the CI run of the landing at d417970, the first with `make formal` and `make
-test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20; the runs
-before it took 28 to 34 minutes, and CI's time follows the host's load
+test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20, and that of
+the landing at 0bb4686 in 956 s; the runs before them took 28 to 34 minutes, and CI's time
+follows the host's load
 ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
-The flow's ECO stage is generic and no ECO script, patch or metal change was made for release
-1.0's layout, so none stays outside the build.
+The flow's ECO and eco_slew stages are generic, and no ECO script, patch or metal change was
+made for either layout, so none stays outside the build.
 
 **RTL freeze for the next release: commit 558595c** (release 1.0: a43f4d3).
 
@@ -93,25 +95,25 @@ not faster, and the function checks alone take 18 to 23 minutes.
 Release 1.0's figures come from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its
 sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c
 (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. The
-repaired RTL's come from run s12 (RTL 558595c, flow 9c4c61d), its reports and views, and its
-sign-off run at commit 9c4c61d ([runs/s12.rst](runs/s12.rst)), which failed on signal slew. The
-state is that of release 1.0; the last column says where s12 stands.
+repaired RTL's come from run s13 (RTL 558595c, flow 336cf6e), its reports and views, and its
+sign-off run at commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS. Every target is
+met in both.
 
-| Target | Limit | Release 1.0 (s8) | Repaired RTL (s12) | Source | State |
+| Target | Limit | Release 1.0 (s8) | Repaired RTL (s13) | Source | State |
 |---|---|---|---|---|---|
 | Read throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
 | Write throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
 | Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate (issue 24) |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
 | Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met |
-| Setup slack, routed, SS | 0 | +22.5 ps | +18.6 ps | `signoff` slack | met |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.1 ps, shift +4.6 ps (FF) | `signoff` slack | met |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 348.3 / 400.7 / 339.8 ps | clock report | met |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 41.5 / 38.6 / 19.9 ps at SS; 33.6 / 31.8 / 18.8 at FF | clock report | met |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.4 ps at SS, 51.7 at FF | clock report | met |
+| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | `signoff` slack | met |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | `signoff` slack | met |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | clock report | met |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | clock report | met |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | clock report | met |
 | Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | crossing report | met |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 48.2 ps | `signoff` clocks | met |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 473.5 ps, 5 pins over at SS (2 at TT and FF) | `signoff` electrical | met in s8; missed in s12 (pending, ECO fix b37bd82 not yet run) |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | `signoff` clocks | met |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | `signoff` electrical | met |
 | Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met |
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | `signoff` | met |
 | Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | `signoff` rtl and equiv | met |
@@ -119,7 +121,7 @@ state is that of release 1.0; the last column says where s12 stands.
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | `signoff` coverage | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants | met |
 | Cells at synthesis | 100,000 | 93,259 | 93,756 | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.5 mW | `signoff` power | recorded |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | `signoff` power | recorded |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
