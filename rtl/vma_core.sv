@@ -152,11 +152,13 @@ module vma_core #(
   logic [EW-1:0]            tag_queue_idx;
   logic                     tag_queue_pop;
   logic                     tag_queue_empty;
+  logic                     scan_waits;
   logic                     poison_room;
   logic                     read_done;
   logic                     read_late;
   logic                     write_error;
   logic                     read_busy;
+  logic                     read_lines_waiting;
   logic                     completion_busy;
   logic                     write_id_ok;
 
@@ -311,6 +313,8 @@ module vma_core #(
     .tag_queue_idx     (tag_queue_idx),
     .tag_queue_pop     (tag_queue_pop),
     .poison_room       (poison_room),
+    .scan_waits        (scan_waits),
+    .read_lines_waiting (read_lines_waiting),
     .poison_tag_valid  (poison_tag_valid),
     .poison_tag        (poison_tag),
     .replay_read_valid (walk_read_valid),
@@ -337,7 +341,8 @@ module vma_core #(
     .tag_queue_valid  (tag_queue_valid),
     .tag_queue_idx    (tag_queue_idx),
     .tag_queue_pop    (tag_queue_pop),
-    .tag_queue_empty  (tag_queue_empty)
+    .tag_queue_empty  (tag_queue_empty),
+    .scan_waits       (scan_waits)
   );
 
   // Issue order: the write whose NDR transferred in this cycle's edge goes ahead of a
@@ -465,7 +470,8 @@ module vma_core #(
     .drs_fire         (drs_fire),
     .read_done        (read_done),
     .read_late        (read_late),
-    .busy             (read_busy)
+    .busy             (read_busy),
+    .lines_waiting    (read_lines_waiting)
   );
 
   // link reset and replay

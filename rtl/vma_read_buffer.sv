@@ -40,7 +40,8 @@ module vma_read_buffer #(
   // events
   output logic                     read_done,
   output logic                     read_late,
-  output logic                     busy
+  output logic                     busy,
+  output logic                     lines_waiting
 );
 
   localparam int POISON_DEPTH = 4;
@@ -288,6 +289,7 @@ module vma_read_buffer #(
   end
 
   assign busy = e1_valid | rd_in_valid;
+  assign lines_waiting = ready_ptr != drs_ptr;
 
   // ring and beat budget
   always_ff @(posedge clk) begin

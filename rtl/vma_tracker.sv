@@ -2,13 +2,14 @@
 // entry). A read takes an entry in the cycle its transfer is seen, alternating parity; the
 // write buffer takes entries ahead of time in cycles without a read and writes their TRK
 // fields at the first beat. Each TRK macro serves one access a cycle: DRS tag read (fixed
-// slot), then the queued allocation write, then poison tag read and replay read.
+// slot), then the poison tag read, which may go ahead of one lone queued allocation write,
+// then the queued allocation write, then the replay read.
 //
-// Every read takes one DRS line, data or poison, so reads at line rate leave DRS no room to
-// catch up on poisons; Req therefore waits while a poison waits for its tag read. The tag read
-// also needs an empty allocation queue, which the fill pattern of writes can otherwise refill
-// in every cycle that the read could use, so a first beat waits too while the poison at the
-// head of the queue could go on its macro.
+// At line rate in both directions a fourth of the TRK slots is free, and the poison tag read
+// takes one of them. Req waits for a poison only where line rate leaves it none: while reads
+// take one macro (the last two reads on the same one) and the poison needs that macro or the
+// poison DRS queue is full, and while the scan waits for room in the tag-read queue with no
+// data line in the read buffer, so that poisons alone fill DRS and fall behind.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -64,6 +65,8 @@ module vma_tracker
   input  logic [EW-1:0]            tag_queue_idx,
   output logic                     tag_queue_pop,
   input  logic                     poison_room,
+  input  logic                     scan_waits,
+  input  logic                     read_lines_waiting,
   output logic                     poison_tag_valid,
   output logic [15:0]              poison_tag,
 
@@ -103,7 +106,11 @@ module vma_tracker
   logic [EW-1:0]            mark_idx;
   logic [1:0]               drs_read;
   logic [1:0]               poison_read;
-  logic [1:0]               poison_hold;
+  logic [1:0]               read_macros;
+  logic                     one_macro;
+  logic                     poison_hold;
+  logic [1:0]               poison_pass;
+  logic [1:0]               passed_q;
   logic [1:0]               replay_read;
   logic [1:0]               alloc_write;
   logic [1:0]               trk_ce;
@@ -170,11 +177,14 @@ module vma_tracker
   assign read_alloc_valid = read_seen;
   assign read_alloc_idx = {ready_row[read_parity], read_parity};
 
+  // the macros of the last two reads
   always_ff @(posedge clk) begin
     if (rst) begin
       read_parity_q <= 1'b0;
+      read_macros <= 2'b01;
     end else if (read_seen) begin
       read_parity_q <= ~read_parity;
+      read_macros <= {read_macros[0], read_parity};
     end
   end
 
@@ -197,8 +207,12 @@ module vma_tracker
   // Reads are taken at one every second cycle on average, the rate the DRS channel can
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
+  assign one_macro = read_macros[0] == read_macros[1];
+  assign poison_hold = tag_queue_valid
+                     & ((scan_waits & ~read_lines_waiting)
+                        | (one_macro & (~poison_room | (read_macros[0] == tag_queue_idx[0]))));
   assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
-                  & (avail_after >= 4'(req_open_now) + 4'd1) & ~tag_queue_valid;
+                  & (avail_after >= 4'(req_open_now) + 4'd1) & ~poison_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,14 +227,17 @@ module vma_tracker
   end
 
   // Allocation writes into the TRK queues. The write goes ahead of every read but the DRS
-  // tag read, which takes at most every second cycle, so a queued write reaches its macro
-  // within eight cycles. A read answer cannot reach its DRS tag read sooner than twelve
-  // cycles after its allocation, and poison and replay reads only use a macro whose queue
-  // is empty, so no tag read ever finds a row whose write is still queued.
+  // tag read, which takes at most every second cycle, and a poison tag read, which may go
+  // ahead of a write only while it is alone in its queue, is for another row and has not
+  // been passed before. A queue head therefore waits at most three cycles, and a queued
+  // write reaches its macro within ten. A read answer cannot reach its DRS tag read sooner
+  // than twelve cycles after its allocation, a poison tag read passes only a write of
+  // another row, and a replay read uses a macro only while its queue is empty, so no tag
+  // read ever finds a row whose write is still queued.
   for (genvar m = 0; m < 2; m++) begin : g_trk
     assign trk_read_push[m] = read_seen & (read_parity == 1'(m));
     assign trk_fill_push[m] = write_fill & (write_fill_idx[0] == 1'(m));
-    assign write_fill_room[m] = (3'(trk_count[m]) + 3'(trk_read_push[m]) <= 3'd2) & ~poison_hold[m];
+    assign write_fill_room[m] = 3'(trk_count[m]) + 3'(trk_read_push[m]) <= 3'd2;
 
     vma_fifo2 #(
       .WIDTH (TRK_QUEUE_WIDTH),
@@ -240,10 +257,35 @@ module vma_tracker
     // port arbitration
     // An answer that comes after its read expired is dropped and needs no tag.
     assign drs_read[m] = return_accept & (return_idx[0] == 1'(m));
-    assign alloc_write[m] = (trk_count[m] != 3'd0) & ~drs_read[m];
+    assign poison_pass[m] = (trk_count[m] == 3'd1) & ~passed_q[m]
+                          & (trk_head[m][TRK_QUEUE_WIDTH-1 -: 8] != 8'(tag_queue_idx[EW-1:1]));
     assign poison_read[m] = tag_queue_valid & poison_room & ~accepted_valid & (tag_queue_idx[0] == 1'(m))
-                          & ~drs_read[m] & (trk_count[m] == 3'd0);
-    assign poison_hold[m] = tag_queue_valid & poison_room & (tag_queue_idx[0] == 1'(m));
+                          & ~drs_read[m] & ((trk_count[m] == 3'd0) | poison_pass[m]);
+    assign alloc_write[m] = (trk_count[m] != 3'd0) & ~drs_read[m] & ~poison_read[m];
+
+    // a queue head is passed at most once
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        passed_q[m] <= 1'b0;
+      end else if (alloc_write[m]) begin
+        passed_q[m] <= 1'b0;
+      end else if (poison_read[m] & (trk_count[m] != 3'd0)) begin
+        passed_q[m] <= 1'b1;
+      end
+    end
+
+`ifndef SYNTHESIS
+    // a queue head waits at most three cycles
+    logic [1:0] head_wait;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_wait <= '0;
+      end else begin
+        head_wait <= ((trk_count[m] != 3'd0) & ~alloc_write[m]) ? head_wait + 2'd1 : 2'd0;
+        assert (!(trk_count[m] != 3'd0 && !alloc_write[m] && head_wait == 2'd3));
+      end
+    end
+`endif
     assign replay_read[m] = replay_read_valid & (replay_read_idx[0] == 1'(m)) & ~drs_read[m] & ~poison_read[m]
                           & (trk_count[m] == 3'd0);
     assign trk_ce[m] = drs_read[m] | poison_read[m] | replay_read[m] | alloc_write[m];

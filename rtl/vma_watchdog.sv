@@ -29,7 +29,8 @@ module vma_watchdog #(
   output logic                     tag_queue_valid,
   output logic [EW-1:0]            tag_queue_idx,
   input  logic                     tag_queue_pop,
-  output logic                     tag_queue_empty
+  output logic                     tag_queue_empty,
+  output logic                     scan_waits
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -147,6 +148,7 @@ module vma_watchdog #(
   assign tag_queue_valid = queue_count != 5'd0;
   assign tag_queue_idx = queue[queue_read];
   assign tag_queue_empty = queue_count == 5'd0;
+  assign scan_waits = ~scan_room;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

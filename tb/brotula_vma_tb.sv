@@ -90,7 +90,7 @@ module brotula_vma_tb;
   int unsigned  seed = 1;
   string        test_name = "workload";
   real          period_ns = 1.176;
-  longint       max_cycles = 60000;
+  longint       max_cycles = 100000;
   bit           armed = 0;
   bit           live = 0;
   int unsigned  errors = 0;
@@ -1507,6 +1507,68 @@ module brotula_vma_tb;
     $display("watchdog: %0d poisons with every read expired at line rate, deadline 100, worst %0d cycles, %0d over the bound",
              bound_poisons, bound_worst, bound_over);
     check_counters(1, 3);
+
+    // Both directions at line rate while a share of the reads expire: the media keeps one
+    // read in six, then one in twenty, until its poison has left, and answers the rest within
+    // 13 cycles. Req and RwD must keep line rate, every poison within its bound.
+    measure_line_rate(6);
+    measure_line_rate(20);
+    check_counters(1, 3);
+  endtask
+
+  // From 2,000 to 10,000 cycles after DEADLINE 200 is written, with three reads and three
+  // writes queued at the host, each to a new line, RwD and DRS must each carry a line every
+  // second cycle (one line of slack for the window's ends).
+  task automatic measure_line_rate(input int hold_period);
+    longint      start;
+    int unsigned writes_start;
+    int unsigned lines_start;
+    int unsigned poisons_start;
+    int unsigned writes;
+    int unsigned lines;
+    write_register(REG_DEADLINE, 200);
+    start = cycle;
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.write_latency = 40;
+    u_media.write_jitter = 0;
+    u_media.random_order = 0;
+    u_media.credit_delay_min = 1;
+    u_media.credit_delay_max = 1;
+    u_media.poison_hold_period = hold_period;
+    u_scoreboard.max_poison = -1;
+    u_scoreboard.poisons_over_bound = 0;
+    u_scoreboard.measure_poison = 1;
+    traffic_base = 46'h40_0000;
+    traffic_span = 1 << 20;
+    traffic_read_percent = 100;
+    traffic_write_percent = 100;
+    traffic_on = 1;
+    wait_cycles(int'(start + 2000 - cycle));
+    writes_start = u_scoreboard.writes_accepted;
+    lines_start = u_scoreboard.drs_lines;
+    poisons_start = u_scoreboard.poison_responses;
+    wait_cycles(8000);
+    writes = u_scoreboard.writes_accepted - writes_start;
+    lines = u_scoreboard.drs_lines - lines_start;
+    traffic_on = 0;
+    $display("watchdog: one read in %0d kept until its poison, %0.3f cycles per RwD line and %0.3f per DRS line, %0d poisons, worst %0d cycles",
+             hold_period, 8000.0 / real'(writes), 8000.0 / real'(lines), u_scoreboard.poison_responses - poisons_start,
+             u_scoreboard.max_poison);
+    if (writes < 3999 || lines < 3999) begin
+      fail($sformatf("line rate missed with one read in %0d kept until its poison: %0d RwD and %0d DRS lines in 8000 cycles, limit 3999",
+                     hold_period, writes, lines));
+    end
+    if (u_scoreboard.poison_responses == poisons_start) begin
+      fail($sformatf("no read was poisoned with one read in %0d kept until its poison", hold_period));
+    end
+    if (u_scoreboard.poisons_over_bound != 0) begin
+      fail($sformatf("%0d poisons came later than DEADLINE + 640 with one read in %0d kept, the worst %0d cycles after the deadline",
+                     u_scoreboard.poisons_over_bound, hold_period, u_scoreboard.max_poison));
+    end
+    u_media.poison_hold_period = 0;
+    wait_idle(4000);
+    u_scoreboard.measure_poison = 0;
   endtask
 
   // Reads and writes meeting on one line, also across media-link resets and replay.
