@@ -7,9 +7,9 @@
 //
 // At line rate in both directions a fourth of the TRK slots is free, and the poison tag read
 // takes one of them. Req waits for a poison only where line rate leaves it none: while reads
-// take one macro (the last two reads on the same one) and the poison needs that macro or the
-// poison DRS queue is full, and while the scan waits for room in the tag-read queue with no
-// data line in the read buffer, so that poisons alone fill DRS and fall behind.
+// take one macro (the last two reads on the same one), and while the scan waits for room in
+// the tag-read queue with no data line in the read buffer, so that poisons alone fill DRS
+// and fall behind.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -208,9 +208,7 @@ module vma_tracker
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
   assign one_macro = read_macros[0] == read_macros[1];
-  assign poison_hold = tag_queue_valid
-                     & ((scan_waits & ~read_lines_waiting)
-                        | (one_macro & (~poison_room | (read_macros[0] == tag_queue_idx[0]))));
+  assign poison_hold = tag_queue_valid & (one_macro | (scan_waits & ~read_lines_waiting));
   assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
                   & (avail_after >= 4'(req_open_now) + 4'd1) & ~poison_hold;
 
