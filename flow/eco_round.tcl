@@ -614,53 +614,64 @@ dict for {name net} $touched {
 }
 puts "eco $::env(ECO_ROUND): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets of changed cells rerouted"
 
-# Rerouting
-# The hold buffers crowd the read buffer macros' data pins, where the
-# incremental global route ended with some overflow on run s3. The detailed
-# router is left to clear it, and its violation count decides the round.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_congestion.rpt
-set drc_report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt
-
-# Wires that meet a pin away from its access points
-# The router's incremental passes stop the session on these (DRT-1231, see
-# flow/eco_access.tcl); their nets are routed again from their guides.
-set dbu [$block getDbUnitsPerMicron]
-set off_access [off_access_nets $block]
-set handle [open $report a]
-puts $handle "[llength $off_access] routed nets meet a pin in a router worker without its access points; rerouted:"
-foreach entry $off_access {
-  lassign $entry name pin x y offset
-  puts $handle [format "  %s at %s (%.3f, %.3f um), worker grid offset %d" $name $pin \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $offset]
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-foreach pin $::env(ECO_EXTRA_PINS) {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: no net on $pin, which stopped an earlier try of this round"
-  }
-  puts $handle "  [[$iterm getNet] getName] at $pin, which stopped an earlier try of this round"
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-close $handle
-puts "eco $::env(ECO_ROUND): [llength $off_access] nets meeting a pin away from its access points rerouted"
-
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+# A repair that changed no cell leaves every wire as it was, so the round
+# skips the reroute: on run s13 the round func_ss_slew2 changed nothing and
+# its detailed route still took about 20 minutes.
+set changed [expr {[dict size $touched] > 0 || [llength [$block getInsts]] != [dict size $before]}]
+if {!$changed} {
+  puts "eco $::env(ECO_ROUND): no cell changed, the routed wires stand"
+  set handle [open $report a]
+  puts $handle "no cell changed; the round's reroute was skipped"
   close $handle
-}
-if {$violations > 0} {
-  error "eco $::env(ECO_ROUND): $violations router violations left, see $drc_report"
+} else {
+  # Rerouting
+  # The hold buffers crowd the read buffer macros' data pins, where the
+  # incremental global route ended with some overflow on run s3. The detailed
+  # router is left to clear it, and its violation count decides the round.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_congestion.rpt
+  set drc_report $::env(REPORT_DIR)/eco_$::env(ECO_ROUND)_drc.rpt
+
+  # Wires that meet a pin away from its access points
+  # The router's incremental passes stop the session on these (DRT-1231, see
+  # flow/eco_access.tcl); their nets are routed again from their guides.
+  set dbu [$block getDbUnitsPerMicron]
+  set off_access [off_access_nets $block]
+  set handle [open $report a]
+  puts $handle "[llength $off_access] routed nets meet a pin in a router worker without its access points; rerouted:"
+  foreach entry $off_access {
+    lassign $entry name pin x y offset
+    puts $handle [format "  %s at %s (%.3f, %.3f um), worker grid offset %d" $name $pin \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $offset]
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach pin $::env(ECO_EXTRA_PINS) {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on $pin, which stopped an earlier try of this round"
+    }
+    puts $handle "  [[$iterm getNet] getName] at $pin, which stopped an earlier try of this round"
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $handle
+  puts "eco $::env(ECO_ROUND): [llength $off_access] nets meeting a pin away from its access points rerouted"
+
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  if {$violations > 0} {
+    error "eco $::env(ECO_ROUND): $violations router violations left, see $drc_report"
+  }
 }
 
 save_round
