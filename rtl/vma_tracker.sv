@@ -7,9 +7,9 @@
 //
 // At line rate in both directions a fourth of the TRK slots is free, and the poison tag read
 // takes one of them. Req waits for a poison only where line rate leaves it none: while reads
-// take one macro (the last two reads on the same one), and while the scan waits for room in
-// the tag-read queue with no data line in the read buffer, so that poisons alone fill DRS
-// and fall behind.
+// take one macro (the last two reads on the same one), while the scan waits for room in the
+// tag-read queue with no data line in the read buffer, so that poisons alone fill DRS and
+// fall behind, and while a backlog of poisons drains.
 module vma_tracker
   import vma_pkg::*;
 #(
@@ -109,6 +109,8 @@ module vma_tracker
   logic [1:0]               read_macros;
   logic                     one_macro;
   logic                     poison_hold;
+  logic [7:0]               backlog_age;
+  logic                     backlog;
   logic [1:0]               poison_pass;
   logic [1:0]               passed_q;
   logic [1:0]               replay_read;
@@ -208,7 +210,20 @@ module vma_tracker
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
   assign one_macro = read_macros[0] == read_macros[1];
-  assign poison_hold = tag_queue_valid & (one_macro | (scan_waits & ~read_lines_waiting));
+  // A tag-read queue that has not emptied for 128 cycles marks a backlog, after a DRS stall
+  // or a lowered DEADLINE, which drains only while Req waits; Req then waits until the queue
+  // is empty. At line rate with reads on both macros the queue empties within 60 cycles.
+  always_ff @(posedge clk) begin
+    if (rst | ~tag_queue_valid) begin
+      backlog_age <= '0;
+      backlog <= 1'b0;
+    end else if (backlog_age[7]) begin
+      backlog <= 1'b1;
+    end else begin
+      backlog_age <= backlog_age + 8'd1;
+    end
+  end
+  assign poison_hold = tag_queue_valid & (one_macro | backlog | (scan_waits & ~read_lines_waiting));
   assign req_open = host_open & read_queue_ok & trk_room & (read_tokens != 3'd0)
                   & (avail_after >= 4'(req_open_now) + 4'd1) & ~poison_hold;
 

@@ -1514,6 +1514,53 @@ module brotula_vma_tb;
     measure_line_rate(6);
     measure_line_rate(20);
     check_counters(1, 3);
+
+    // The same load with one read in three kept, and DRS stalled for 600 cycles. The backlog
+    // that the stall leaves must drain: the reads accepted from 64 cycles after DRS resumes
+    // get their poisons within the bound again.
+    measure_after_stall(600);
+    check_counters(1, 3);
+  endtask
+
+  task automatic measure_after_stall(input int stall);
+    write_register(REG_DEADLINE, 200);
+    u_media.read_latency = 6;
+    u_media.read_jitter = 7;
+    u_media.write_latency = 40;
+    u_media.write_jitter = 0;
+    u_media.random_order = 0;
+    u_media.credit_delay_min = 1;
+    u_media.credit_delay_max = 1;
+    u_media.poison_hold_period = 3;
+    u_scoreboard.measure_poison = 1;
+    traffic_base = 46'h80_0000;
+    traffic_span = 1 << 20;
+    traffic_read_percent = 100;
+    traffic_write_percent = 100;
+    traffic_on = 1;
+    wait_cycles(3000);
+    u_host.drs_ready_percent = 0;
+    wait_cycles(stall);
+    u_host.drs_ready_percent = 100;
+    u_scoreboard.bound_after = cycle + 64;
+    u_scoreboard.poisons_after = 0;
+    u_scoreboard.poisons_over_after = 0;
+    u_scoreboard.max_poison_after = -1;
+    wait_cycles(6000);
+    traffic_on = 0;
+    u_media.poison_hold_period = 0;
+    wait_idle(6000);
+    u_scoreboard.measure_poison = 0;
+    $display("watchdog: after a %0d-cycle DRS stall, %0d poisons of later reads, worst %0d cycles after the deadline, %0d over the bound",
+             stall, u_scoreboard.poisons_after, u_scoreboard.max_poison_after, u_scoreboard.poisons_over_after);
+    if (u_scoreboard.poisons_after == 0) begin
+      fail("no later read was poisoned after the DRS stall");
+    end
+    if (u_scoreboard.poisons_over_after != 0) begin
+      fail($sformatf("%0d poisons of reads accepted after the DRS stall came later than DEADLINE + 640, the worst %0d cycles after the deadline",
+                     u_scoreboard.poisons_over_after, u_scoreboard.max_poison_after));
+    end
+    u_scoreboard.bound_after = -1;
   endtask
 
   // From 2,000 to 10,000 cycles after DEADLINE 200 is written, with three reads and three

@@ -116,6 +116,10 @@ module vma_tb_scoreboard (
   int          max_read_return = -1;
   int          max_poison = -1;
   int unsigned poisons_over_bound = 0;
+  longint      bound_after = -1;        // with it set, only reads accepted after this cycle count below
+  int unsigned poisons_after = 0;
+  int unsigned poisons_over_after = 0;
+  int          max_poison_after = -1;
   int          poisoned_ids[$];
   int unsigned errors = 0;
 
@@ -477,6 +481,15 @@ module vma_tb_scoreboard (
       // watchdog poison
       poison_responses++;
       reads[index].poisoned = 1;
+      if (bound_after >= 0 && reads[index].accepted > bound_after) begin
+        poisons_after++;
+        if (int'(drs_first_cycle - reads[index].accepted - reads[index].deadline_max) > max_poison_after) begin
+          max_poison_after = int'(drs_first_cycle - reads[index].accepted - reads[index].deadline_max);
+        end
+        if (drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
+          poisons_over_after++;
+        end
+      end
       // A measuring test judges the bound itself from the count and the worst case.
       if (measure_poison) begin
         if (drs_first_cycle > reads[index].accepted + reads[index].deadline_max + POISON_BOUND) begin
