@@ -1068,23 +1068,32 @@ module brotula_vma_tb;
 
     // Sustained reads at line rate on one TS macro. The media keeps every answer on an odd
     // entry, so the odd entries fill with expired reads and every later read takes an even
-    // one. It answers one even read in six only after its poison, the rest within 13 cycles.
+    // one. It answers one even read in six only after its poison. First it answers the rest
+    // at the least latency, at the clk_div4 edge that captures the command, so a read's DRS
+    // tag read comes twelve cycles after its allocation, by when its TRK write must have
+    // landed although poison tag reads pass it; then within 13 cycles.
     write_register(REG_DEADLINE, 200);
     wait_cycles(8);
-    u_media.read_latency = 6;
-    u_media.read_jitter = 7;
     u_media.random_order = 0;
-    u_media.answer_parity = 0;
-    u_media.poison_hold_period = 6;
     traffic_base = 46'h10_0000;
     traffic_span = 1 << 20;
-    measure_poison_bound(7000, 8000, 1);
-    u_media.answer_parity = -1;
-    u_media.poison_hold_period = 0;
-    wait_idle(4000);
-    $display("latency: %0d poisons at line rate on TS0, deadline 200, worst %0d cycles, %0d over the bound",
-             bound_poisons, bound_worst, bound_over);
-    $display("FIGURE poison_cycles %0d", bound_worst > burst_worst ? bound_worst : burst_worst);
+    for (int pass = 0; pass < 2; pass++) begin
+      u_media.read_latency = pass == 0 ? 0 : 6;
+      u_media.read_jitter = pass == 0 ? 0 : 7;
+      u_media.answer_parity = 0;
+      u_media.poison_hold_period = 6;
+      measure_poison_bound(7000, 8000, 1);
+      u_media.answer_parity = -1;
+      u_media.poison_hold_period = 0;
+      wait_idle(4000);
+      $display("latency: %0d poisons at line rate on TS0, answers %0s, deadline 200, worst %0d cycles, %0d over the bound",
+               bound_poisons, pass == 0 ? "at the least latency" : "within 13 cycles", bound_worst, bound_over);
+      if (bound_worst > burst_worst) begin
+        burst_worst = bound_worst;
+      end
+      check_counters(1, 0);
+    end
+    $display("FIGURE poison_cycles %0d", burst_worst);
     write_register(REG_DEADLINE, DEADLINE_RESET);
     check_counters(1, 0);
   endtask
