@@ -328,7 +328,11 @@ Four defects were found at the ports of release 1.0 (cases D-1 to D-4). Their re
 the TRK port arbitration and the replay walk, so the change was reviewed before layout by a
 reader who had no part in it, with the specification, the defects and the RTL change. The
 reader worked the cases through by hand, simulated the entry finder alone and ran the
-testbench with added monitors (case D-5).
+testbench with added monitors (case D-5). Case D-6, found at the ports of the repaired RTL,
+changes the TRK arbitration again; its mend (commit e9e0164, with 4f2edea) was reviewed the same
+way, with a bench build that checks every DRS, poison and replay tag read against the rows
+still queued, new traffic (DRS stalls, DEADLINE changes, link resets, answers at the least
+media latency) and an exhaustive search of one macro's arbitration (case D-7).
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +356,8 @@ testbench with added monitors (case D-5).
        other accesses left, and a late answer still took a DRS tag-read slot. Poisons fell
        behind without bound (about 4,100 cycles after the deadline by cycle 7,000).
      - serious
-     - A late answer takes no TRK slot. Req waits while a poison waits for its tag read,
-       and a first beat waits while that poison needs the write's macro.
+     - A late answer takes no TRK slot. Req waits while a poison waits for its tag read and
+       the last two reads took one macro.
      - +test=latency (sustained, every read on TS0, gives bench_poison_cycles),
        +test=watchdog (every read expired)
    * - D-3
@@ -374,14 +378,44 @@ testbench with added monitors (case D-5).
        DRS queue had room. With DRS full at line rate the hold let go, the tag-read queue
        filled, both scans stalled, and one poison left 643 cycles after its deadline.
      - serious
-     - Req waits while any poison waits for its tag read (495 to 513 cycles on seeds 1
-       to 6 of the latency run in the review's simulation).
+     - Req waits for any waiting poison while the last two reads took one macro, whether or
+       not the poison DRS queue has room (worst poison 501 to 517 cycles on seeds 1 to 8 of
+       +test=latency at commit 4f2edea).
      - +test=latency
+   * - D-6
+     - Found at the ports after the repairs. The holds of D-2 and D-5 applied with reads on
+       both macros too: Req waited for every poison and each first beat for a poison that
+       needed its macro. With one read in six kept until its poison, both directions at line
+       rate gave 2.48 to 2.63 cycles per RwD line and 2.05 to 2.08 per DRS line at depth
+       512 (2.37 to 2.44 and 2.21 to 2.24 at 384).
+     - serious
+     - A poison tag read may go ahead of a lone queued allocation write of another row, once
+       per write, and takes the fourth TRK slot. The first-beat hold is gone. Req waits for a
+       poison only while the last two reads took one macro, while the scan waits for room in
+       the tag-read queue and the read buffer holds no data line (every read expiring), and
+       while a backlog drains (case D-7).
+       2.000 cycles per RwD line and 2.000 to 2.001 per DRS line at both depths, with one read
+       in six and one in twenty kept (+test=watchdog at commit 4f2edea).
+     - +test=watchdog (measure_line_rate; fails on the RTL before the mend), make
+       test-depth384
+   * - D-7
+     - Found in the review of the D-6 mend (commit e9e0164, with 4f2edea). With both
+       directions at line rate a backlog never drained, since DRS carried one line per read:
+       one read in three kept until its poison and DRS stalled for 600 cycles left 725 poisons
+       of later reads over the bound at depth 512, for as long as the traffic lasted.
+     - serious
+     - Req waits while the tag-read queue has not been empty for 128 cycles, until it is
+       empty (commit 2ed5da1): no poison of a read accepted from 64 cycles after the stall
+       over the bound (worst 415 cycles at 512, 371 at 384).
+     - +test=watchdog (measure_after_stall; fails on 4f2edea at both depths)
 
-The review found these sound: every index the finder hands out at depths 384 and 512, and
+The reviews found these sound: every index the finder hands out at depths 384 and 512, and
 the other per-group and per-row pointers; no tag read meets a row whose allocation write is
-still queued, since the holds only remove pushes; no starvation of the poison read, because
-DRS tag reads and data-accepted marks share one phase of the clk_div2 cycle; the replay walk's
+still queued (the monitor found none in every bench run at both depths and in the review's
+runs; the search gives at most ten cycles from a push to its write, and an answer reached its
+DRS tag read no sooner than twelve cycles after the allocation); no TRK queue holds more than
+four writes, since the room checks count the queue and this cycle's pushes and never a pop;
+no Req hold without end (the longest seen, with DRS stalls, 662 cycles); the replay walk's
 copy at the load cycle, with an expiry in the cycle of its read's issue (the issue stands and
 its answer frees the entry as a late one), with a late grant and with a link reset in
 mid-walk. A late answer can meet its entry's poison tag read in one cycle (case M-2), and
@@ -395,6 +429,17 @@ and its own proofs of both stopped at their time limit without a verdict. Mutant
 reach an output, so no test can catch it. ``make formal`` (tests/formal/run.sh) repeats its
 proof with a control whose widened assertion must fail. Mutant 26 became reachable with the
 repairs after release 1.0, and +test=watchdog now catches it.
+
+At commit 2ed5da1 the check drew a new mutant 12 in the TRK arbitration, which survived: bit 0
+of the queue count stuck at 0 where a pass is recorded, so a queue head could be passed more
+than once. The sustained TS0 case of +test=latency now runs first with the media answering at
+the least latency, where that mutant sends a DRS line with a wrong tag (commit aeaccd7; seen
+in a Verilator build of the mutated RTL at depth 512).
+
+The review of D-6 also measured a case that the specification does not promise line rate for:
+with one parity full, writes land on the reads' macro too, and with writes at line rate and one
+read in six kept Req took 3.56 cycles per read and RwD 2.41 per line (3.12 and 3.21 before the
+mend). It is left as it is.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,12 @@ name the make target or check that measured them. Run s13 was not built from a c
 starts from run s12's routed database in the build folder of runs s10 to s12, keeps s12's
 detailed routing, and makes the ECO, the new eco_slew stage and every stage after them again.
 
+The present RTL, 2ed5da1, changes only how the core arbitrates its TRK macros (the poison tag
+read takes the free slot at line rate, so Req and RwD keep line rate while reads expire; see
+the interface specification, Performance). Ports, clocks, modes and constraints are as in
+558595c. Its layout, run s14, is not finished, so the figures below are s13's, of RTL 558595c,
+and will be replaced by s14's once that layout is signed off.
+
 Clocks and phase outputs
 ========================
 
@@ -422,7 +428,7 @@ The SRAM macros have a single typical timing view, used at both corners with a 1
 their power is an assumed 3 mW each. Every figure that rests on them, the IR drop above and the
 timing of the paths into and out of the macros, is an estimate.
 
-The repaired RTL is signed off on run s13's final database: its sign-off run (``--record``, at
+RTL 558595c is signed off on run s13's final database: its sign-off run (``--record``, at
 commit 336cf6e) gave SIGNOFF PASS with 28 checks passed, among them setup +15.0 ps at SS, hold
 +5.0 ps func and shift at FF, no pin over the slew limit, clock pin slew 48.1 ps at TT, IR drop
 (1.45% worst rail), the rtl proof of the final netlist and every goal (runs/s13.rst). On that
@@ -433,4 +439,5 @@ mode and corner. Its release run has not been made, so the released views are st
 Release 1.0's RTL has four defects that the interface specification no longer describes (with
 TRACKER_DEPTH 384 the entry finder handed out entries past the tracker, the poison bound was
 missed at sustained line rate, reads could go unpoisoned after CREDITS 0 at a media-link exit,
-and STATUS counted writes until their completion). The RTL of run s13 repairs them.
+and STATUS counted writes until their completion). The RTL of run s13 repairs them, and the
+present RTL keeps those repairs.

@@ -914,7 +914,10 @@ Where requests meet
    * - No free tracker entry, no free write-buffer line, a full issue queue or a stalled NDR
        channel
      - m2s_req_ready or m2s_rwd_ready is 0 until one frees. m2s_req_ready is also 0 while a
-       poison waits for its tag read, which gives poisons their DRS share at line rate. RwD takes up to three more beats
+       poison waits for its tag read and either the last two reads took one TRK macro, poisons
+       alone fill DRS (the watchdog scan waits for room in its tag-read queue and no data line
+       is buffered), or poisons have waited without a break for 128 cycles (a backlog after a
+       DRS stall or a lowered DEADLINE, until it has drained). RwD takes up to three more beats
        into its input buffer first, so its ready falls once that buffer is full too. With
        s2m_ndr_ready 0, RwD stops after about six lines.
    * - The write id for the next NDR still pending (511 later writes issued before its
@@ -971,4 +974,8 @@ Line rate needs tracker entries for the reads in flight, about half the media re
 in core cycles, and write ids for the writes, about half the write completion latency. At
 depth 512 both directions reach line rate with a media read latency up to about 980 core cycles
 and a write completion latency up to about 1,000. With the reset value of CREDITS the media
-controller must return a credit within about 20 core cycles of capturing its command.
+controller must return a credit within about 20 core cycles of capturing its command. Reads
+that expire keep both directions at line rate while the reads spread over both TRK macros; Req
+gives up about one read per poison only while reads fall on one macro (the other parity has no
+free entry) or poisons alone fill DRS, and waits while a backlog that a DRS stall or a lowered
+DEADLINE left drains.

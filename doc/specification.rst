@@ -306,26 +306,43 @@ The TRK macros give one access per macro per cycle in this priority order:
 
 1. DRS tag read, in its fixed slot at E2 of the read-return pipeline. An answer whose read
    has expired is dropped there and takes no slot.
-2. Allocation write, from a queue of four per macro. Req and the first beat of a write wait
+2. Poison tag read from the tag-read queue, in a cycle without a data-accepted mark on the
+   entry-state mark port and with room in the poison DRS queue. It uses its macro while the
+   allocation queue there is empty, or holds one write for another row that no poison tag
+   read has passed before; that write then waits a cycle.
+3. Allocation write, from a queue of four per macro. Req and the first beat of a write wait
    while the queue of their macro has no room.
-3. Poison tag read from the tag-read queue. Req waits while that queue holds a poison, and
-   the first beat of a write waits while the poison at its head has room in the poison DRS
-   queue and needs the write's macro.
-4. Replay read after a media-link reset.
+4. Replay read after a media-link reset, on a macro whose allocation queue is empty.
 
-Poison and replay reads use a macro only while its allocation queue is empty. The DRS tag read
-takes at most every second cycle, so a queued write reaches its macro within eight cycles,
-while an answer cannot reach its DRS tag read sooner than twelve cycles after the read's
-allocation. No tag read therefore finds a row whose write is still queued.
+The DRS tag read takes at most every second cycle and a queue head is passed at most once,
+so a head waits at most three cycles (asserted in simulation) and a queued write reaches its
+macro within ten cycles, while an answer cannot reach its DRS tag read sooner than twelve
+cycles after the read's allocation. A poison tag read passes only a write for another row,
+and a replay read waits for an empty queue. No tag read therefore finds a row whose write is
+still queued.
 
 At line rate in both directions the two allocation writes and one DRS tag read take three of
 the four slots in two cycles. Because reads and writes take opposite parities, the two
-allocation writes land on different macros. The fourth slot carries poison and replay reads.
-When every read is on one macro, that macro has an allocation write and one tag read (DRS or
-poison) for each read, which fills every slot at line rate. DRS is full in the same way, since
-every read takes one DRS line, data or poison. The holds in step 3 give each poison its TRK
-slot and its DRS slot at the cost of about one read, so poisons keep pace with the expiries
-and the tag-read queue never stops the scan.
+allocation writes land on different macros. Data-accepted marks and DRS tag reads share one
+phase of the clk_div2 cycle, so poison tag reads go in the other phase, the one the
+allocation writes use; a poison that passes a lone write moves it into a later cycle, the next
+one unless a DRS tag read takes the macro there. The fourth slot thus carries poison and replay reads, and neither
+host channel waits for a poison.
+
+Req waits for a poison in three cases only, where line rate leaves the poisons no room:
+
+- The last two reads took the same macro. When every read is on one macro, which happens
+  when the other parity has no free entry, that macro has an allocation write and one tag
+  read (DRS or poison) for each read, which fills every slot at line rate. DRS is full in the
+  same way, since every read takes one DRS line, data or poison. The hold gives each poison
+  its TRK slot and its DRS slot at the cost of about one read.
+- The scan waits for room in the tag-read queue while the read buffer holds no data line.
+  DRS then carries poisons alone, and reads at line rate would add expiries faster than
+  poisons leave; the hold keeps the tag-read queue from stopping the scan for long.
+- The tag-read queue has not been empty for 128 cycles. That marks a backlog, as a DRS stall
+  or a lowered DEADLINE leaves it: DRS carries one line per read at line rate, so the backlog
+  drains only while Req waits, and Req then waits until the queue is empty. At line rate with
+  reads on both macros the queue empties within about 60 cycles.
 
 A TS macro is written at read allocation and scans one row in every cycle in which it is not
 written. The scan pointer of each macro sweeps the rows in use (TRACKER_DEPTH/2).
@@ -342,7 +359,7 @@ entry. That macro is written every second cycle and scans one slot in two, so a 
 256 rows takes 512 cycles. A read that reaches its deadline just after its row was scanned is
 seen at most 512 cycles later. The scan read, the compare, the entry-state update, the
 tag-read queue, the TRK read, the poison queue, the DRS arbiter and the output register add
-about ten cycles. Waiting for the allocation queue of the macro, which the hold lets drain,
+about ten cycles. Waiting for the allocation queue of the macro, which Req's wait lets drain,
 adds up to eight, and waiting behind one data line at the arbiter two more. The poison's first
 beat therefore leaves within about 535 cycles of the deadline, inside the 640 allowed. The
 testbench measures this case sustained, with every read on one macro at line rate and a share

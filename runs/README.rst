@@ -274,3 +274,15 @@ Table
      - 0
      - drc, lvs, routing pass
      - `s13.rst <s13.rst>`__
+   * - s14
+     - 2ed5da1
+     - the mended TRK arbitration (cases D-6, D-7), every stage from synthesis at 8 threads in
+       s10's folder; not finished when this was written (detailed routing running)
+     - 103,638 after the tree
+     - 55,987 (die)
+     - +11.8 (tree stage, SS)
+     - 0
+     - judged at the ECO
+     - not yet
+     - not yet
+     - `s14.rst <s14.rst>`__

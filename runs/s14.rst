@@ -1,0 +1,52 @@
+=========================================================
+Run s14: the mended TRK arbitration, every stage again
+=========================================================
+
+Run s14 lays out RTL 2ed5da1, in which the poison tag read takes the free fourth TRK slot at
+line rate in place of holding the host channels, and Req waits while a backlog of poisons
+drains (cases D-6 and D-7 of the design review). Every stage is built again in the build folder
+of runs s10 to s13, in order, at 8 threads, from commit 2ed5da1, whose flow is that of s13 with
+one change (7a35f89: an ECO round whose repair changes no cell skips its reroute)::
+
+    make final THREADS=8
+
+Two earlier starts were stopped before any layout was judged: one from e9e0164 at global
+placement, when the sign-off's coverage build of that RTL missed the poison bound in the
+sustained TS0 case of the latency run (647 cycles against 640), and one from 4f2edea in
+detailed routing, when the review of the change found that a backlog after a DRS stall never
+drained (case D-7).
+
+The RTL before layout
+=====================
+
+Bench at aeaccd7 with RTL 2ed5da1 (Verilator, seed 1, the project's build of the bench at each depth with
+assertions on, as in ``make test-depth384``): every run passes at depth 512 and every run but
+the workload's at 384. The new cases at the end of the watchdog run::
+
+    depth 512: one read in 6 kept until its poison, 2.000 cycles per RwD line and 2.000 per DRS line, 665 poisons, worst 359 cycles
+    depth 512: one read in 20 kept until its poison, 2.000 cycles per RwD line and 2.001 per DRS line, 201 poisons, worst 353 cycles
+    depth 512: after a 600-cycle DRS stall, 981 poisons of later reads, worst 415 cycles after the deadline, 0 over the bound
+    depth 384: one read in 6 kept until its poison, 2.000 cycles per RwD line and 2.000 per DRS line, 662 poisons, worst 291 cycles
+    depth 384: one read in 20 kept until its poison, 2.000 cycles per RwD line and 2.000 per DRS line, 198 poisons, worst 271 cycles
+    depth 384: after a 600-cycle DRS stall, 945 poisons of later reads, worst 371 cycles after the deadline, 0 over the bound
+
+RTL 558595c fails the line-rate cases at both depths (3,081 RwD lines of the 3,999 needed in
+8,000 cycles at depth 512, one read in six; 3,248 at 384), and RTL 4f2edea the stall case (386
+poisons over the bound at 512, 344 at 384). The sustained TS0 case of the latency run gives
+507 cycles with answers at the least media latency and 520 within 13 cycles at depth 512 (397
+and 391 at 384); bench_poison_cycles is 520.
+
+Synthesis to detailed routing
+=============================
+
+Synthesis gave 93,645 cells (s13's netlist: 93,756). The stages' times (seconds, 8 threads):
+synth 251, floorplan 28, pdn 33, scan_swap 31, place_global 666, scan_stitch 37, place_detail
+288, cts 1,081. ::
+
+    Floorplan: instances 27831 um2, core 211.68 x 254.88 um, utilization 51.6%
+    cts: cells 103638, utilisation 56.2%
+    cts ss: setup WNS 11.8 TNS 0.0 hold WNS -68.7 TNS -14129.0
+
+Global and detailed routing were running when this record was written; the ECO, eco_slew,
+fill and final stages, the views, the project's scripts and the sign-off run have not been
+made.

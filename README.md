@@ -11,7 +11,7 @@ plus scan_clk.
 
 ![Layout of run s13](runs/layout_s13.png)
 
-Run s13, final database (216 x 259.2 um), the repaired RTL. The twelve SRAM macros are dark boxes and the
+Run s13, final database (216 x 259.2 um), RTL 558595c. The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
@@ -27,16 +27,32 @@ that were found at its ports: with TRACKER_DEPTH 384 the entry finder handed out
 completion. The RTL repairs them (commits 8986f96 and 558595c), and the bench has a test for
 each that fails on release 1.0 and passes on the repaired RTL (latency, ordering, watchdog,
 reset_div2 and registers runs, and `make test-depth384`; [design review](doc/design_review.rst),
-cases D-1 to D-5). The bench now measures the poison figure at sustained line rate with every
-read on one TS macro: 495 cycles against 640.
+cases D-1 to D-5).
 
-**The repaired RTL's layout is signed off: SIGNOFF PASS** in run s13's sign-off run
-(`--record`, at commit 336cf6e, -j 3; RTL 558595c; [runs/s13.rst](runs/s13.rst)), with
-signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner. Its figures are
-now runs/signoff.csv. The project's own scripts passed on the same database (clock and crossing
-reports, floorplan check, four-state and scan shift simulations, view checks). The release run
-(`make signoff SIGNOFF_FLAGS=--release`) on it has not been made yet, so release 1.0 stays the
-last release.
+The poison repair held the host channels for every poison: Req while a poison waited for its
+tag read, and a write's first beat while a poison needed the write's TRK macro. With both
+directions at line rate and one read in six kept until its poison, RwD then took 2.48 to 2.63
+cycles per line and DRS 2.05 to 2.08 at depth 512 (2.37 to 2.44 and 2.21 to 2.24 at 384). The
+TRK arbitration now gives the poison tag read the free fourth slot: it may go ahead of a lone
+queued allocation write of another row, once per write, and Req waits for a poison only while
+the last two reads took one macro, while poisons alone fill DRS, or while a backlog left by a
+DRS stall or a lowered DEADLINE drains (commits e9e0164, 4f2edea, 2ed5da1; cases D-6 and D-7).
+Both directions then keep 2.000 cycles per RwD line and 2.000 to 2.001 per DRS line at both
+depths, with one read in six and one in twenty kept, every poison within 359 cycles of its
+deadline at 512 (291 at 384), and after a 600-cycle DRS stall the reads that follow get their
+poisons within the bound again. The watchdog run measures both and fails on the RTL before each
+mend. The sustained poison figure with every read on one TS macro is 520 cycles against 640
+(bench, latency run, at aeaccd7).
+
+**RTL freeze for the next release: commit 2ed5da1** (release 1.0: a43f4d3). Its layout, run
+s14, is being built: every stage from synthesis at 8 threads, from commit 2ed5da1 (flow as at
+7a35f89; [runs/s14.rst](runs/s14.rst)). It is not signed off yet, and the targets table gives
+no layout figure for it.
+
+Run s13's layout is signed off (**SIGNOFF PASS**, `--record` at commit 336cf6e, -j 3, with
+signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner;
+[runs/s13.rst](runs/s13.rst)), but it is the layout of RTL 558595c, before the mend, and no
+release run was made on it. runs/signoff.csv is still its record.
 
 On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
 the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
@@ -62,8 +78,6 @@ follows the host's load
 
 The flow's ECO and eco_slew stages are generic, and no ECO script, patch or metal change was
 made for either layout, so none stays outside the build.
-
-**RTL freeze for the next release: commit 558595c** (release 1.0: a43f4d3).
 
 ## Release 1.0
 
@@ -94,34 +108,36 @@ not faster, and the function checks alone take 18 to 23 minutes.
 
 Release 1.0's figures come from run s8 (flow 70bff35, [runs/s8.rst](runs/s8.rst)) and its
 sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and s8c
-(`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. The
-repaired RTL's come from run s13 (RTL 558595c, flow 336cf6e), its reports and views, and its
-sign-off run at commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS. Every target is
-met in both.
+(`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. RTL
+558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
+commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
+present RTL, 2ed5da1, has so far only its bench figures, from the sign-off command's function
+checks at commit COMMIT_FN (lock, design, bench, coverage and mutants) and the bench itself;
+its layout (run s14) is not finished, so every layout target is open for it.
 
-| Target | Limit | Release 1.0 (s8) | Repaired RTL (s13) | Source | State |
-|---|---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
-| Write throughput, cycles per line | 2.0 | 2 | 2 | `signoff` goals | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met |
-| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | `signoff` slack | met |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | `signoff` slack | met |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | clock report | met |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | clock report | met |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | clock report | met |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | crossing report | met |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | `signoff` clocks | met |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | `signoff` electrical | met |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | `signoff` | met |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | `signoff` rtl and equiv | met |
-| SLVT share of cells | 32% | 1.0% | 1.2% | scripts/cell_mix.tcl | met |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | `signoff` coverage | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | `signoff` mutants | met |
-| Cells at synthesis | 100,000 | 93,259 | 93,756 | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.4 mW | `signoff` power | recorded |
+| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (bench; layout s14 not finished) | Source | State |
+|---|---|---|---|---|---|---|
+| Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (bench) | `signoff` goals | met |
+| Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (bench) | `signoff` goals | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (bench) | `signoff` goals | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 520 (sustained line rate, bench) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | layout not yet made | `signoff` goals | met in s8 and s13; open for 2ed5da1 |
+| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | layout not yet made | crossing report | met in s8 and s13; open for 2ed5da1 |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | layout not yet made | `signoff` clocks | met in s8 and s13; open for 2ed5da1 |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | layout not yet made | `signoff` electrical | met in s8 and s13; open for 2ed5da1 |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | layout not yet made | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8 and s13; open for 2ed5da1 |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | layout not yet made | `signoff` | met in s8 and s13; open for 2ed5da1 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | layout not yet made | `signoff` rtl and equiv | met in s8 and s13; open for 2ed5da1 |
+| SLVT share of cells | 32% | 1.0% | 1.2% | layout not yet made | scripts/cell_mix.tcl | met in s8 and s13; open for 2ed5da1 |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | COV | `signoff` coverage | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | MUT | `signoff` mutants | met |
+| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,645 (s14's synthesis) | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | not yet made | `signoff` power | recorded in s8 and s13; open for 2ed5da1 |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
