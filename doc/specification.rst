@@ -309,7 +309,7 @@ The TRK macros give one access per macro per cycle in this priority order:
 2. Poison tag read from the tag-read queue, in a cycle without a data-accepted mark on the
    entry-state mark port and with room in the poison DRS queue. It uses its macro while the
    allocation queue there is empty, or holds one write for another row that no poison tag
-   read has passed before; that write then waits a cycle.
+   read has passed before; that write then waits.
 3. Allocation write, from a queue of four per macro. Req and the first beat of a write wait
    while the queue of their macro has no room.
 4. Replay read after a media-link reset, on a macro whose allocation queue is empty.
@@ -326,8 +326,8 @@ the four slots in two cycles. Because reads and writes take opposite parities, t
 allocation writes land on different macros. Data-accepted marks and DRS tag reads share one
 phase of the clk_div2 cycle, so poison tag reads go in the other phase, the one the
 allocation writes use; a poison that passes a lone write moves it into a later cycle, the next
-one unless a DRS tag read takes the macro there. The fourth slot thus carries poison and replay reads, and neither
-host channel waits for a poison.
+one unless a DRS tag read takes the macro there. The fourth slot thus carries poison and
+replay reads, and with reads on both macros neither host channel waits for a poison.
 
 Req waits for a poison in three cases only, where line rate leaves the poisons no room:
 
