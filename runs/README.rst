@@ -278,11 +278,11 @@ Table
      - 2ed5da1
      - the mended TRK arbitration (cases D-6, D-7), every stage from synthesis at 8 threads in
        s10's folder; not finished when this was written (detailed routing running)
-     - 103,638 after the tree
+     - 110,234 at global route
      - 55,987 (die)
-     - +11.8 (tree stage, SS)
-     - 0
+     - -18.4 (global route, SS)
+     - -35.4
      - judged at the ECO
-     - not yet
+     - 0 at global route
      - not yet
      - `s14.rst <s14.rst>`__

@@ -46,7 +46,18 @@ synth 251, floorplan 28, pdn 33, scan_swap 31, place_global 666, scan_stitch 37,
     Floorplan: instances 27831 um2, core 211.68 x 254.88 um, utilization 51.6%
     cts: cells 103638, utilisation 56.2%
     cts ss: setup WNS 11.8 TNS 0.0 hold WNS -68.7 TNS -14129.0
+    route_global before repair ss: setup WNS -60.1 TNS -22754.9 hold WNS -15.4 TNS -1186.6
+    route_global: cells 110234, utilisation 57.5%
+    route_global ss: setup WNS -18.4 TNS -35.4 hold WNS -15.4 TNS -1199.1
+    whole die: 0 overflowing gcells, overflow 0
 
-Global and detailed routing were running when this record was written; the ECO, eco_slew,
-fill and final stages, the views, the project's scripts and the sign-off run have not been
-made.
+Global routing took 1,005 s. Its setup at SS is 22.9 ps worse than s12's (+4.5), over a few
+endpoints (TNS -35.4 ps). The worst path runs from the RwD beat buffer's read pointer to the
+data inputs of write-buffer macro 3: four placement buffers on the pointer's fan-out (139 to
+938 ps), then a hold buffer that the tree stage's hold repair put on the path (HB4xp67, 180
+ps), and a long-wire BUFx16f to the macro pin (-18.4 ps against 1,455 ps required). The ECO's
+SS rounds repair setup on the routed wires with a 20 ps margin, as in s12 and s13 (s12 read
++4.5 ps here and came out at +18.6 ps after its ECO), so detailed routing was started.
+
+Detailed routing was running when this record was written; the ECO, eco_slew, fill and final
+stages, the views, the project's scripts and the sign-off run have not been made.
