@@ -430,11 +430,15 @@ reach an output, so no test can catch it. ``make formal`` (tests/formal/run.sh) 
 proof with a control whose widened assertion must fail. Mutant 26 became reachable with the
 repairs after release 1.0, and +test=watchdog now catches it.
 
-At commit 2ed5da1 the check drew a new mutant 12 in the TRK arbitration, which survived: bit 0
-of the queue count stuck at 0 where a pass is recorded, so a queue head could be passed more
-than once. The sustained TS0 case of +test=latency now runs first with the media answering at
-the least latency, where that mutant sends a DRS line with a wrong tag (commit aeaccd7; seen
-in a Verilator build of the mutated RTL at depth 512).
+At commit 2ed5da1 the check drew a new mutant 12 in the TRK arbitration, and it survives at
+commit aeaccd7 too: bit 0 of TRK0's queue count stuck at 0 where a pass is recorded, so a
+queue head on TRK0 can be passed more than once. The sustained TS0 case of +test=latency now
+runs first with the media answering at the least latency. A Verilator build of the RTL with
+the same change on both macros then sends a DRS line with a wrong tag there, and the
+head-wait assertion fires in the latency and watchdog runs, but the check simulates without
+assertions, and with the change on TRK0 alone both runs pass (the check's own mutated netlist
+too). Mutant 12 stays a survivor with no test that catches it; the check passes with 28 of 30
+(26 needed).
 
 The review of D-6 also measured a case that the specification does not promise line rate for:
 with one parity full, writes land on the reads' macro too, and with writes at line rate and one

@@ -72,7 +72,7 @@ input at the far end of a 7.5 kOhm route). Details: [runs/s10.rst](runs/s10.rst)
 
 CI time: the CI run of the landing at d417970, the first with `make formal` and `make
 test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20, and that of
-the landing at 0bb4686 in 956 s; the runs before them took 28 to 34 minutes, and CI's time
+the landing at 0bb4686 in 956 s, and that at 89ae66a in 1,133 s; the runs before them took 28 to 34 minutes, and CI's time
 follows the host's load
 ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
@@ -112,15 +112,15 @@ sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and
 558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
 commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
 present RTL, 2ed5da1, has so far only its bench figures, from the sign-off command's function
-checks at commit COMMIT_FN (lock, design, bench, coverage and mutants) and the bench itself;
+checks at commit aeaccd7 (lock, design, bench, coverage and mutants, all passed) and the bench itself;
 its layout (run s14) is not finished, so every layout target is open for it.
 
 | Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (bench; layout s14 not finished) | Source | State |
 |---|---|---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (bench) | `signoff` goals | met |
-| Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (bench) | `signoff` goals | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (bench) | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 520 (sustained line rate, bench) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
+| Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
+| Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | `signoff` goals | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 520 (sustained line rate, function checks) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
 | Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | layout not yet made | `signoff` goals | met in s8 and s13; open for 2ed5da1 |
 | Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
 | Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
@@ -134,8 +134,8 @@ its layout (run s14) is not finished, so every layout target is open for it.
 | DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | layout not yet made | `signoff` | met in s8 and s13; open for 2ed5da1 |
 | Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | layout not yet made | `signoff` rtl and equiv | met in s8 and s13; open for 2ed5da1 |
 | SLVT share of cells | 32% | 1.0% | 1.2% | layout not yet made | scripts/cell_mix.tcl | met in s8 and s13; open for 2ed5da1 |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | COV | `signoff` coverage | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | MUT | `signoff` mutants | met |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | `signoff` coverage | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 28 of 30 all, control passed; survivors 12 (new in the TRK arbitration, no test catches it yet) and 29 | `signoff` mutants | met |
 | Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,645 (s14's synthesis) | `signoff` record | met |
 | Power at TT, workload | none set | 109.2 mW | 109.4 mW | not yet made | `signoff` power | recorded in s8 and s13; open for 2ed5da1 |
 
