@@ -1071,23 +1071,29 @@ module brotula_vma_tb;
     // one. It answers one even read in six only after its poison. First it answers the rest
     // at the least latency, at the clk_div4 edge that captures the command, so a read's DRS
     // tag read comes twelve cycles after its allocation, by when its TRK write must have
-    // landed although poison tag reads pass it; then within 13 cycles.
+    // landed although poison tag reads pass it. Two more passes at the least latency keep
+    // one even read in four and one in three, whose poisons come closer together, so that
+    // more poison tag reads queue behind a lone TRK write; a write passed more than once
+    // then lands after its row's DRS tag read. Last, the media answers within 13 cycles.
     write_register(REG_DEADLINE, 200);
     wait_cycles(8);
     u_media.random_order = 0;
     traffic_base = 46'h10_0000;
     traffic_span = 1 << 20;
-    for (int pass = 0; pass < 2; pass++) begin
-      u_media.read_latency = pass == 0 ? 0 : 6;
-      u_media.read_jitter = pass == 0 ? 0 : 7;
+    for (int pass = 0; pass < 4; pass++) begin
+      string answers;
+      u_media.read_latency = pass < 3 ? 0 : 6;
+      u_media.read_jitter = pass < 3 ? 0 : 7;
       u_media.answer_parity = 0;
-      u_media.poison_hold_period = 6;
+      u_media.poison_hold_period = pass == 1 ? 4 : pass == 2 ? 3 : 6;
+      answers = pass < 3 ? $sformatf("at the least latency, one in %0d kept", u_media.poison_hold_period)
+                         : "within 13 cycles, one in 6 kept";
       measure_poison_bound(7000, 8000, 1);
       u_media.answer_parity = -1;
       u_media.poison_hold_period = 0;
       wait_idle(4000);
       $display("latency: %0d poisons at line rate on TS0, answers %0s, deadline 200, worst %0d cycles, %0d over the bound",
-               bound_poisons, pass == 0 ? "at the least latency" : "within 13 cycles", bound_worst, bound_over);
+               bound_poisons, answers, bound_worst, bound_over);
       if (bound_worst > burst_worst) begin
         burst_worst = bound_worst;
       end
