@@ -1074,26 +1074,28 @@ module brotula_vma_tb;
     // landed although poison tag reads pass it. Two more passes at the least latency keep
     // one even read in four and one in three, whose poisons come closer together, so that
     // more poison tag reads queue behind a lone TRK write; a write passed more than once
-    // then lands after its row's DRS tag read. Last, the media answers within 13 cycles.
+    // then lands after its row's DRS tag read. The same three passes follow with the parities
+    // swapped (every read on TS1 and TRK1). Last, the media answers within 13 cycles, with
+    // every read on TS0 and one in six kept.
     write_register(REG_DEADLINE, 200);
     wait_cycles(8);
     u_media.random_order = 0;
     traffic_base = 46'h10_0000;
     traffic_span = 1 << 20;
-    for (int pass = 0; pass < 4; pass++) begin
+    for (int pass = 0; pass < 7; pass++) begin
       string answers;
-      u_media.read_latency = pass < 3 ? 0 : 6;
-      u_media.read_jitter = pass < 3 ? 0 : 7;
-      u_media.answer_parity = 0;
-      u_media.poison_hold_period = pass == 1 ? 4 : pass == 2 ? 3 : 6;
-      answers = pass < 3 ? $sformatf("at the least latency, one in %0d kept", u_media.poison_hold_period)
+      u_media.read_latency = pass < 6 ? 0 : 6;
+      u_media.read_jitter = pass < 6 ? 0 : 7;
+      u_media.answer_parity = pass >= 3 && pass < 6 ? 1 : 0;
+      u_media.poison_hold_period = pass % 3 == 1 && pass < 6 ? 4 : pass % 3 == 2 ? 3 : 6;
+      answers = pass < 6 ? $sformatf("at the least latency, one in %0d kept", u_media.poison_hold_period)
                          : "within 13 cycles, one in 6 kept";
-      measure_poison_bound(7000, 8000, 1);
+      measure_poison_bound(7000, 8000, 1 - u_media.answer_parity);
       u_media.answer_parity = -1;
       u_media.poison_hold_period = 0;
       wait_idle(4000);
-      $display("latency: %0d poisons at line rate on TS0, answers %0s, deadline 200, worst %0d cycles, %0d over the bound",
-               bound_poisons, answers, bound_worst, bound_over);
+      $display("latency: %0d poisons at line rate on TS%0d, answers %0s, deadline 200, worst %0d cycles, %0d over the bound",
+               bound_poisons, pass >= 3 && pass < 6 ? 1 : 0, answers, bound_worst, bound_over);
       if (bound_worst > burst_worst) begin
         burst_worst = bound_worst;
       end
