@@ -430,15 +430,17 @@ reach an output, so no test can catch it. ``make formal`` (tests/formal/run.sh) 
 proof with a control whose widened assertion must fail. Mutant 26 became reachable with the
 repairs after release 1.0, and +test=watchdog now catches it.
 
-At commit 2ed5da1 the check drew a new mutant 12 in the TRK arbitration, and it survives at
-commit aeaccd7 too: bit 0 of TRK0's queue count stuck at 0 where a pass is recorded, so a
-queue head on TRK0 can be passed more than once. The sustained TS0 case of +test=latency now
-runs first with the media answering at the least latency. A Verilator build of the RTL with
-the same change on both macros then sends a DRS line with a wrong tag there, and the
-head-wait assertion fires in the latency and watchdog runs, but the check simulates without
-assertions, and with the change on TRK0 alone both runs pass (the check's own mutated netlist
-too). Mutant 12 stays a survivor with no test that catches it; the check passes with 28 of 30
-(26 needed).
+At commit 2ed5da1 the check drew a new mutant 12 in the TRK arbitration: bit 0 of a TRK
+queue's count stuck at 0 where a pass is recorded, so a lone queued allocation write can be
+passed by poison tag reads more than once and land after its row's DRS tag read. It survived
+every bench run up to commit a0683ad. In 58b454a and 3b2608b the sustained case of
++test=latency gained passes at the least media latency with one read in four and one in three
+kept, whose poisons come close together, first with every read on TS0 and TRK0 and then with
+the parities swapped. The check's own mutated netlist passes every TS0 pass and fails the TS1
+pass with one read in three kept (a DRS tag that matches no outstanding read). RTL builds with
+the change on TRK0 fail at seeds 1 to 6, and with it on TRK1 at seeds 1, 2, 5 and 6 (3 and 4
+pass), so the catch rests on the seed that the check uses. The function checks at 3b2608b
+caught 29 of 30 mutants; mutant 29 is the only survivor.
 
 The review of D-6 also measured a case that the specification does not promise line rate for:
 with one parity full, writes land on the reads' macro too, and with writes at line rate and one

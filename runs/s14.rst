@@ -32,9 +32,33 @@ the workload's at 384. The new cases at the end of the watchdog run::
 
 RTL 558595c fails the line-rate cases at both depths (3,081 RwD lines of the 3,999 needed in
 8,000 cycles at depth 512, one read in six; 3,248 at 384), and RTL 4f2edea the stall case (386
-poisons over the bound at 512, 344 at 384). The sustained TS0 case of the latency run gives
+poisons over the bound at 512, 344 at 384). The sustained TS0 case of the latency run gave
 507 cycles with answers at the least media latency and 520 within 13 cycles at depth 512 (397
-and 391 at 384); bench_poison_cycles is 520.
+and 391 at 384); the function checks at aeaccd7 gave bench_poison_cycles 520.
+
+Bench changes during the layout (no RTL change): the sustained case of the latency run gained
+least-latency passes with one read in four and one in three kept, on TS0 (58b454a) and with the
+parities swapped on TS1 (3b2608b), which catch mutant 12 (design review, mutation survivors).
+The latency run at 3b2608b, depth 512, seed 1 (Verilator, the project's build)::
+
+    latency: 831 poisons at line rate on TS0, answers at the least latency, one in 6 kept, deadline 200, worst 507 cycles, 0 over the bound
+    latency: 1071 poisons at line rate on TS0, answers at the least latency, one in 4 kept, deadline 200, worst 517 cycles, 0 over the bound
+    latency: 1329 poisons at line rate on TS0, answers at the least latency, one in 3 kept, deadline 200, worst 506 cycles, 0 over the bound
+    latency: 833 poisons at line rate on TS1, answers at the least latency, one in 6 kept, deadline 200, worst 511 cycles, 0 over the bound
+    latency: 1068 poisons at line rate on TS1, answers at the least latency, one in 4 kept, deadline 200, worst 491 cycles, 0 over the bound
+    latency: 1328 poisons at line rate on TS1, answers at the least latency, one in 3 kept, deadline 200, worst 490 cycles, 0 over the bound
+    latency: 835 poisons at line rate on TS0, answers within 13 cycles, one in 6 kept, deadline 200, worst 505 cycles, 0 over the bound
+
+Seeds 1 to 6 give 511 to 521 at depth 512 and 393 to 409 at 384, every run passing. The
+sign-off command's function checks at 3b2608b (-j 3, build/signoff/function) passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  bench        15 of 15 items passed, 323 s
+    PASS  coverage     3 of 3 items passed, 333 s
+    PASS  mutants      2 of 2 items passed, 1250 s
+            note: survivor 29 (all): rtl/vma_core.sv:356: '~walk_push_write' stuck at 1 in 'walk_push_valid & ~walk_push_write', in the logic of u_core.u_issue_queue.push_b_id
+    figures: bench_read_cycles_per_line=2 bench_write_cycles_per_line=2 bench_read_return_cycles=8 bench_poison_cycles=517
 
 Synthesis to detailed routing
 =============================
@@ -59,5 +83,13 @@ ps), and a long-wire BUFx16f to the macro pin (-18.4 ps against 1,455 ps require
 SS rounds repair setup on the routed wires with a 20 ps margin, as in s12 and s13 (s12 read
 +4.5 ps here and came out at +18.6 ps after its ECO), so detailed routing was started.
 
-Detailed routing was running when this record was written; the ECO, eco_slew, fill and final
-stages, the views, the project's scripts and the sign-off run have not been made.
+Detailed routing
+================
+
+The first detailed routing was stopped at the end of a session, 17 minutes in. It was made
+again from the global-route database in the next session (8 threads, 4,017 s). Violations
+after each iteration: 51,784, 10,745, 8,632, 499, 47 (optimization), 7, 3, 3 (guides tiles),
+0 (stubborn tiles). Wire length 1,002,822 um, 1,337,651 vias.
+
+The ECO, eco_slew, fill and final stages, the views, the project's scripts and the sign-off
+run follow from the routed database.

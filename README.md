@@ -41,8 +41,8 @@ Both directions then keep 2.000 cycles per RwD line and 2.000 to 2.001 per DRS l
 depths, with one read in six and one in twenty kept, every poison within 359 cycles of its
 deadline at 512 (291 at 384), and after a 600-cycle DRS stall the reads that follow get their
 poisons within the bound again. The watchdog run measures both and fails on the RTL before each
-mend. The sustained poison figure with every read on one TS macro is 520 cycles against 640
-(bench, latency run, at aeaccd7).
+mend. The sustained poison figure with every read on one TS macro is 517 cycles against 640
+(the sign-off command's function checks at 3b2608b).
 
 **RTL freeze for the next release: commit 2ed5da1** (release 1.0: a43f4d3). Its layout, run
 s14, is being built: every stage from synthesis at 8 threads, from commit 2ed5da1 (flow as at
@@ -112,7 +112,7 @@ sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and
 558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
 commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
 present RTL, 2ed5da1, has so far only its bench figures, from the sign-off command's function
-checks at commit aeaccd7 (lock, design, bench, coverage and mutants, all passed) and the bench itself;
+checks at commit 3b2608b (lock, design, bench, coverage and mutants, all passed) and the bench itself;
 its layout (run s14) is not finished, so every layout target is open for it.
 
 | Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (bench; layout s14 not finished) | Source | State |
@@ -120,7 +120,7 @@ its layout (run s14) is not finished, so every layout target is open for it.
 | Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 520 (sustained line rate, function checks) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, function checks at 3b2608b) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
 | Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | layout not yet made | `signoff` goals | met in s8 and s13; open for 2ed5da1 |
 | Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
 | Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
@@ -135,7 +135,7 @@ its layout (run s14) is not finished, so every layout target is open for it.
 | Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | layout not yet made | `signoff` rtl and equiv | met in s8 and s13; open for 2ed5da1 |
 | SLVT share of cells | 32% | 1.0% | 1.2% | layout not yet made | scripts/cell_mix.tcl | met in s8 and s13; open for 2ed5da1 |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | `signoff` coverage | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 28 of 30 all, control passed; survivors 12 (new in the TRK arbitration, no test catches it yet) and 29 | `signoff` mutants | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (function checks at 3b2608b); survivor 29 | `signoff` mutants | met |
 | Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,645 (s14's synthesis) | `signoff` record | met |
 | Power at TT, workload | none set | 109.2 mW | 109.4 mW | not yet made | `signoff` power | recorded in s8 and s13; open for 2ed5da1 |
 
