@@ -358,7 +358,7 @@ media latency) and an exhaustive search of one macro's arbitration (case D-7).
      - serious
      - A late answer takes no TRK slot. Req waits while a poison waits for its tag read and
        the last two reads took one macro.
-     - +test=latency (sustained, every read on TS0, gives bench_poison_cycles),
+     - +test=latency (sustained, every read on TS0, then on TS1, gives bench_poison_cycles),
        +test=watchdog (every read expired)
    * - D-3
      - CREDITS 0 at a media-link exit stopped the replay walk in a loaded group, and the
