@@ -347,7 +347,7 @@ CI run of the landing at d417970
 
 The CI run of the landing at d417970 (``make test`` with ``make formal`` and ``make
 test-depth384`` added) passed in 935 s (15.6 minutes) at 14 threads, against the aim of 20
-minutes, that of the landing at 0bb4686 in 956 s, and that of the landing at 89ae66a in 1,133 s. What else ran on the machine meanwhile is not known. Its build folder stayed on
+minutes, that of the landing at 0bb4686 in 956 s, that of the landing at 89ae66a in 1,133 s, and that of the landing at a0683ad in 1,228 s. What else ran on the machine meanwhile is not known. Its build folder stayed on
 this machine; its file times give each part (wall time from the folder's creation, which
 follows the package install):
 

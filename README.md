@@ -72,7 +72,7 @@ input at the far end of a 7.5 kOhm route). Details: [runs/s10.rst](runs/s10.rst)
 
 CI time: the CI run of the landing at d417970, the first with `make formal` and `make
 test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20, and that of
-the landing at 0bb4686 in 956 s, and that at 89ae66a in 1,133 s; the runs before them took 28 to 34 minutes, and CI's time
+the landing at 0bb4686 in 956 s, that at 89ae66a in 1,133 s, and that at a0683ad in 1,228 s; the runs before them took 28 to 34 minutes, and CI's time
 follows the host's load
 ([runs/ci_checks.rst](runs/ci_checks.rst)).
 
