@@ -91,5 +91,27 @@ again from the global-route database in the next session (8 threads, 4,017 s). V
 after each iteration: 51,784, 10,745, 8,632, 499, 47 (optimization), 7, 3, 3 (guides tiles),
 0 (stubborn tiles). Wire length 1,002,822 um, 1,337,651 vias.
 
-The ECO, eco_slew, fill and final stages, the views, the project's scripts and the sign-off
-run follow from the routed database.
+ECO to final
+============
+
+The ECO stage took 7,050 s at 8 threads in four rounds; neither extra slew round was needed.
+Each round's figures, read on its own extraction before (routed) and after (repaired) its
+repair::
+
+    func_ss:       routed setup WNS -11.7 ps at ss, clk_core latest sink 350.6 ps, crossing skew 105.6 ps, 2 slew violations
+                   214 cells added, 2004 nets rerouted (56 more for pin access)
+                   repaired setup WNS 15.4 ps, clk_core latest sink 348.0 ps, crossing skew 77.9 ps, 2 slew violations
+    func_ss_setup: routed setup WNS 15.4 ps, 2 slew violations; 16 cells added, 33 nets rerouted (17 more)
+                   repaired setup WNS 15.4 ps, 0 slew violations
+    func_ff:       routed hold WNS -2.6 ps at ff; 111 cells added, 222 nets rerouted (11 more); repaired +2.3 ps
+    shift_ss_ff:   routed hold WNS -10.3 ps at ss/ff; 62 cells added, 124 nets rerouted (11 more); repaired +2.3 ps
+
+The first round's setup repair mended global routing's write-buffer path. The eco_slew stage
+(160 s) found 0 slew and 0 capacitance violations at SS and passed the database on unchanged.
+Fill took 33 s and the final stage 254 s: 110,637 cells, 57.6% utilization. The final stage's
+summary reads setup WNS +15.4 ps at SS; its hold figures (-15.5 ps at SS, -69.8 at FF) come
+from one session with both corners loaded, in which a divided clock's latency mixes the
+corners, and are not the sign-off's, which loads one corner at a time.
+
+The views, the project's scripts and the sign-off run (--record, -j 3) were started on the
+final database at 05:18, side by side.
