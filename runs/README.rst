@@ -277,12 +277,12 @@ Table
    * - s14
      - 2ed5da1
      - the mended TRK arbitration (cases D-6, D-7), every stage from synthesis at 8 threads in
-       s10's folder; not finished when this was written (detailed routing running)
-     - 110,234 at global route
+       s10's folder; ECO in four rounds
+     - 110,637 final
      - 55,987 (die)
-     - -18.4 (global route, SS)
-     - -35.4
-     - judged at the ECO
-     - 0 at global route
-     - not yet
+     - +15.4 (sign-off, SS)
+     - 0
+     - +2.3 (FF, func and shift)
+     - 0 (drc, routing passed)
+     - SIGNOFF FAIL (--record at 6f005ea): clock pin slew 66.3 ps at TT against 60, 12 pins
      - `s14.rst <s14.rst>`__

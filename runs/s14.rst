@@ -115,3 +115,45 @@ corners, and are not the sign-off's, which loads one corner at a time.
 
 The views, the project's scripts and the sign-off run (--record, -j 3) were started on the
 final database at 05:18, side by side.
+
+Views, the project's scripts and the sign-off run
+=================================================
+
+Beside the sign-off run, at 2 threads each, one after another: ``make views`` (05:19 to
+06:12), ``make reports`` (1,075 s: clock and crossing reports met at SS and FF, cell mix SLVT
+1.7% of 110,637 cells, floorplan check of the routed database met), ``make fourstate``
+(failed, below), ``make scan-sim`` (16 chains, 1,853 shift cycles, passed), ``make pictures``
+(runs/layout_s14.png) and ``make check-views`` (passed). Clock report at SS: clk_core,
+clk_div2, clk_div4 insertion 347.6, 393.3, 327.3 ps and skew 58.1, 75.7, 16.4 ps; worst
+crossing skew 77.9 ps (58.3 at FF).
+
+``make fourstate`` failed: 6 assertion failures, at the first three clk_core edges (588, 1,764
+and 2,940 ps), in both g_trk scopes of the tracker at rtl/vma_tracker.sv:298, the head-wait
+assertion added in e9e0164. The reset is still unknown at those edges, and in Icarus an unknown
+reset takes the assertion's branch. The 24 control outputs were known in all 1,676 samples. A
+scratch copy with the simulation-only guard ``if (rst !== 1'b0)`` passed (0 assertion failures),
+and the guarded assertion still fires in Verilator on the mutant that passes a head more than
+once. The change is not made in the tree: it would change the RTL after this sign-off run.
+
+The sign-off run (``--record``, at commit 6f005ea, -j 3, signoff/pending empty; started 05:18,
+7,575 s; peak of one program 30.9 GB, the command's own process) gave::
+
+    SIGNOFF FAIL brotula_vma (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  clocks       14 of 16 items passed, 6983 s
+            fail slew/func/TT: 66.261 ps (at most 60), u_core.u_read_buffer.d1_data[127]$_SDFF_PN0_/CLK; 12 of 16559 pins over
+            fail slew/shift/TT: 66.261 ps (at most 60), u_core.u_read_buffer.d1_data[127]$_SDFF_PN0_/CLK; 12 of 16559 pins over
+    PASS  rtl          7 of 7 items passed, 4208 s
+            note: not a full proof: 1 of 53469 compare points rest on 20000 random cycles (u_core.entries_used[1])
+    figures: ... setup_slack_ns=0.015446 hold_slack_ns=0.002265 power_mw=109.406 die_area_um2=55987.2 synth_cells=93633
+
+Every other check passed (lock, size, structure, design, equiv, placement, lvs, crossings,
+bench, coverage, grid, power, gatesim, ir, electrical, parasitics, slack, corners, macros, drc,
+mutants with survivor 29 alone, exceptions, constrained, sdc, routing, goals). IR drop 1.14%
+on VDD and 1.25% on VSS; worst signal slew 280.1 ps at SS. runs/signoff.csv is this run's
+record.
+
+The clock pin slew at TT is the one target missed: 12 clock pins over 60 ps, the worst a
+read-buffer data flop. Neither the tree stage nor the ECO judges clock pin slew at TT, and s13
+gave 48.1 ps with the same flow. The leaf net and its driver are not traced yet; the next step
+is to trace them, mend the leaf (a larger or added clock buffer) as an ECO round on the routed
+database, and run the sign-off again.

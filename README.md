@@ -45,14 +45,20 @@ mend. The sustained poison figure with every read on one TS macro is 517 cycles 
 (the sign-off command's function checks at 3b2608b).
 
 **RTL freeze for the next release: commit 2ed5da1** (release 1.0: a43f4d3). Its layout, run
-s14, is being built: every stage from synthesis at 8 threads, from commit 2ed5da1 (flow as at
-7a35f89; [runs/s14.rst](runs/s14.rst)). It is not signed off yet, and the targets table gives
-no layout figure for it.
+s14, was built with the flow's own stages from synthesis, at 8 threads, from commit 2ed5da1
+(flow as at 7a35f89; no ECO patch or metal change outside the flow; [runs/s14.rst](runs/s14.rst),
+picture [runs/layout_s14.png](runs/layout_s14.png)). Its sign-off run (`--record`, at commit
+6f005ea, -j 3, signoff/pending empty) gave **SIGNOFF FAIL**: 27 checks passed and 6 were not
+applicable, and the clocks check failed on clock pin slew at TT, 66.3 ps against 60 at 12 of
+16,559 clock pins (the worst at u_core.u_read_buffer.d1_data[127]), in func and shift. s14 is
+therefore not signed off, and its figures in the table below are marked so. runs/signoff.csv
+is now this run's record. Every other figure met: setup +15.4 ps at SS, hold +2.3 ps at FF,
+power 109.4 mW, die area 55,987 um2.
 
 Run s13's layout is signed off (**SIGNOFF PASS**, `--record` at commit 336cf6e, -j 3, with
 signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner;
 [runs/s13.rst](runs/s13.rst)), but it is the layout of RTL 558595c, before the mend, and no
-release run was made on it. runs/signoff.csv is still its record.
+release run was made on it.
 
 On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
 the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
@@ -111,33 +117,33 @@ sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and
 (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. RTL
 558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
 commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
-present RTL, 2ed5da1, has so far only its bench figures, from the sign-off command's function
-checks at commit 3b2608b (lock, design, bench, coverage and mutants, all passed) and the bench itself;
-its layout (run s14) is not finished, so every layout target is open for it.
+present RTL, 2ed5da1, has the figures of run s14 and of its sign-off run at commit 6f005ea,
+which failed on clock pin slew at TT alone; its bench figures also passed in the function checks
+at 3b2608b. Every layout target is therefore open for it until a sign-off run passes.
 
-| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (bench; layout s14 not finished) | Source | State |
+| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (s14, sign-off run at 6f005ea: FAIL on clock pin slew) | Source | State |
 |---|---|---|---|---|---|---|
 | Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | `signoff` goals | met, no spare cycle |
 | Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, function checks at 3b2608b) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | layout not yet made | `signoff` goals | met in s8 and s13; open for 2ed5da1 |
-| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | layout not yet made | `signoff` slack | met in s8 and s13; open for 2ed5da1 |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | layout not yet made | clock report | met in s8 and s13; open for 2ed5da1 |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | layout not yet made | crossing report | met in s8 and s13; open for 2ed5da1 |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | layout not yet made | `signoff` clocks | met in s8 and s13; open for 2ed5da1 |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | layout not yet made | `signoff` electrical | met in s8 and s13; open for 2ed5da1 |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | layout not yet made | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8 and s13; open for 2ed5da1 |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | layout not yet made | `signoff` | met in s8 and s13; open for 2ed5da1 |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | layout not yet made | `signoff` rtl and equiv | met in s8 and s13; open for 2ed5da1 |
-| SLVT share of cells | 32% | 1.0% | 1.2% | layout not yet made | scripts/cell_mix.tcl | met in s8 and s13; open for 2ed5da1 |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met in s8, s13 and s14 |
+| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | +15.4 ps | `signoff` slack | met in s8, s13 and s14 |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | func +2.3 ps, shift +2.3 ps (FF) | `signoff` slack | met in s8, s13 and s14 |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | 347.6 / 393.3 / 327.3 ps | clock report | met in s8, s13 and s14 |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | 58.1 / 75.7 / 16.4 ps at SS; 46.8 / 58.5 / 15.3 at FF | clock report | met in s8, s13 and s14 (clk_div2 at SS 4.3 ps inside) |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | 77.9 ps at SS, 58.3 at FF | clock report | met in s8, s13 and s14 |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | all met | crossing report | met in s8, s13 and s14 |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | 66.3 ps, 12 of 16,559 pins over (func and shift) | `signoff` clocks | **missed in s14**; met in s8 and s13 |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | 280.1 ps at SS (electrical passed) | `signoff` electrical | met in s8, s13 and s14 |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | 1.14% VDD, 1.25% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8, s13 and s14 |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | drc, lvs and routing pass; antenna n/a | `signoff` | met in s8, s13 and s14 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | rtl 7 of 7 passed, but 1 of 53,469 compare points (u_core.entries_used[1]) rests on 20,000 random cycles, not a proof; equiv 6 of 6 | `signoff` rtl and equiv | met in s8 and s13; s14 not fully proved |
+| SLVT share of cells | 32% | 1.0% | 1.2% | 1.7% | scripts/cell_mix.tcl | met in s8, s13 and s14 |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | `signoff` coverage | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (function checks at 3b2608b); survivor 29 | `signoff` mutants | met |
-| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,645 (s14's synthesis) | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.4 mW | not yet made | `signoff` power | recorded in s8 and s13; open for 2ed5da1 |
+| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,633 (sign-off run of s14) | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | 109.4 mW | `signoff` power | recorded in s8, s13 and s14 |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
