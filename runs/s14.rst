@@ -154,6 +154,9 @@ record.
 
 The clock pin slew at TT is the one target missed: 12 clock pins over 60 ps, the worst a
 read-buffer data flop. Neither the tree stage nor the ECO judges clock pin slew at TT, and s13
-gave 48.1 ps with the same flow. The leaf net and its driver are not traced yet; the next step
-is to trace them, mend the leaf (a larger or added clock buffer) as an ECO round on the routed
-database, and run the sign-off again.
+gave 48.1 ps with the same flow. The worst pin's leaf net, read from the final database, is
+clknet_leaf_47_clk_core_tree: 30 sinks on a BUFx12 (SLVT) at (18.9, 79.4) um, the worst sink at
+(6.0, 65.3) um; whether the other 11 pins share it, and why its slew rose from s13, is not
+read yet. The next step is to read the net's routing and its sinks, mend the leaf (a split or
+an added clock buffer) as a scripted ECO round on the routed database, and run the sign-off
+again.
