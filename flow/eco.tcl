@@ -1,8 +1,11 @@
 # Timing ECO on the routed database
-# Four to six rounds, each in a session of its own, on parasitics extracted from the
+# Five to seven rounds, each in a session of its own, on parasitics extracted from the
 # routed wires, each with one reroute for all its edits:
 # - func at SS alone: core trunk buffers over clk_core's insertion bound,
 #   slew and capacitance, crossing skew, then setup;
+# - func at TT alone: clock pin slew, which sign-off holds to 60 ps at TT.
+#   It follows the first round's clock edits, and the rounds after it
+#   repair what its split leaf nets change in setup and hold;
 # - func at SS alone again: slew and capacitance, then setup, on the first
 #   round's rerouted wires. On run s12 the first round's setup repair, with its
 #   20 ps margin on estimates for the nets it changed, came out at -2.7 ps after
@@ -83,6 +86,7 @@ proc repaired_electrical {report} {
 
 set rounds {
   func_ss func ss {trunk design skew setup}
+  func_tt func tt {clock_slew}
   func_ss_setup func ss {design setup}
   func_ff func ff {hold}
   shift_ss_ff shift {ss ff} {hold}

@@ -2,7 +2,8 @@
 # ECO_CORNER is a corner or a list of corners; several are loaded together
 # only where no generated clock mixes them (shift mode). ECO_CHECK lists the
 # edits: trunk (core trunk buffers over the insertion bound), design (slew
-# and capacitance repair), skew (crossing registers), setup, hold. The round's edits share one reroute.
+# and capacitance repair), skew (crossing registers), clock_slew (clock pin
+# slew at TT), setup, hold. The round's edits share one reroute.
 source $::env(FLOW_DIR)/corner.tcl
 source $::env(FLOW_DIR)/clock_latency.tcl
 source $::env(FLOW_DIR)/eco_access.tcl
@@ -212,6 +213,40 @@ proc start_edits {} {
     global_route -start_incremental
     set ::editing 1
   }
+}
+
+# Clock pins over a slew bound at the loaded corner: the worst slew and its
+# pin, and the pins over the bound (name, slew, pin) by the net that drives
+# them. The timer gives slews in the SDC's unit, ps. The macros' clock pins
+# are counted too, since all_registers leaves them out.
+proc clock_pin_slews {bound} {
+  sta::worst_slack_cmd max
+  set pins [all_registers -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over [dict create]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $bound} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew $pin]
+    }
+  }
+  return [list $worst $worst_pin $over [llength $pins]]
+}
+
+# Centre of a pin's shapes, in database units
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 # Latest clk_core sink, registers and macros, in ps at the loaded corner
@@ -542,6 +577,126 @@ foreach check $checks {
     }
     close $handle
  }
+ clock_slew {
+  # Clock pin slew at TT
+  # Sign-off holds every clock pin to 60 ps of slew at TT, a corner that no
+  # other round loads, and the tree stage judges its leaves on estimates with
+  # M5's resistance. The leaf nets are routed on M2 and M3, not on the clock
+  # layers M4-M7 (five read on run s15's detailed route, none with a wire on
+  # M4 or above). There one leaf, 30 sinks on a BUFx12 in two groups 13 um
+  # apart, reached its far group over 13.4 um of M3, and this round's
+  # extraction read 66.3 ps at its 12 far pins, against 20.4 ps at the
+  # driver's output; sign-off read the same 66.3 ps at the same pin on run
+  # s14. A stronger driver does little there (BUFx16f 64.0 ps, BUFx24
+  # 63.3 ps on the same wires), so a net with a pin over the aim is split
+  # instead: its sinks fall into two groups by location (two means, from the
+  # driver and the worst pin), and the group away from the driver gets a
+  # second buffer of the driver's kind at its centre, driven from the
+  # driver's own input net. The aim leaves 6 ps of the limit for the new
+  # wires.
+  set slew_limit 60.0
+  set slew_aim 54.0
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_pin_slews $slew_aim] worst worst_pin over count
+  set limit_count 0
+  dict for {net pins} $over {
+    foreach entry $pins {
+      if {[lindex $entry 1] > $slew_limit} {
+        incr limit_count
+      }
+    }
+  }
+  set handle [open $report a]
+  puts $handle [format "routed: worst clock pin slew %.1f ps at %s (%s); %d of %d clock pins over %.0f ps, %d over the aim of %.0f ps on %d nets" \
+                  $worst $corner $worst_pin $limit_count $count $slew_limit [tcl::mathop::+ 0 {*}[lmap {net pins} $over {llength $pins}]] \
+                  $slew_aim [dict size $over]]
+  set split_index 0
+  dict for {net pins} $over {
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} {
+      error "eco clock_slew: no net $net in the database"
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+      error "eco clock_slew: net $net has no driving cell or fewer than two sinks"
+    }
+    set input_iterm [[$driver getInst] findITerm A]
+    set input_net [expr {$input_iterm eq "NULL" ? "NULL" : [$input_iterm getNet]}]
+    if {$input_net eq "NULL"} {
+      error "eco clock_slew: driver [[$driver getInst] getName] of $net is no buffer with its input connected"
+    }
+    set worst_entry [lindex [lsort -real -decreasing -index 1 $pins] 0]
+    set worst_iterm [sta::sta_to_db_pin [lindex $worst_entry 2]]
+    # Two means over the sinks' pin centres, from the driver and the worst pin
+    set centres [list [iterm_centre $driver] [iterm_centre $worst_iterm]]
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set groups [list {} {}]
+      foreach iterm $sinks {
+        lassign [iterm_centre $iterm] x y
+        set distances [lmap centre $centres {
+          expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+        }]
+        set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+        lset groups $side [linsert [lindex $groups $side] end $iterm]
+      }
+      if {[llength [lindex $groups 1]] == 0} {
+        break
+      }
+      foreach side {0 1} {
+        if {[llength [lindex $groups $side]] == 0} {
+          continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach iterm [lindex $groups $side] {
+          lassign [iterm_centre $iterm] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set n [llength [lindex $groups $side]]
+        lset centres $side [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+    set far [lindex $groups 1]
+    if {[llength $far] == 0 || [llength $far] == [llength $sinks]} {
+      puts $handle [format "%s: %d pins over the aim, worst %.1f ps at %s; its sinks form one group, left" \
+                      $net [llength $pins] [lindex $worst_entry 1] [lindex $worst_entry 0]]
+      continue
+    }
+    start_edits
+    set master [[$driver getInst] getMaster]
+    set name clock_split_buffer_$split_index
+    set net_name clock_split_net_$split_index
+    incr split_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set split_net [odb::dbNet_create $block $net_name]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lassign [lindex $centres 1] cx cy
+    $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $buffer setPlacementStatus PLACED
+    # The input net and the leaf net lose their wires with the new cell's
+    # pins below; the far sinks did not move, so their net is named here.
+    dict set ::split_nets [$db_net getName] $db_net
+    puts $handle [format "%s: %d pins over the aim, worst %.1f ps at %s; %s (%s) at (%.1f, %.1f) um takes %d of its %d sinks on %s" \
+                    $net [llength $pins] [lindex $worst_entry 1] [lindex $worst_entry 0] $name [$master getName] \
+                    [expr {$cx / $dbu}] [expr {$cy / $dbu}] [llength $far] [llength $sinks] $net_name]
+  }
+  close $handle
+ }
  setup -
  hold {
   set side [dict get {setup max hold min} $check]
@@ -604,6 +759,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A clock net that the clock_slew edit split keeps its pins' cells as they
+# were, and loses its wires too.
+if {[info exists ::split_nets]} {
+  dict for {name net} $::split_nets {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
@@ -698,6 +860,13 @@ foreach check $checks {
       set handle [open $report a]
       puts $handle [format "repaired: worst crossing skew %.1f ps at %s over %d paths; latest clk_core register %.1f ps" \
                       [worst_crossing_skew $skews] $corner [llength $skews] $latest]
+      close $handle
+    }
+    clock_slew {
+      lassign [clock_pin_slews 60.0] worst worst_pin over count
+      set handle [open $report a]
+      puts $handle [format "repaired: worst clock pin slew %.1f ps at %s (%s); %d of %d clock pins over 60 ps" \
+                      $worst $corner $worst_pin [tcl::mathop::+ 0 {*}[lmap {net pins} $over {llength $pins}]] $count]
       close $handle
     }
     setup - hold {
