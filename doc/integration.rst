@@ -14,9 +14,8 @@ detailed routing, and makes the ECO, the new eco_slew stage and every stage afte
 The present RTL, 2ed5da1, changes only how the core arbitrates its TRK macros (the poison tag
 read takes the free slot at line rate, so Req and RwD keep line rate while reads expire; see
 the interface specification, Performance). Ports, clocks, modes and constraints are as in
-558595c. Its layout, run s14, is finished but not signed off: its sign-off run failed on clock
-pin slew at TT (66.3 ps against 60 at 12 clock pins). The figures below are therefore s13's, of
-RTL 558595c, and will be replaced by s14's once that layout is signed off.
+558595c. Its layout, run s15, is signed off (SIGNOFF PASS, runs/s15.rst). The figures below are
+still s13's, of RTL 558595c, and have not been read again on s15.
 
 Clocks and phase outputs
 ========================

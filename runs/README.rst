@@ -5,7 +5,7 @@ Flow runs
 Each row is one run of the flow on a fixed RTL. Slack is in ps from the stage's own report
 (SS setup and FF hold with both corners loaded, ideal clocks before the clock tree). Cell counts
 leave out the twelve macros. A record of each run that decided something is beside this file. signoff.csv is written by
-``signoff run ... --record`` (now run s13's, SIGNOFF PASS on s13's database at commit 336cf6e; release 1.0's, from run s8b, is in the history at tag ``v1.0``) and is not edited by hand.
+``signoff run ... --record`` (now run s15's, SIGNOFF PASS on s15's database at commit 8245753; release 1.0's, from run s8b, is in the history at tag ``v1.0``) and is not edited by hand.
 
 Runs s4 to s4e
 ==============
@@ -286,3 +286,15 @@ Table
      - 0 (drc, routing passed)
      - SIGNOFF FAIL (--record at 6f005ea): clock pin slew 66.3 ps at TT against 60, 12 pins
      - `s14.rst <s14.rst>`__
+   * - s15
+     - 2ed5da1
+     - s14's flow with the ECO's TT round (8245753), every stage from synthesis at 8 threads on a
+       new machine; the TT round split the one leaf net over 54 ps (66.3 to 50.2 ps)
+     - 110,639 final
+     - 55,987 (die)
+     - +15.4 (final stage, SS)
+     - 0
+     - +2.3 (ECO rounds, FF, func and shift)
+     - 0
+     - SIGNOFF PASS (--record at 8245753), 28 checks passed
+     - `s15.rst <s15.rst>`__

@@ -45,15 +45,17 @@ mend. The sustained poison figure with every read on one TS macro is 517 cycles 
 (the sign-off command's function checks at 3b2608b).
 
 **RTL freeze for the next release: commit 2ed5da1** (release 1.0: a43f4d3). Its layout, run
-s14, was built with the flow's own stages from synthesis, at 8 threads, from commit 2ed5da1
-(flow as at 7a35f89; no ECO patch or metal change outside the flow; [runs/s14.rst](runs/s14.rst),
-picture [runs/layout_s14.png](runs/layout_s14.png)). Its sign-off run (`--record`, at commit
-6f005ea, -j 3, signoff/pending empty) gave **SIGNOFF FAIL**: 27 checks passed and 6 were not
-applicable, and the clocks check failed on clock pin slew at TT, 66.3 ps against 60 at 12 of
-16,559 clock pins (the worst at u_core.u_read_buffer.d1_data[127]), in func and shift. s14 is
-therefore not signed off, and its figures in the table below are marked so. runs/signoff.csv
-is now this run's record. Every other figure met: setup +15.4 ps at SS, hold +2.3 ps at FF,
-power 109.4 mW, die area 55,987 um2.
+s15, was built with the flow's own stages from an empty build folder on a new machine, at 8
+threads, with the flow of commit 8245753 (no ECO patch or metal change outside the flow;
+[runs/s15.rst](runs/s15.rst), picture [runs/layout_s15.png](runs/layout_s15.png)). Its sign-off
+run (`--record`, at commit 8245753, -j 3, signoff/pending empty) gave **SIGNOFF PASS**: 28
+checks passed and 6 were not applicable, in every mode and corner. runs/signoff.csv is this
+run's record. Setup +15.4 ps at SS, hold +2.3 ps at FF (func and shift), power 109.4 mW, die
+area 55,987 um2. The clocks check passed all 16 items; the worst clock pin slew at TT, read on
+the final database with the ECO's extraction, is 50.1 ps against 60. The ECO's round at TT
+(8245753) split the one clock leaf net that the route left over the limit (66.3 to 50.2 ps).
+Run s14, the same RTL with the flow before that round, failed its sign-off on that leaf's 12
+far pins ([runs/s14.rst](runs/s14.rst)). No release run has been made on s15.
 
 Run s13's layout is signed off (**SIGNOFF PASS**, `--record` at commit 336cf6e, -j 3, with
 signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner;
@@ -117,33 +119,33 @@ sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and
 (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. RTL
 558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
 commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
-present RTL, 2ed5da1, has the figures of run s14 and of its sign-off run at commit 6f005ea,
-which failed on clock pin slew at TT alone; its bench figures also passed in the function checks
-at 3b2608b. Every layout target is therefore open for it until a sign-off run passes.
+present RTL, 2ed5da1, has the figures of run s15 (flow 8245753), its reports and views, and its
+sign-off run at commit 8245753, SIGNOFF PASS; run s14 (the same RTL) failed its sign-off on
+clock pin slew at TT alone.
 
-| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (s14, sign-off run at 6f005ea: FAIL on clock pin slew) | Source | State |
+| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (s15, sign-off run at 8245753: PASS) | Source | State |
 |---|---|---|---|---|---|---|
 | Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
 | Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, function checks at 3b2608b) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met in s8, s13 and s14 |
-| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | +15.4 ps | `signoff` slack | met in s8, s13 and s14 |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | func +2.3 ps, shift +2.3 ps (FF) | `signoff` slack | met in s8, s13 and s14 |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | 347.6 / 393.3 / 327.3 ps | clock report | met in s8, s13 and s14 |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | 58.1 / 75.7 / 16.4 ps at SS; 46.8 / 58.5 / 15.3 at FF | clock report | met in s8, s13 and s14 (clk_div2 at SS 4.3 ps inside) |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | 77.9 ps at SS, 58.3 at FF | clock report | met in s8, s13 and s14 |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | all met | crossing report | met in s8, s13 and s14 |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | 66.3 ps, 12 of 16,559 pins over (func and shift) | `signoff` clocks | **missed in s14**; met in s8 and s13 |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | 280.1 ps at SS (electrical passed) | `signoff` electrical | met in s8, s13 and s14 |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | 1.14% VDD, 1.25% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8, s13 and s14 |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | drc, lvs and routing pass; antenna n/a | `signoff` | met in s8, s13 and s14 |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | rtl 7 of 7 passed, but 1 of 53,469 compare points (u_core.entries_used[1]) rests on 20,000 random cycles, not a proof; equiv 6 of 6 | `signoff` rtl and equiv | met in s8 and s13; s14 not fully proved |
-| SLVT share of cells | 32% | 1.0% | 1.2% | 1.7% | scripts/cell_mix.tcl | met in s8, s13 and s14 |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, sign-off run of s15) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met in s8, s13 and s15 |
+| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | +15.4 ps | `signoff` slack | met in s8, s13 and s15 |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | func +2.3 ps, shift +2.3 ps (FF) | `signoff` slack | met in s8, s13 and s15 |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | 347.6 / 393.4 / 327.3 ps | clock report | met in s8, s13 and s15 |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | 58.1 / 75.7 / 16.4 ps at SS; 46.8 / 58.5 / 15.3 at FF | clock report | met in s8, s13 and s15 (clk_div2 at SS 4.3 ps inside) |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | 77.9 ps at SS, 58.3 at FF | clock report | met in s8, s13 and s15 |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | all met | crossing report | met in s8, s13 and s15 |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | clocks check passed; 50.1 ps read on the final database with the ECO's extraction | `signoff` clocks | met in s8, s13 and s15; missed in s14 (66.3 ps, 12 pins) |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | 280.1 ps at SS (electrical passed) | `signoff` electrical | met in s8, s13 and s15 |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | 1.14% VDD, 1.25% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8, s13 and s15 |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | drc, lvs and routing pass; antenna n/a | `signoff` | met in s8, s13 and s15 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | rtl 7 of 7 passed, but 1 of 53,469 compare points (u_core.entries_used[1]) rests on 20,000 random cycles, not a proof; equiv 6 of 6 | `signoff` rtl and equiv | met in s8 and s13; s15 not fully proved |
+| SLVT share of cells | 32% | 1.0% | 1.2% | 1.7% | scripts/cell_mix.tcl | met in s8, s13 and s15 |
 | Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | `signoff` coverage | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (function checks at 3b2608b); survivor 29 | `signoff` mutants | met |
-| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,633 (sign-off run of s14) | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.4 mW | 109.4 mW | `signoff` power | recorded in s8, s13 and s14 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (sign-off run of s15); survivor 29 | `signoff` mutants | met |
+| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,633 (sign-off run of s15) | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | 109.4 mW | `signoff` power | recorded in s8, s13 and s15 |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
