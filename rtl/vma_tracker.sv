@@ -288,10 +288,10 @@ module vma_tracker
     end
 
 `ifndef SYNTHESIS
-    // a queue head waits at most three cycles
+    // a queue head waits at most three cycles (not checked while the reset is unknown)
     logic [1:0] head_wait;
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst !== 1'b0) begin
         head_wait <= '0;
       end else begin
         head_wait <= ((trk_count[m] != 3'd0) & ~alloc_write[m]) ? head_wait + 2'd1 : 2'd0;
