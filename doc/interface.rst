@@ -740,8 +740,9 @@ unmapped, and so is any address with bits 1:0 not zero.
      - RO
      - live
      - Bit 0 media link in reset, bit 1 replay running, bits 25:16 tracker entries in use.
-       The count leaves out the entries that the write buffer holds ahead for its next
-       writes (up to two) and lags by up to 64 core cycles.
+       The count is a sweep of the entries: each is counted as it was at some cycle of the
+       last 64 core cycles, and the entries that the write buffer holds ahead for its next
+       writes (up to two) are left out.
    * - 0x010
      - READS
      - RO
