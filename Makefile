@@ -306,11 +306,15 @@ early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out build/signoff/early -j $(THREADS)
 
 # Four-state reset simulation of the RTL, and scan shift simulation of a stage's netlist
-.PHONY: fourstate scan-sim
+.PHONY: fourstate scan-sim line-rate
 SCAN_THREADS ?= 4
 
 fourstate:
 	tests/fourstate/run.sh
+
+# Host line rate with DRS checked, which the sign-off bench only reports (README, open items)
+line-rate:
+	tests/line_rate/run.sh
 
 # Proof that mutation survivor 29 is an equivalent mutant
 .PHONY: formal
@@ -337,7 +341,7 @@ SIGNOFF_THREADS ?= 2
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
-	for target in reports fourstate scan-sim; do $(MAKE) $$target CHECK_STAGE=final || status=1; done; \
+	for target in reports fourstate scan-sim line-rate; do $(MAKE) $$target CHECK_STAGE=final || status=1; done; \
 	mkdir -p build/signoff; \
 	scripts/mem_peak.sh build/signoff/memory_peak.txt \
 	  signoff run signoff/$(TOP).toml -D build=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -352,7 +356,7 @@ signoff: final views
 DEPTH384_DIR ?= build/depth384
 DEPTH384_RTL ?= .
 # Every run but the workload's, whose 850-cycle media latency is beyond depth 384's line rate
-DEPTH384_RUNS ?= test=latency test=reset_clkdiv test=reset_core test=reset_div2 test=reset_div4 test=watchdog \
+DEPTH384_RUNS ?= test=latency test=reset_clkdiv test=reset_core test=reset_div2 test=reset_div4 test=watchdog,drs=report \
   test=ordering test=registers test=media_load test=random,seed=1 test=random,seed=2
 DEPTH384_PERIOD_NS ?= 1.176
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog

@@ -80,7 +80,7 @@
       "+test=reset_core",
       "+test=reset_div2",
       "+test=reset_div4",
-      "+test=watchdog",
+      "+test=watchdog +drs=report",
       "+test=ordering",
       "+test=registers",
       "+test=media_load",

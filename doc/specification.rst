@@ -100,9 +100,10 @@ expiry on one entry must both be settled in a single core cycle.
    * - WR_HELD
      - Held by a write, from before its first beat until the media accepts its data.
 
-One entry-state update per cycle handles, each on its own entry index, two reservations (one
-per parity), a read allocation, a write allocation, a read-return check, two watchdog
-expiries (one per TS macro) and one mark. The mark port is shared, in this priority, by the
+One entry-state update per cycle handles two reservations and two allocations (one of each
+per parity, by row), a read-return check, two watchdog
+expiries (one per TS macro) and one mark, each but the reservations and allocations on its own
+entry index. The mark port is shared, in this priority, by the
 data-accepted mark of a write, the tag-read mark and the replay walk. When a read return and an
 expiry hit one entry in the same cycle, the return wins. A read return and the tag-read mark on
 one entry in the same cycle both apply, and the entry is freed (design review M-2). This
@@ -115,8 +116,12 @@ groups, which is 12 at TRACKER_DEPTH 384. An index is therefore handed out once,
 even when the state maps lag the allocations by a cycle or two. Reads take an index at
 acceptance and alternate between even and odd entries, using the other parity when the wanted
 one has no index ready. The write buffer keeps two spare entries in WR_HELD. It takes them from
-the parity that the next read will not use, only in cycles without a read allocation, and keeps
-back the index that a read already admitted may still need.
+the parity that the next read will not use, or in a cycle with a read allocation from the other
+parity than that read, and keeps back the index that a read already admitted may still need.
+At line rate in both directions a read and a spare entry are taken every two cycles. Because a
+spare can be taken beside a read, a cycle in which Req is closed and both spares are held costs
+nothing, and reads that catch up afterwards on consecutive cycles do not hold back the write
+buffer.
 
 Media ids
 ---------
@@ -339,10 +344,13 @@ Req waits for a poison in three cases only, where line rate leaves the poisons n
 - The scan waits for room in the tag-read queue while the read buffer holds no data line.
   DRS then carries poisons alone, and reads at line rate would add expiries faster than
   poisons leave; the hold keeps the tag-read queue from stopping the scan for long.
-- The tag-read queue has not been empty for 128 cycles. That marks a backlog, as a DRS stall
-  or a lowered DEADLINE leaves it: DRS carries one line per read at line rate, so the backlog
-  drains only while Req waits, and Req then waits until the queue is empty. At line rate with
-  reads on both macros the queue empties within about 60 cycles.
+- The scan has found a read TRACKER_DEPTH cycles or more after its deadline (about 1.5 sweeps
+  at line rate), and the tag-read queue has not emptied since. That marks a backlog, as a DRS
+  stall or a lowered DEADLINE leaves it: DRS carries one line per read at line rate, so the
+  backlog drains only while Req waits, and Req then waits until the queue is empty. The age of
+  the queue is no measure here, because with one read in two expiring at line rate the queue
+  can stay non-empty for hundreds of cycles while the scan keeps up. At depth 512 the scan
+  still falls that far behind now and then under that load.
 
 A TS macro is written at read allocation and scans one row in every cycle in which it is not
 written. The scan pointer of each macro sweeps the rows in use (TRACKER_DEPTH/2).

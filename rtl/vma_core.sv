@@ -153,6 +153,7 @@ module vma_core #(
   logic                     tag_queue_pop;
   logic                     tag_queue_empty;
   logic                     scan_waits;
+  logic                     scan_late;
   logic                     poison_room;
   logic                     read_done;
   logic                     read_late;
@@ -314,6 +315,7 @@ module vma_core #(
     .tag_queue_pop     (tag_queue_pop),
     .poison_room       (poison_room),
     .scan_waits        (scan_waits),
+    .scan_late         (scan_late),
     .read_lines_waiting (read_lines_waiting),
     .poison_tag_valid  (poison_tag_valid),
     .poison_tag        (poison_tag),
@@ -342,7 +344,8 @@ module vma_core #(
     .tag_queue_idx    (tag_queue_idx),
     .tag_queue_pop    (tag_queue_pop),
     .tag_queue_empty  (tag_queue_empty),
-    .scan_waits       (scan_waits)
+    .scan_waits       (scan_waits),
+    .scan_late        (scan_late)
   );
 
   // Issue order: the write whose NDR transferred in this cycle's edge goes ahead of a

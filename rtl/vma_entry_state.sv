@@ -16,9 +16,9 @@ module vma_entry_state
   // events
   input  logic [1:0]               reserve_valid,
   input  logic [EW-2:0]            reserve_row [2],
-  input  logic                     alloc_valid,
-  input  logic [EW-1:0]            alloc_idx,
-  input  logic                     alloc_write,
+  input  logic [1:0]               alloc_valid,
+  input  logic [EW-2:0]            alloc_row [2],
+  input  logic [1:0]               alloc_write,
   input  logic                     return_valid,
   input  logic [EW-1:0]            return_idx,
   input  logic                     mark_valid,
@@ -38,10 +38,10 @@ module vma_entry_state
   localparam int SW = $clog2(SWEEP_GROUPS);
 
   logic [2:0]               state [TRACKER_DEPTH];
-  logic [TRACKER_DEPTH-1:0] alloc_hit;
   logic [TRACKER_DEPTH-1:0] return_hit;
   logic [TRACKER_DEPTH-1:0] mark_hit;
   logic [ROWS-1:0]          reserve_row_hit [2];
+  logic [ROWS-1:0]          alloc_row_hit [2];
   logic [ROWS-1:0]          expire_row_hit [2];
   logic [TRACKER_DEPTH-1:0] used_map;
   logic [SW-1:0]            sweep_group;
@@ -52,12 +52,6 @@ module vma_entry_state
   logic [9:0]               sweep_total;
 
   // event decoders
-  vma_index_decoder #(.COUNT (TRACKER_DEPTH)) u_alloc_hit (
-    .valid (alloc_valid),
-    .index (alloc_idx),
-    .hit   (alloc_hit)
-  );
-
   vma_index_decoder #(.COUNT (TRACKER_DEPTH)) u_return_hit (
     .valid (return_valid),
     .index (return_idx),
@@ -77,6 +71,12 @@ module vma_entry_state
       .hit   (reserve_row_hit[m])
     );
 
+    vma_index_decoder #(.COUNT (ROWS)) u_alloc_hit (
+      .valid (alloc_valid[m]),
+      .index (alloc_row[m]),
+      .hit   (alloc_row_hit[m])
+    );
+
     vma_index_decoder #(.COUNT (ROWS)) u_expire_hit (
       .valid (expire_valid[m]),
       .index (expire_row[m]),
@@ -87,10 +87,12 @@ module vma_entry_state
   // per-entry next state
   for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
     logic       reserve_hit;
+    logic       alloc_hit;
     logic       expire_hit;
     logic [2:0] next;
 
     assign reserve_hit = reserve_row_hit[e % 2][e / 2];
+    assign alloc_hit = alloc_row_hit[e % 2][e / 2];
     assign expire_hit = expire_row_hit[e % 2][e / 2];
 
     always_comb begin
@@ -102,8 +104,8 @@ module vma_entry_state
           end
         end
         ENTRY_RESERVED: begin
-          if (alloc_hit[e]) begin
-            next = alloc_write ? ENTRY_WR_HELD : ENTRY_RD_WAIT;
+          if (alloc_hit) begin
+            next = alloc_write[e % 2] ? ENTRY_WR_HELD : ENTRY_RD_WAIT;
           end
         end
         ENTRY_WR_HELD: begin
@@ -158,7 +160,7 @@ module vma_entry_state
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!reserve_hit || state[e] == ENTRY_FREE);
-        assert (!alloc_hit[e] || state[e] == ENTRY_RESERVED);
+        assert (!alloc_hit || state[e] == ENTRY_RESERVED);
         assert (!expire_hit || (state[e] == ENTRY_RD_WAIT && !return_hit[e]));
         assert (!mark_hit[e] || state[e] != ENTRY_FREE);
         assert (!mark_hit[e] || mark_walk || state[e] != ENTRY_RD_EXPIRED);

@@ -1,9 +1,9 @@
 // Tracker: entry states, allocation and the TRK macros (line address and host tag of each
 // entry). A read takes an entry in the cycle its transfer is seen, alternating parity; the
-// write buffer takes entries ahead of time in cycles without a read and writes their TRK
-// fields at the first beat. Each TRK macro serves one access a cycle: DRS tag read (fixed
-// slot), then the poison tag read, which may go ahead of one lone queued allocation write,
-// then the queued allocation write, then the replay read.
+// write buffer takes entries ahead of time, on the other parity in a cycle with a read, and
+// writes their TRK fields at the first beat. Each TRK macro serves one access a cycle: DRS
+// tag read (fixed slot), then the poison tag read, which may go ahead of one lone queued
+// allocation write, then the queued allocation write, then the replay read.
 //
 // At line rate in both directions a fourth of the TRK slots is free, and the poison tag read
 // takes one of them. Req waits for a poison only where line rate leaves it none: while reads
@@ -66,6 +66,7 @@ module vma_tracker
   output logic                     tag_queue_pop,
   input  logic                     poison_room,
   input  logic                     scan_waits,
+  input  logic                     scan_late,
   input  logic                     read_lines_waiting,
   output logic                     poison_tag_valid,
   output logic [15:0]              poison_tag,
@@ -88,6 +89,7 @@ module vma_tracker
   logic [EW-2:0]            ready_row [2];
   logic [2:0]               ready_count [2];
   logic [1:0]               take;
+  logic [1:0]               write_take;
   logic [3:0]               avail_total;
   logic                     read_parity_q;
   logic                     read_parity;
@@ -109,7 +111,6 @@ module vma_tracker
   logic [1:0]               read_macros;
   logic                     one_macro;
   logic                     poison_hold;
-  logic [7:0]               backlog_age;
   logic                     backlog;
   logic [1:0]               poison_pass;
   logic [1:0]               passed_q;
@@ -136,9 +137,9 @@ module vma_tracker
     .rst               (rst),
     .reserve_valid     (reserve_valid),
     .reserve_row       (reserve_row),
-    .alloc_valid       (read_seen | write_grant),
-    .alloc_idx         (read_seen ? read_alloc_idx : write_idx),
-    .alloc_write       (~read_seen),
+    .alloc_valid       (take),
+    .alloc_row         (ready_row),
+    .alloc_write       (write_take),
     .return_valid      (return_valid),
     .return_idx        (return_idx),
     .mark_valid        (accepted_valid | tagread_valid | walk_valid),
@@ -190,15 +191,19 @@ module vma_tracker
     end
   end
 
-  // Write allocation keeps back the index that a read let through by the current ready
-  // may still need.
-  assign write_parity = ready[~read_parity_q] ? ~read_parity_q : read_parity_q;
-  assign write_budget = avail_total >= 4'(req_open_now) + 4'd1;
-  assign write_grant = write_req & ~read_seen & write_budget;
+  // Write allocation takes the other parity than a read of the same cycle, so that a cycle
+  // in which Req is closed cannot cost the write buffer an entry that reads later catch up
+  // on. It keeps back the index that a read let through by the current ready may still need.
+  assign write_parity = read_seen ? ~read_parity
+                      : (ready[~read_parity_q] ? ~read_parity_q : read_parity_q);
+  assign write_budget = avail_total >= 4'(req_open_now) + 4'(read_seen) + 4'd1;
+  assign write_grant = write_req & write_budget & ready[write_parity];
   assign write_idx = {ready_row[write_parity], write_parity};
 
-  assign take[0] = (read_seen & ~read_parity) | (write_grant & ~write_parity);
-  assign take[1] = (read_seen & read_parity) | (write_grant & write_parity);
+  assign write_take[0] = write_grant & ~write_parity;
+  assign write_take[1] = write_grant & write_parity;
+  assign take[0] = (read_seen & ~read_parity) | write_take[0];
+  assign take[1] = (read_seen & read_parity) | write_take[1];
 
   // Host Req ready for the next cycle. A ready set now lets one more read land two cycles
   // later, with one already on its way, and a first beat checks its own room, so no TRK
@@ -210,17 +215,16 @@ module vma_tracker
   // return them, so that reads cannot fill the tracker ahead of the writes. A few tokens
   // let reads catch up after a stall.
   assign one_macro = read_macros[0] == read_macros[1];
-  // A tag-read queue that has not emptied for 128 cycles marks a backlog, after a DRS stall
-  // or a lowered DEADLINE, which drains only while Req waits; Req then waits until the queue
-  // is empty. At line rate with reads on both macros the queue empties within 60 cycles.
+  // An expiry that the scan finds late marks a backlog, after a DRS stall or a lowered
+  // DEADLINE, which drains only while Req waits; Req then waits until the tag-read queue is
+  // empty. At line rate with reads on both macros the scan keeps up.
   always_ff @(posedge clk) begin
-    if (rst | ~tag_queue_valid) begin
-      backlog_age <= '0;
+    if (rst) begin
       backlog <= 1'b0;
-    end else if (backlog_age[7]) begin
+    end else if (scan_late) begin
       backlog <= 1'b1;
-    end else begin
-      backlog_age <= backlog_age + 8'd1;
+    end else if (~tag_queue_valid) begin
+      backlog <= 1'b0;
     end
   end
   assign poison_hold = tag_queue_valid & (one_macro | backlog | (scan_waits & ~read_lines_waiting));

@@ -30,16 +30,26 @@ module vma_watchdog #(
   output logic [EW-1:0]            tag_queue_idx,
   input  logic                     tag_queue_pop,
   output logic                     tag_queue_empty,
-  output logic                     scan_waits
+  output logic                     scan_waits,
+  output logic                     scan_late
 );
 
   localparam int QUEUE_DEPTH = 16;
+  localparam int LATE = 2 * ROWS;
 
   logic                  scan_room;
   logic [EW-1:0]         queue [QUEUE_DEPTH];
   logic [3:0]            queue_read;
   logic [3:0]            queue_write;
   logic [4:0]            queue_count;
+  logic [32:0]           deadline_late;
+  logic [1:0]            expire_late;
+
+  // A sweep takes about 4/3 ROWS cycles at line rate, so an expiry found 2 ROWS cycles or
+  // more after its deadline means that the scan has fallen behind.
+  always_ff @(posedge clk) begin
+    deadline_late <= 33'(deadline) + 33'(LATE);
+  end
 
   // Each macro's pipeline holds at most four scans, so eight results can be in flight
   // beside the queue; the scan waits while the queue could not take them.
@@ -64,6 +74,7 @@ module vma_watchdog #(
     logic [31:0]     s3_age;
     logic            s3_waiting;
     logic            s4_valid;
+    logic            s4_late;
     logic [EW-2:0]   s4_row;
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -113,6 +124,7 @@ module vma_watchdog #(
       s3_drop <= s2_drop | (ts_write & read_alloc_idx[EW-1:1] == s2_row);
       s3_age <= now - s2_stamp;
       s4_row <= s3_row;
+      s4_late <= 33'(s3_age) >= deadline_late;
     end
 
     // The waiting bit is sampled a cycle before the expiry takes effect, so the answer
@@ -121,6 +133,7 @@ module vma_watchdog #(
 
     assign expire_valid[m] = s4_valid & ~(return_valid & return_idx == {s4_row, 1'(m)});
     assign expire_row[m] = s4_row;
+    assign expire_late[m] = expire_valid[m] & s4_late;
   end
 
   // tag-read queue, two pushes a cycle
@@ -149,6 +162,7 @@ module vma_watchdog #(
   assign tag_queue_idx = queue[queue_read];
   assign tag_queue_empty = queue_count == 5'd0;
   assign scan_waits = ~scan_room;
+  assign scan_late = |expire_late;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

@@ -867,6 +867,10 @@ module vma_tb_scoreboard (
     writes[index].id = id;
     writes[index].map_epoch = link_epoch;
     write_by_id[id] = index;
+
+    // The replay sends its writes ahead of every new one, so an id that comes back later is a
+    // new write that may by chance have the old address.
+    accepted_at_reset.delete();
   endfunction
 
   // media side
