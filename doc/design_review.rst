@@ -393,9 +393,7 @@ media latency) and an exhaustive search of one macro's arbitration (case D-7).
        per write, and takes the fourth TRK slot. The first-beat hold is gone. Req waits for a
        poison only while the last two reads took one macro, while the scan waits for room in
        the tag-read queue and the read buffer holds no data line (every read expiring), and
-       while a backlog drains (case D-7).
-       2.000 cycles per RwD line and 2.000 to 2.001 per DRS line at both depths, with one read
-       in six and one in twenty kept (+test=watchdog at commit 4f2edea).
+       while a backlog drains (case D-7). What this left short of line rate is case D-8.
      - +test=watchdog (measure_line_rate; fails on the RTL before the mend), make
        test-depth384
    * - D-7
@@ -404,10 +402,37 @@ media latency) and an exhaustive search of one macro's arbitration (case D-7).
        one read in three kept until its poison and DRS stalled for 600 cycles left 725 poisons
        of later reads over the bound at depth 512, for as long as the traffic lasted.
      - serious
-     - Req waits while the tag-read queue has not been empty for 128 cycles, until it is
-       empty (commit 2ed5da1): no poison of a read accepted from 64 cycles after the stall
-       over the bound (worst 415 cycles at 512, 371 at 384).
+     - Req waits from a backlog mark until the tag-read queue is empty (commit 2ed5da1). The
+       mark is a scan result found TRACKER_DEPTH cycles or more after its deadline since
+       case D-8. No poison of a read accepted from 64 cycles after the stall is over the
+       bound (worst 371 cycles at 512, +test=watchdog at commit baff9fc).
      - +test=watchdog (measure_after_stall; fails on 4f2edea at both depths)
+   * - D-8
+     - Found at the ports of the D-6 and D-7 mends. With both directions at line rate and
+       reads expiring, RwD took 2.009 to 2.147 cycles per line over four seeds at both
+       depths (one read in twenty kept to every read expiring), and DRS 2.04 to 2.09 with one
+       read in two kept. A cycle with Req closed and both spare write entries held allocated
+       nothing, and reads then caught up on consecutive cycles while the write buffer, which
+       took entries only in cycles without a read, ran out of spares. The backlog wait of D-7
+       (a tag-read queue not empty for 128 cycles) also fired with one read in two or three
+       kept and reads on both macros.
+     - serious
+     - The entry state takes one allocation per parity, and a spare write entry can be taken
+       in a cycle with a read, on the other parity (still two spares at most). The backlog
+       mark is a late scan result (commit baff9fc). RwD 2.000 cycles per line in every case
+       at both depths, every poison within 599 cycles of its deadline at 512. DRS is not at
+       line rate: 2.005 to 2.030 cycles per line with one read in two kept, and 1 or 2 lines
+       under the limit at some seeds with one in six (make line-rate at baff9fc; README, open
+       items).
+     - +test=watchdog and +test=line_rate (line_rate_passes, seeds 1 to 4; RwD fails on
+       2ed5da1 at every seed), make test-depth384; make line-rate checks DRS and fails
+
+The bench's scoreboard kept the writes that the media took before a link reset until their
+ids came back, so a new write on such an id, with an address equal by chance to the old line's
+(the reset runs use 256 lines), was taken for a replayed one. The D-8 mend's timing hit this
+at reset_div2 and reset_div4, seed 1. The record is now dropped when the first new write is
+mapped, as the replay sends its writes ahead of every new one (commit baff9fc); a replay
+started one line early still fails both runs.
 
 The reviews found these sound: every index the finder hands out at depths 384 and 512, and
 the other per-group and per-row pointers; no tag read meets a row whose allocation write is

@@ -11,11 +11,12 @@ name the make target or check that measured them. Run s13 was not built from a c
 starts from run s12's routed database in the build folder of runs s10 to s12, keeps s12's
 detailed routing, and makes the ECO, the new eco_slew stage and every stage after them again.
 
-The present RTL, 2ed5da1, changes only how the core arbitrates its TRK macros (the poison tag
-read takes the free slot at line rate, so Req and RwD keep line rate while reads expire; see
-the interface specification, Performance). Ports, clocks, modes and constraints are as in
-558595c. Its layout, run s15, is signed off (SIGNOFF PASS, runs/s15.rst). The figures below are
-still s13's, of RTL 558595c, and have not been read again on s15.
+The present RTL, baff9fc, differs from 558595c only in how the core arbitrates its TRK macros
+and allocates tracker entries, and in when Req waits for a poison backlog (the interface
+specification, Performance, gives the line rates). Ports, clocks, modes and constraints are
+the same. Its layout, run s16, has not been finished, and the last finished and signed-off
+layout is run s15 of RTL 2ed5da1 (SIGNOFF PASS, runs/s15.rst). The figures below are still
+s13's, of RTL 558595c, and have not been read again on s15 or s16.
 
 Clocks and phase outputs
 ========================

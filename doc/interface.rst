@@ -976,7 +976,9 @@ in core cycles, and write ids for the writes, about half the write completion la
 depth 512 both directions reach line rate with a media read latency up to about 980 core cycles
 and a write completion latency up to about 1,000. With the reset value of CREDITS the media
 controller must return a credit within about 20 core cycles of capturing its command. Reads
-that expire keep both directions at line rate while the reads spread over both TRK macros; Req
-gives up about one read per poison only while reads fall on one macro (the other parity has no
-free entry) or poisons alone fill DRS, and waits while a backlog that a DRS stall or a lowered
-DEADLINE left drains.
+that expire keep RwD at line rate, every read expiring included. DRS falls short of line rate
+while reads expire: with one read in two kept until its poison it takes 2.005 to 2.030 cycles
+per line at depths 512 and 384, and with one in six it can lose a line or two in 8,000 cycles
+(make line-rate at commit baff9fc). Req gives up about one read per poison while reads
+fall on one macro (the other parity has no free entry) or poisons alone fill DRS, and waits
+while a backlog that a DRS stall or a lowered DEADLINE left drains.

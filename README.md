@@ -20,72 +20,47 @@ Release 1.0's layout of run s8, on the same outline, is in
 
 ## State
 
-Release 1.0 (tag `v1.0`, below) is the last release, and its RTL has four defects
-that were found at its ports: with TRACKER_DEPTH 384 the entry finder handed out entries 384 to
-511 and entries already held; the poison bound was missed at sustained line rate; with CREDITS
-0 at a media-link exit some reads were never poisoned; and STATUS counted writes until their
-completion. The RTL repairs them (commits 8986f96 and 558595c), and the bench has a test for
-each that fails on release 1.0 and passes on the repaired RTL (latency, ordering, watchdog,
-reset_div2 and registers runs, and `make test-depth384`; [design review](doc/design_review.rst),
-cases D-1 to D-5).
+**The present RTL, commit baff9fc, has no finished layout and is not signed off.** Its run,
+s16, was started from an empty build folder at 8 threads and had not finished when this
+landing was made ([runs/s16.rst](runs/s16.rst) gives the stage it reached). The last finished
+layout is run s15, of RTL 2ed5da1 with the flow of commit 8245753, and it is signed off:
+**SIGNOFF PASS** (`--record` at 8245753, -j 3, signoff/pending empty), 28 checks passed and 6
+not applicable in every mode and corner ([runs/s15.rst](runs/s15.rst),
+[runs/layout_s15.png](runs/layout_s15.png)). No release run has been made since release 1.0.
 
-The poison repair held the host channels for every poison: Req while a poison waited for its
-tag read, and a write's first beat while a poison needed the write's TRK macro. With both
-directions at line rate and one read in six kept until its poison, RwD then took 2.48 to 2.63
-cycles per line and DRS 2.05 to 2.08 at depth 512 (2.37 to 2.44 and 2.21 to 2.24 at 384). The
-TRK arbitration now gives the poison tag read the free fourth slot: it may go ahead of a lone
-queued allocation write of another row, once per write, and Req waits for a poison only while
-the last two reads took one macro, while poisons alone fill DRS, or while a backlog left by a
-DRS stall or a lowered DEADLINE drains (commits e9e0164, 4f2edea, 2ed5da1; cases D-6 and D-7).
-Both directions then keep 2.000 cycles per RwD line and 2.000 to 2.001 per DRS line at both
-depths, with one read in six and one in twenty kept, every poison within 359 cycles of its
-deadline at 512 (291 at 384), and after a 600-cycle DRS stall the reads that follow get their
-poisons within the bound again. The watchdog run measures both and fails on the RTL before each
-mend. The sustained poison figure with every read on one TS macro is 517 cycles against 640
-(the sign-off command's function checks at 3b2608b).
+The RTL since 2ed5da1:
 
-**RTL freeze for the next release: commit 2ed5da1** (release 1.0: a43f4d3). Its layout, run
-s15, was built with the flow's own stages from an empty build folder on a new machine, at 8
-threads, with the flow of commit 8245753 (no ECO patch or metal change outside the flow;
-[runs/s15.rst](runs/s15.rst), picture [runs/layout_s15.png](runs/layout_s15.png)). Its sign-off
-run (`--record`, at commit 8245753, -j 3, signoff/pending empty) gave **SIGNOFF PASS**: 28
-checks passed and 6 were not applicable, in every mode and corner. runs/signoff.csv is this
-run's record. Setup +15.4 ps at SS, hold +2.3 ps at FF (func and shift), power 109.4 mW, die
-area 55,987 um2. The clocks check passed all 16 items; the worst clock pin slew at TT, read on
-the final database with the ECO's extraction, is 50.1 ps against 60. The ECO's round at TT
-(8245753) split the one clock leaf net that the route left over the limit (66.3 to 50.2 ps).
-Run s14, the same RTL with the flow before that round, failed its sign-off on that leaf's 12
-far pins ([runs/s14.rst](runs/s14.rst)). No release run has been made on s15.
+- The TRK head-wait assertion is checked only while the reset is known to be low (0c19e4b). It
+  lies inside `ifndef SYNTHESIS` and leaves the netlist as it is, so `make fourstate` passes
+  and s15's layout is also the layout of this change.
+- Tracker entries are allocated per parity, so a spare write entry can be taken in a cycle with
+  a read, and Req waits for a poison backlog only once the watchdog's scan has found a read
+  TRACKER_DEPTH cycles or more after its deadline (baff9fc). This changes the netlist.
 
-Run s13's layout is signed off (**SIGNOFF PASS**, `--record` at commit 336cf6e, -j 3, with
-signoff/pending empty: 28 checks passed and 6 were not applicable, in every mode and corner;
-[runs/s13.rst](runs/s13.rst)), but it is the layout of RTL 558595c, before the mend, and no
-release run was made on it.
+With both directions at line rate and reads expiring (DEADLINE 200, one read in twenty, six or
+two kept until its poison, or every read expiring; seeds 1 to 4), RwD takes 2.000 cycles per
+line in every case at depths 512 and 384, and every poison leaves within DEADLINE + 640 (worst
+599 cycles at 512). The sign-off bench's watchdog run checks both.
 
-On the way, run s10 (the whole flow on a new machine) failed its sign-off on die area, since
-the floorplan then sized the core from the larger netlist (the outline is fixed at 216 x 259.2
-um since 8604247), and on the rtl check, which could not pair 19 read-pointer flops without a
-name that Yosys's memory_dff had made. Synthesis leaves memory_dff out since 33c8f72, and the
-rtl check passes. In s12 the clock tree came out at 372.7 ps of clk_core insertion at SS
-against 350, from a core trunk buffer that the tree stage added on a placement estimate. The
-ECO now takes such a buffer out while the routed latest sink is over its bound and mends the
-crossing skew that follows, and a second SS round repairs the setup that this leaves
-(c770f63, 9c4c61d): 348.3 ps in s12's final database. s12's sign-off then failed on 5 pins over
-the 320 ps slew limit at SS, which the ECO's first reroute had left. In s13 every SS round of
-the ECO repairs slew with the held test inputs freed (commits b37bd82, cc31b5a, 4476bc5), and a
-last stage, eco_slew (336cf6e), buffers a load that is still over the limit halfway to its
-driver, which mended the one pin that the resizer's estimates could not see (378 ps at an AO21
-input at the far end of a 7.5 kOhm route). Details: [runs/s10.rst](runs/s10.rst),
-[runs/s12.rst](runs/s12.rst), [runs/s13.rst](runs/s13.rst).
+Open items:
 
-CI time: the CI run of the landing at d417970, the first with `make formal` and `make
-test-depth384` in `make test`, passed in 935 s (15.6 minutes) against the aim of 20, and that of
-the landing at 0bb4686 in 956 s, that at 89ae66a in 1,133 s, and that at a0683ad in 1,228 s; the runs before them took 28 to 34 minutes, and CI's time
-follows the host's load
-([runs/ci_checks.rst](runs/ci_checks.rst)).
+- **DRS line rate while reads expire is not met.** With one read in two kept until its poison
+  DRS takes 2.005 to 2.030 cycles per line at depths 512 and 384 (3,940 to 3,991 lines in
+  8,000 cycles against 3,999), and with one read in six it fell 1 or 2 lines under the limit at
+  some seeds (3,997 and 3,998 lines; make line-rate at baff9fc). With every read expiring,
+  where the interface lets Req give up reads, DRS takes 2.76 to 2.91 cycles per line (2.36 to
+  2.60 at 2ed5da1). With both directions at line rate the media command path carries
+  one command per core cycle, so a DRS slot that finds no line is not made up, and the poisons,
+  which the scan finds up to a sweep after their deadlines, leave later than the gaps that their
+  reads leave in the answers. `make line-rate` (tests/line_rate/run.sh) checks DRS and fails;
+  the sign-off bench prints DRS for these loads without checking it. Its row is in
+  signoff/pending, and `make signoff` exits with an error while it stands.
+- The layout of baff9fc (run s16) is unfinished, and `make signoff` has not been run on it.
+- The integration notes' figures are still run s13's (RTL 558595c), not read again on s15 or
+  s16.
 
-The flow's ECO and eco_slew stages are generic, and no ECO script, patch or metal change was
-made for either layout, so none stays outside the build.
+No ECO script, patch or metal change was made for any layout; the flow's ECO and eco_slew
+stages are generic, so none stays outside the build.
 
 ## Release 1.0
 
@@ -172,6 +147,7 @@ stage is redone when the content of its inputs changes.
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
 | `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
+| `make line-rate` | the bench's line-rate passes at depths 512 and 384 with DRS checked (tests/line_rate/run.sh, Verilator, about 8 minutes); fails while DRS line rate is open |
 | `make formal` | the proof that mutation survivor 29 is an equivalent mutant |
 | `make test-depth384` | the bench's runs but the workload run, with the block built at TRACKER_DEPTH 384 (Verilator, about 3 minutes) |
 | `make pictures` | the layout pictures |
