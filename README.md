@@ -94,33 +94,36 @@ sign-off runs s8b (`--record`, commit 8a02763, [runs/s8b.rst](runs/s8b.rst)) and
 (`--release`, commit a939cb0, [runs/s8c.rst](runs/s8c.rst)), which repeated s8's figures. RTL
 558595c's come from run s13 (flow 336cf6e), its reports and views, and its sign-off run at
 commit 336cf6e ([runs/s13.rst](runs/s13.rst)), SIGNOFF PASS; every target is met in both. The
-present RTL, 2ed5da1, has the figures of run s15 (flow 8245753), its reports and views, and its
-sign-off run at commit 8245753, SIGNOFF PASS; run s14 (the same RTL) failed its sign-off on
-clock pin slew at TT alone.
+RTL 2ed5da1 has the figures of run s15 (flow 8245753), its reports and views, and its sign-off
+run at commit 8245753, SIGNOFF PASS. The present RTL, baff9fc, has no finished layout: its
+column gives the sign-off command's function checks at baff9fc (lock, design, bench, coverage
+and mutants, all passed), `make line-rate` at baff9fc and the synthesis of run s16, and its
+layout rows are open.
 
-| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (s15, sign-off run at 8245753: PASS) | Source | State |
-|---|---|---|---|---|---|---|
-| Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
-| Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | `signoff` goals | met |
-| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | `signoff` goals | met, no spare cycle |
-| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, sign-off run of s15) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
-| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | `signoff` goals | met in s8, s13 and s15 |
-| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | +15.4 ps | `signoff` slack | met in s8, s13 and s15 |
-| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | func +2.3 ps, shift +2.3 ps (FF) | `signoff` slack | met in s8, s13 and s15 |
-| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | 347.6 / 393.4 / 327.3 ps | clock report | met in s8, s13 and s15 |
-| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | 58.1 / 75.7 / 16.4 ps at SS; 46.8 / 58.5 / 15.3 at FF | clock report | met in s8, s13 and s15 (clk_div2 at SS 4.3 ps inside) |
-| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | 77.9 ps at SS, 58.3 at FF | clock report | met in s8, s13 and s15 |
-| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | all met | crossing report | met in s8, s13 and s15 |
-| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | clocks check passed; 50.1 ps read on the final database with the ECO's extraction | `signoff` clocks | met in s8, s13 and s15; missed in s14 (66.3 ps, 12 pins) |
-| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | 280.1 ps at SS (electrical passed) | `signoff` electrical | met in s8, s13 and s15 |
-| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | 1.14% VDD, 1.25% VSS | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8, s13 and s15 |
-| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | drc, lvs and routing pass; antenna n/a | `signoff` | met in s8, s13 and s15 |
-| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | rtl 7 of 7 passed, but 1 of 53,469 compare points (u_core.entries_used[1]) rests on 20,000 random cycles, not a proof; equiv 6 of 6 | `signoff` rtl and equiv | met in s8 and s13; s15 not fully proved |
-| SLVT share of cells | 32% | 1.0% | 1.2% | 1.7% | scripts/cell_mix.tcl | met in s8, s13 and s15 |
-| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | `signoff` coverage | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (sign-off run of s15); survivor 29 | `signoff` mutants | met |
-| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,633 (sign-off run of s15) | `signoff` record | met |
-| Power at TT, workload | none set | 109.2 mW | 109.4 mW | 109.4 mW | `signoff` power | recorded in s8, s13 and s15 |
+| Target | Limit | Release 1.0 (s8) | RTL 558595c (s13) | RTL 2ed5da1 (s15, sign-off run at 8245753: PASS) | RTL baff9fc (s16 not finished) | Source | State |
+|---|---|---|---|---| --- |---|---|
+| Read throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | 2 (function checks) | `signoff` goals | met |
+| Write throughput, cycles per line | 2.0 | 2 | 2 | 2 (function checks) | 2 (function checks) | `signoff` goals | met |
+| Line rate while reads expire, both directions at line rate, one read in two kept until its poison (RwD / DRS cycles per line) | 2.0 / 2.0 | not measured | not measured | RwD 2.007 to 2.019, DRS 2.039 to 2.090 (seeds 1 to 4, both depths, +test=line_rate on 2ed5da1) | RwD 2.000, DRS 2.005 to 2.030 (seeds 1 to 4, both depths, make line-rate) | bench | RwD met at baff9fc; DRS open (signoff/pending, line_rate) |
+| Read return, core cycles (bench_read_return_cycles) | 8 | 8 | 8 | 8 (function checks) | 8 (function checks) | `signoff` goals | met, no spare cycle |
+| Poison after the deadline, every read on one TS macro (bench_poison_cycles) | 640 | 505 (a burst of about 254 reads) | 495 (sustained line rate) | 517 (sustained line rate, sign-off run of s15) | 513 (sustained line rate, function checks) | `signoff` goals | met; release 1.0's RTL misses it at sustained line rate |
+| Die area | 56,000 um2 | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | 55,987 um2 (216 x 259.2 um) | open (s16 not finished) | `signoff` goals | met in s8, s13 and s15 |
+| Setup slack, routed, SS | 0 | +22.5 ps | +15.0 ps | +15.4 ps | open (s16 not finished) | `signoff` slack | met in s8, s13 and s15 |
+| Hold slack, routed, func / shift | 0 | func +4.6 ps, shift +5.1 ps (FF) | func +5.0 ps, shift +5.0 ps (FF) | func +2.3 ps, shift +2.3 ps (FF) | open (s16 not finished) | `signoff` slack | met in s8, s13 and s15 |
+| Insertion delay at SS, clk_core / clk_div2 / clk_div4 | 350 / 420 / 420 ps | 348.2 / 400.2 / 362.2 ps | 346.5 / 398.5 / 336.6 ps | 347.6 / 393.4 / 327.3 ps | open (s16 not finished) | clock report | met in s8, s13 and s15 |
+| Skew in each domain at SS and FF | 80 ps | 39.8 / 50.8 / 31.2 ps at SS; 33.1 / 43.3 / 27.4 at FF | 43.2 / 39.4 / 19.7 ps at SS; 34.8 / 32.1 / 18.7 at FF | 58.1 / 75.7 / 16.4 ps at SS; 46.8 / 58.5 / 15.3 at FF | open (s16 not finished) | clock report | met in s8, s13 and s15 (clk_div2 at SS 4.3 ps inside) |
+| Skew at crossing registers, SS and FF | 80 ps | 78.2 ps at SS, 52.5 at FF (worst crossing) | 68.9 ps at SS, 51.2 at FF | 77.9 ps at SS, 58.3 at FF | open (s16 not finished) | clock report | met in s8, s13 and s15 |
+| Crossing groups, func and shift, setup and hold, SS and FF | met | all met, no exception between the clocks | all met | all met | open (s16 not finished) | crossing report | met in s8, s13 and s15 |
+| Clock pin slew at TT | 60 ps | 55.2 ps | 48.1 ps | clocks check passed; 50.1 ps read on the final database with the ECO's extraction | open (s16 not finished) | `signoff` clocks | met in s8, s13 and s15; missed in s14 (66.3 ps, 12 pins) |
+| Signal slew | 320 ps | 306.2 ps, 0 pins over | 287.6 ps, 0 pins over | 280.1 ps at SS (electrical passed) | open (s16 not finished) | `signoff` electrical | met in s8, s13 and s15 |
+| Static IR drop per rail, fed at the M9 pins | 3% | 1.14% VDD, 1.26% VSS | 1.14% VDD, 1.45% VSS | 1.14% VDD, 1.25% VSS | open (s16 not finished) | `signoff` ir; [drop map of s6](runs/ir_drop_s6.png) | met in s8, s13 and s15 |
+| DRC, LVS, routing, antennas | clean | drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | the same | drc, lvs and routing pass; antenna n/a | open (s16 not finished) | `signoff` | met in s8, s13 and s15 |
+| Final netlist against the RTL (`signoff` rtl), and against synthesis (equiv) | proved | both pass in s8b and s8c (rtl 6 of 6, equiv 6 of 6) | rtl 6 of 6, equiv 6 of 6 | rtl 7 of 7 passed, but 1 of 53,469 compare points (u_core.entries_used[1]) rests on 20,000 random cycles, not a proof; equiv 6 of 6 | open (s16 not finished) | `signoff` rtl and equiv | met in s8 and s13; s15 not fully proved |
+| SLVT share of cells | 32% | 1.0% | 1.2% | 1.7% | open (s16 not finished) | scripts/cell_mix.tcl | met in s8, s13 and s15 |
+| Bench coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.8% | passed, 3 of 3 items (percentages not read) | 99.8% and 99.8% (function checks) | `signoff` coverage | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 is an equivalent mutant (`make formal`, [design review](doc/design_review.rst)) | 29 of 30 all, control passed (sign-off run of s15); survivor 29 | 29 of 30 all, 20 of 20 control (function checks); survivor 29 | `signoff` mutants | met |
+| Cells at synthesis | 100,000 | 93,259 | 93,756 | 93,633 (sign-off run of s15) | 94,711 (synthesis of s16; the sign-off count not made) | `signoff` record | met |
+| Power at TT, workload | none set | 109.2 mW | 109.4 mW | 109.4 mW | open (s16 not finished) | `signoff` power | recorded in s8, s13 and s15 |
 
 The block is one flat level, so there is no flat-timing step across a hierarchy. The sign-off
 command runs after the views and the project's own scripts. In s8c it ran at -j 3 with a 32 GB
@@ -140,12 +143,12 @@ signed off.
 stage is redone when the content of its inputs changes.
 
 | Command | What it does |
-|---|---|
+|---|---|| --- 
 | `make test` | the CI test command (CI runs it at 14 threads; its last run, at d417970, took 935 s; earlier runs on this machine took 1,669 to 2,058 s; [runs/ci_checks.rst](runs/ci_checks.rst)): lock, design, bench, coverage and mutants checks of `signoff`, the reference model's tests, the flow through global placement and scan stitching with the placed-design checks and the early sign-off run, `make formal` and `make test-depth384`, side by side |
 | `make` | the flow to detailed placement, one database per stage under build/flow |
 | `make final` | the flow to the routed, ECO'd and filled database and its GDS |
 | `make signoff` | the whole flow, the views, the project's own scripts and the sign-off command (2 checks side by side, since its rtl check alone takes 24.3 GB; on a 48 GB machine give it a swap file as a guard, for example 32 GB: `fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`) |
-| `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database |
+| `make reports` | clock report, crossing report, cell mix and routed floorplan check on the final database || open (s16 not finished) 
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make line-rate` | the bench's line-rate passes at depths 512 and 384 with DRS checked (tests/line_rate/run.sh, Verilator, about 8 minutes); fails while DRS line rate is open |
 | `make formal` | the proof that mutation survivor 29 is an equivalent mutant |
@@ -161,7 +164,7 @@ is committed. Its four Liberty sessions take about 24 minutes each; `make -j 4 v
 side by side, as runs s8 and s9 did.
 
 | View | File | Make target |
-|---|---|---|
+|---|---|---|| --- 
 | GDS with fill | brotula_vma.gds | `make views` (streamed by `make final`) |
 | LEF abstract, M1 to M7 obstructed but for the kept M7 tracks, power pins on M8 and M9 | brotula_vma.lef | `make views` |
 | Liberty models, func and shift at SS and FF | brotula_vma_MODE_CORNER.lib | `make views` |
