@@ -298,3 +298,15 @@ Table
      - 0
      - SIGNOFF PASS (--record at 8245753), 28 checks passed
      - `s15.rst <s15.rst>`__
+   * - s16
+     - baff9fc
+     - s15's flow (8245753), every stage from synthesis at 8 threads on a new machine; not
+       finished at the landing (see the record for the stage reached)
+     - 112,219 after global routing
+     - 55,987 (die)
+     - +1.5 (global routing, SS)
+     - 0
+     - -19.6 (global routing, SS; left to the ECO)
+     - 0
+     - 11,051 after the first detailed-routing iteration; no sign-off run
+     - `s16.rst <s16.rst>`__
