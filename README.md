@@ -9,9 +9,9 @@ deadline. The block is one flat level, `brotula_vma`, taken from SystemVerilog t
 at 850 MHz with twelve SRAM macros and three synchronous clocks (clk_core, clk_div2, clk_div4)
 plus scan_clk.
 
-![Layout of run s13](runs/layout_s13.png)
+![Layout of run s15](runs/layout_s15.png)
 
-Run s13, final database (216 x 259.2 um), RTL 558595c. The twelve SRAM macros are dark boxes and the
+Run s15, final database (216 x 259.2 um), RTL 2ed5da1, the last finished layout. The twelve SRAM macros are dark boxes and the
 standard cells beige. The VDD (red) and VSS (blue) straps on M7, M8 and M9 are shown per layer,
 M8 and M9 dotted. The inset shows M7 in a 1.92 x 2.56 um window at 47 times the scale, where
 every third track (green, 0.192 um apart) is kept free for the chip top.
