@@ -76,7 +76,13 @@ Against s15 (cts +11.8 ps, global routing -18.4 ps with TNS -35.4 ps, 0 overflow
 routing ends with setup met at SS and no overflow; the hold misses are left to the ECO's FF
 rounds, as in every earlier run. Detailed routing was started on this database.
 
+The backlog mark's threshold was tried at two other values on the bench (not laid out): at
+1.5 x TRACKER_DEPTH/2 cycles (384 at 512) DRS with one read in two kept fell to 2.06 to 2.15
+cycles per line at 512, and at 2.5 x TRACKER_DEPTH/2 (640 at 512) the poison bound was missed
+with every read expiring (up to 678 cycles after the deadline). The RTL keeps TRACKER_DEPTH
+cycles (2 x TRACKER_DEPTH/2).
+
 Detailed routing
 ================
 
-Violations after the first iteration: 11,051 (s15: 39,197).
+Violations after the first two iterations: 52,078 and 11,051 (s15: 39,197 and 9,756).
