@@ -308,5 +308,5 @@ Table
      - 0
      - -19.6 (global routing, SS; left to the ECO)
      - 0
-     - 11,051 after the first detailed-routing iteration; no sign-off run
+     - 0 after detailed routing; no sign-off run
      - `s16.rst <s16.rst>`__

@@ -85,4 +85,7 @@ cycles (2 x TRACKER_DEPTH/2).
 Detailed routing
 ================
 
-Violations after the first two iterations: 52,078 and 11,051 (s15: 39,197 and 9,756).
+Detailed routing took 4,059 s at 8 threads and ended with 0 violations after the thirteenth
+iteration. Violations after each iteration: 52,078, 11,051, 8,826, 612, 73, 36, 18, 13, 8, 8,
+3, 3, 0 (s15: 39,197, 9,756, 8,045, 484, 47, 7, 3, 3, 0). Wire length 1,007,595 um, 1,370,394
+vias (s15: 1,002,822 um and 1,337,651). The ECO stage was started on this database.
