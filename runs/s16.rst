@@ -89,3 +89,26 @@ Detailed routing took 4,059 s at 8 threads and ended with 0 violations after the
 iteration. Violations after each iteration: 52,078, 11,051, 8,826, 612, 73, 36, 18, 13, 8, 8,
 3, 3, 0 (s15: 39,197, 9,756, 8,045, 484, 47, 7, 3, 3, 0). Wire length 1,007,595 um, 1,370,394
 vias (s15: 1,002,822 um and 1,337,651). The ECO stage was started on this database.
+
+ECO
+===
+
+The ECO stage's rounds so far, each read on its own extraction before (routed) and after
+(repaired) its repair::
+
+    func_ss:        routed setup WNS -17.4 ps at ss, latest clk_core sink 353.7 ps, crossing skew 137.1 ps, 9 slew violations
+                    core_trunk_buffer_0 taken out: 323.3 ps timed without its wire
+                    repaired setup WNS -11.6 ps, latest clk_core sink 353.8 ps, crossing skew 108.4 ps, 10 slew violations
+    func_tt:        worst clock pin slew 44.5 ps at tt, 0 of 16610 clock pins over 60 ps
+    func_ss_setup:  routed setup WNS -11.6 ps; repaired +3.9 ps, 7 slew violations
+    func_ss_slew1:  routed and repaired 7 slew violations, setup WNS +3.9 ps
+    func_ss_slew2:  routed 7 slew violations
+
+Two figures are over their limits after the first SS round, and no later round of the ECO
+works on them: the latest clk_core sink at 353.8 ps against the 350 ps insertion limit at SS,
+and the crossing skew at 108.4 ps against 80 ps (s14 after the same round: 348.0 ps and
+77.9 ps). The trunk buffer that the round took out was timed at 323.3 ps without its wire,
+but the reroute of its net brought the latest sink back to 353.8 ps, so the estimate that the
+removal rests on misses about 30 ps of wire on this tree. The seven pins over the slew limit
+are left to the eco_slew stage, which mends such pins after the ECO.
+
