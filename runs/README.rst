@@ -300,8 +300,9 @@ Table
      - `s15.rst <s15.rst>`__
    * - s16
      - baff9fc
-     - s15's flow (8245753), every stage from synthesis at 8 threads on a new machine; not
-       finished at the landing (see the record for the stage reached)
+     - s15's flow (8245753), every stage from synthesis at 8 threads on a new machine; stopped
+       in the ECO's func_ff round at the landing; after the first SS round the latest clk_core
+       sink was 353.8 ps (limit 350) and crossing skew 108.4 ps (limit 80)
      - 112,219 after global routing
      - 55,987 (die)
      - +1.5 (global routing, SS)

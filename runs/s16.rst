@@ -10,8 +10,9 @@ at 8 threads::
 
     make final THREADS=8
 
-The run had not finished when the session's work was landed, so it has no final database,
-views or sign-off run. The last finished layout stays s15, of RTL 2ed5da1.
+The run had not finished when the session's work was landed: it was in the ECO's func_ff hold
+round, about 85 minutes into the ECO. It has no final database, views or sign-off run, and it
+died with the session. The last finished layout stays s15, of RTL 2ed5da1.
 
 Function checks
 ===============
@@ -102,7 +103,8 @@ The ECO stage's rounds so far, each read on its own extraction before (routed) a
     func_tt:        worst clock pin slew 44.5 ps at tt, 0 of 16610 clock pins over 60 ps
     func_ss_setup:  routed setup WNS -11.6 ps; repaired +3.9 ps, 7 slew violations
     func_ss_slew1:  routed and repaired 7 slew violations, setup WNS +3.9 ps
-    func_ss_slew2:  routed 7 slew violations
+    func_ss_slew2:  routed and repaired 7 slew violations, setup WNS +3.9 ps
+    func_ff:        routed hold WNS -8.5 ps at ff
 
 Two figures are over their limits after the first SS round, and no later round of the ECO
 works on them: the latest clk_core sink at 353.8 ps against the 350 ps insertion limit at SS,

@@ -21,8 +21,10 @@ Release 1.0's layout of run s8, on the same outline, is in
 ## State
 
 **The present RTL, commit baff9fc, has no finished layout and is not signed off.** Its run,
-s16, was started from an empty build folder at 8 threads and had not finished when this
-landing was made ([runs/s16.rst](runs/s16.rst) gives the stage it reached). The last finished
+s16, was started from an empty build folder at 8 threads and stopped in the ECO at this
+landing ([runs/s16.rst](runs/s16.rst)): global routing had 0 overflow and setup +1.5 ps at SS,
+detailed routing 0 violations, and after the ECO's first SS round the latest clk_core sink was
+353.8 ps against 350 and the crossing skew 108.4 ps against 80, which no later round works on. The last finished
 layout is run s15, of RTL 2ed5da1 with the flow of commit 8245753, and it is signed off:
 **SIGNOFF PASS** (`--record` at 8245753, -j 3, signoff/pending empty), 28 checks passed and 6
 not applicable in every mode and corner ([runs/s15.rst](runs/s15.rst),
@@ -55,7 +57,10 @@ Open items:
   reads leave in the answers. `make line-rate` (tests/line_rate/run.sh) checks DRS and fails;
   the sign-off bench prints DRS for these loads without checking it. Its row is in
   signoff/pending, and `make signoff` exits with an error while it stands.
-- The layout of baff9fc (run s16) is unfinished, and `make signoff` has not been run on it.
+- The layout of baff9fc (run s16) is unfinished, and `make signoff` has not been run on it. Its
+  clock insertion at SS and crossing skew after the ECO's first round are over their limits,
+  since the removal of a core trunk buffer was timed at 323.3 ps without its wire and came back
+  at 353.8 ps once rerouted.
 - The integration notes' figures are still run s13's (RTL 558595c), not read again on s15 or
   s16.
 
