@@ -249,7 +249,7 @@ Sign-off run
 ``signoff run signoff/brotula_vma.toml --record -j 3`` (from ``make signoff``), 6,625 s for its
 longest check (rtl); peak memory of the whole run 42.4 GB (the command's own process 30.4 GB,
 read_slang 14.9 GB). The clone lay outside the folder that holds the specification's lock, so
-the lock check said N/A ("there is no ../shared/lock"); the release run has to be made from a
+the lock check said N/A (it found no lock beside the clone); the release run has to be made from a
 checkout beside the lock. Its last line::
 
     SIGNOFF FAIL brotula_vma (not signed off): 23 passed; failed: rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
